@@ -1,0 +1,125 @@
+include flow/config.mk
+include tools/tools.mk
+
+BUILD := build
+THREADS ?= 8
+SIGNOFF_SDC_DIR := /opt/signoff
+
+RTL_FILES := rtl/punata_met_pkg.sv $(filter-out rtl/punata_met_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_DIR := $(CURDIR)/$(BUILD)/synth
+STAMPS := $(BUILD)/stamps
+
+ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
+RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(ORFS_WORK) OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+# A stage of the layout flow, with its log under build/logs.
+define run_stage
+	@mkdir -p $(BUILD)/logs
+	@echo "Layout stage $(1), log in $(BUILD)/logs/$(1).log"
+	@$(ORFS) $(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
+endef
+
+.PHONY: all synth floorplan global-place place ci-flow check-floorplan eqcheck early report-placed images clean FORCE
+all: place
+
+# CONTENT CHECKSUMS
+# A stage runs again when the checksum of its inputs changes, not when a date does.
+# Settings given on the command line count as inputs too.
+define checksum
+	@mkdir -p $(@D)
+	@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach name,$(1),"$(name)=$($(name))"); } > $$new; \
+	cmp -s $$new $@ && rm $$new || mv $$new $@
+endef
+
+$(STAMPS)/synth.sum: $(RTL_FILES) constraints/punata_met_func.sdc tools/synth.tcl flow/config.mk FORCE
+	$(call checksum,SYNTH_EFFORT SYNTH_VTS SYNTH_DONT_USE)
+
+$(STAMPS)/floorplan.sum: $(SYNTH_DIR)/$(DESIGN_NAME).v $(SDC_FILE) flow/config.mk flow/scan_replace.tcl \
+		flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl FORCE
+	$(call checksum,CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN LAYOUT_DONT_USE)
+
+$(STAMPS)/global-place.sum: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pins.tcl FORCE
+	$(call checksum,PLACE_DENSITY SCAN_CHAINS)
+
+$(STAMPS)/place.sum: $(RESULTS)/3_3_place_gp.odb FORCE
+	$(call checksum,PLACE_DENSITY)
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/$(DESIGN_NAME).v
+
+$(SYNTH_DIR)/$(DESIGN_NAME).v: $(STAMPS)/synth.sum
+	rm -rf $(SYNTH_DIR)
+	$(run_synthesis)
+
+# FLOORPLAN
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(call run_stage,floorplan,clean_synth clean_floorplan do-yosys do-1_synth do-floorplan)
+
+# PLACEMENT
+global-place: $(RESULTS)/3_3_place_gp.odb
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global-place.sum
+	$(call run_stage,global-place,clean_place do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place: $(RESULTS)/3_place.odb $(BUILD)/$(DESIGN_NAME)_placed.def
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sum
+	$(call run_stage,place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+$(BUILD)/$(DESIGN_NAME)_placed.def: $(RESULTS)/3_place.odb flow/write_def.tcl
+	LAYOUT_DB=$< LAYOUT_DEF=$@ $(call run_layout_script,flow/write_def.tcl,$(BUILD)/write_def.log)
+
+# CHECKS
+# The floorplan and scan targets on the placed design, and what the flow through global placement
+# must never leave: unconstrained endpoints, constraints that match nothing, illegal SRAMs and
+# unconnected supplies.
+check-floorplan: $(RESULTS)/3_3_place_gp.odb
+	LAYOUT_DB=$(RESULTS)/1_synth.odb AREA_FILE=$(BUILD)/synth_area.txt \
+		$(call run_layout_script,scripts/design_area.tcl,$(BUILD)/synth_area.log)
+	LAYOUT_DB=$< SYNTH_AREA_FILE=$(BUILD)/synth_area.txt \
+		$(call run_layout_script,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
+	grep -q '^FLOORPLAN CHECK PASSED' $(BUILD)/check_floorplan.log
+
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	LAYOUT_DB=$< $(call run_layout_script,scripts/check_placed.tcl,$(BUILD)/check_placed.log)
+	grep -q '^PLACED CHECK PASSED' $(BUILD)/check_placed.log
+	$(call check_constraint_log,$(BUILD)/check_placed.log)
+	$(MAKE) --no-print-directory check-floorplan
+
+# EQUIVALENCE
+# The last netlist of the CI flow against the RTL, with scan held off.
+eqcheck: $(RESULTS)/3_3_place_gp.odb
+	LAYOUT_DB=$< NETLIST=$(BUILD)/$(DESIGN_NAME)_global_place.v \
+		$(call run_layout_script,tools/equivalence_netlist.tcl,$(BUILD)/equivalence_netlist.log)
+	$(call run_equivalence,$(BUILD)/$(DESIGN_NAME)_global_place.v)
+
+# EARLY SIGN-OFF
+# Constraints and taps on the DEF of the placement that CI makes.
+EARLY_DB ?= $(RESULTS)/3_3_place_gp.odb
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
+
+early: $(EARLY_DB)
+	LAYOUT_DB=$< LAYOUT_DEF=$(BUILD)/$(DESIGN_NAME)_early.def \
+		$(call run_layout_script,flow/write_def.tcl,$(BUILD)/write_def_early.log)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(DESIGN_NAME)_early.def --out $(BUILD)/signoff/early
+
+# REPORTS
+report-placed: $(RESULTS)/3_place.odb
+	LAYOUT_DB=$< $(call run_layout_script,scripts/report_placed.tcl,$(BUILD)/report_placed.txt)
+	sed -n '/^SLACK/,/^ENDPOINTS/p' $(BUILD)/report_placed.txt
+
+# PICTURES
+images: $(BUILD)/$(DESIGN_NAME)_placed.def flow/image.tcl
+	@mkdir -p $(BUILD)/images
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< IMAGE_LAYERS="M5 M6" IMAGE_RESOLUTION=0.08 \
+		IMAGE_FILE=$(BUILD)/images/placed.png openroad -exit flow/image.tcl > $(BUILD)/images/placed.log 2>&1
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/logs $(BUILD)/equivalence $(BUILD)/signoff/early
+
+FORCE:
