@@ -33,7 +33,8 @@ module ahb_registers
   input  logic        counter_error,
   input  logic [15:0] counter_value,
 
-  input  logic        core_in_reset
+  input  logic        core_in_reset,
+  input  logic        core_loaded
 );
 
   localparam logic [31:0] ID_VALUE = 32'h504D_0001;
@@ -109,8 +110,29 @@ module ahb_registers
   // RESPONSE
   logic data_phase_end;
 
-  assign hreadyout = (response == RESPONSE_OKAY) | (response == RESPONSE_ERROR_SECOND) | ((response == RESPONSE_COUNTER_DONE) & ~counter_error);
-  assign hresp = (response == RESPONSE_ERROR_FIRST) | (response == RESPONSE_ERROR_SECOND) | ((response == RESPONSE_COUNTER_DONE) & counter_error);
+  // CORE AVAILABILITY
+  // A core reset of two cycles can pass unseen by the reset synchronizer, but it always clears the
+  // loaded flag until a new set arrives. A counter wait during which the core lost its set ends
+  // with ERROR, because its answer may hold counts from after the reset.
+  logic core_unavailable;
+  logic wait_interrupted;
+  logic counter_failed;
+
+  assign core_unavailable = core_in_reset | ~core_loaded;
+  assign counter_failed = counter_error | wait_interrupted;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      wait_interrupted <= 1'b0;
+    end else if (response == RESPONSE_COUNTER_WAIT) begin
+      wait_interrupted <= wait_interrupted | core_unavailable;
+    end else begin
+      wait_interrupted <= 1'b0;
+    end
+  end
+
+  assign hreadyout = (response == RESPONSE_OKAY) | (response == RESPONSE_ERROR_SECOND) | ((response == RESPONSE_COUNTER_DONE) & ~counter_failed);
+  assign hresp = (response == RESPONSE_ERROR_FIRST) | (response == RESPONSE_ERROR_SECOND) | ((response == RESPONSE_COUNTER_DONE) & counter_failed);
   assign data_phase_end = hreadyout;
 
   assign counter_issue = (response == RESPONSE_COUNTER_WAIT) & counter_idle;
@@ -131,14 +153,12 @@ module ahb_registers
       end
     endcase
 
-    if ((response == RESPONSE_COUNTER_DONE) & counter_error) begin
+    if ((response == RESPONSE_COUNTER_DONE) & counter_failed) begin
       response_next = RESPONSE_ERROR_SECOND;
     end else if (data_phase_end & address_phase) begin
       if (!mapped) begin
         response_next = RESPONSE_ERROR_FIRST;
-      end else if (counter_access & core_in_reset) begin
-        // The core answers a request during its reset with an error as well, but this way the
-        // response agrees with STATUS[1] at once.
+      end else if (counter_access & core_unavailable) begin
         response_next = RESPONSE_ERROR_FIRST;
       end else if (counter_access) begin
         response_next = RESPONSE_COUNTER_WAIT;

@@ -9,6 +9,7 @@ module config_crossing
   input  config_t bus_config,
   input  logic    config_written,
   output logic    config_pending,
+  output logic    core_loaded,
 
   // CORE SIDE
   input  logic    clk,
@@ -46,6 +47,7 @@ module config_crossing
   end
 
   assign config_pending = dirty | request | ~loaded_sync;
+  assign core_loaded = loaded_sync;
 
   // TRANSFER REGISTER
   // Neither reset nor enabled by hresetn, so that a core capture in the cycle of a bus reset
@@ -127,7 +129,7 @@ module config_crossing
   // HANDSHAKE CHECKS
   // The transfer register loads only while the handshake is idle, so it is stable while the
   // request is high, and the core captures only while the request is high.
-  assert property (@(posedge hclk) disable iff (!hresetn) ~load | (~request & ~acknowledge_sync));
-  assert property (@(posedge clk) disable iff (rst) ~capture | request);
+  assert property (@(posedge hclk) disable iff (hresetn !== 1'b1) ~load | (~request & ~acknowledge_sync));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~capture | request);
 
 endmodule

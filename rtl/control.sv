@@ -47,6 +47,7 @@ module control
   config_t     bus_config;
   logic        config_written;
   logic        config_pending;
+  logic        core_loaded;
   logic        handshake_enable;
   logic        counter_issue;
   logic [2:0]  counter_index;
@@ -81,7 +82,8 @@ module control
     .counter_answer   (counter_answer),
     .counter_error    (counter_error),
     .counter_value    (counter_value),
-    .core_in_reset    (core_in_reset)
+    .core_in_reset    (core_in_reset),
+    .core_loaded      (core_loaded)
   );
 
   // CONFIGURATION CROSSING
@@ -92,6 +94,7 @@ module control
     .bus_config       (bus_config),
     .config_written   (config_written),
     .config_pending   (config_pending),
+    .core_loaded      (core_loaded),
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),

@@ -137,8 +137,8 @@ module counter_crossing #(
 
   // HANDSHAKE CHECKS
   // The clear mask is held while the request is high, and the snapshot while the acknowledge is.
-  assert property (@(posedge hclk) disable iff (!hresetn) ~issue | (~request & ~acknowledge_sync));
-  assert property (@(posedge clk) disable iff (rst) ~rise | request);
-  assert property (@(posedge hclk) disable iff (!hresetn) ~answer | acknowledge);
+  assert property (@(posedge hclk) disable iff (hresetn !== 1'b1) ~issue | (~request & ~acknowledge_sync));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~rise | request);
+  assert property (@(posedge hclk) disable iff (hresetn !== 1'b1) ~answer | acknowledge);
 
 endmodule
