@@ -185,7 +185,7 @@ module lane
     assign bank_we[bank] = bank_write[bank];
     assign bank_addr[bank] = bank_write[bank] ? write_addr[bank] : read_addr[bank];
 
-    assert property (@(posedge clk) disable iff (rst) ~(bank_write[bank] & bank_read[bank]));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(bank_write[bank] & bank_read[bank]));
   end
 
 endmodule

@@ -410,8 +410,8 @@ module link_array
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (rst) (winner_slots & (winner_slots - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst) ~(region_done & sum_last));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (winner_slots & (winner_slots - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(region_done & sum_last));
 
   // FIELDS NOT USED HERE
   logic unused_data;

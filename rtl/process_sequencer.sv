@@ -208,8 +208,8 @@ module process_sequencer
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (rst) ~process_start | ~running | (position == 7'd127));
-  assert property (@(posedge clk) disable iff (rst) ~cluster_read | (next_region != 3'd0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~process_start | ~running | (position == 7'd127));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~cluster_read | (next_region != 3'd0));
 
   // FIELDS NOT USED HERE
   localparam logic [11:0] USED_WORDS = {4'hf, 8'((1 << OWN_SLOTS) - 1)};

@@ -61,7 +61,7 @@ module slot_accumulator (
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (rst) holding | (total == '0));
-  assert property (@(posedge clk) disable iff (rst) reported | (sum == '0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) holding | (total == '0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) reported | (sum == '0));
 
 endmodule

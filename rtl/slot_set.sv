@@ -151,8 +151,8 @@ module slot_set
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (rst) ~(process_start & (|bank_load)));
-  assert property (@(posedge clk) disable iff (rst) ~(process_start & active_load));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(process_start & (|bank_load)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(process_start & active_load));
 
   // FIELDS NOT USED HERE
   logic unused_data;
