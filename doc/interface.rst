@@ -150,7 +150,7 @@ Lane 0 carries the even regions and lane 1 the odd ones. Frame cycles 16k to 16k
 
 - A track word may be valid in any cycle of its block. Up to 16 tracks per region.
 - A cluster word may be valid in the first 8 cycles of its block. A valid cluster word in cycles 8 to 15 of a block is dropped and counted in the lane's FRAMING counter.
-- A valid word in a cycle when no frame is open is dropped. It is counted in its lane's FRAMING counter when the lane is enabled in the set that the core holds in that cycle. A track word and a cluster word of one lane in one such cycle count 2.
+- A valid word in a cycle when no frame is open is dropped. It is counted in its lane's FRAMING counter when the lane is enabled in the set that the core has most recently received. A track word and a cluster word of one lane in one such cycle count 2.
 - A lane that the frame's set disables ignores all its words for that frame, counts nothing, and contributes nothing to the event.
 
 An event's last input word is the word slot of frame cycle 127, whether or not a word is valid there. The block cannot know earlier that a word was the last, so latency is counted from that slot at every occupancy.
@@ -163,7 +163,7 @@ A cluster that lies close to a region edge is copied to the neighbour on that si
 - It is a candidate for the lower neighbour r - 1 when (phi - lo) mod 1024 < WIN_PHI.
 - It is a candidate for the upper neighbour r + 1 when (hi - phi) mod 1024 < WIN_PHI.
 
-A cluster can be a candidate on both sides. On each side the first two candidates of the region in frame order are copied. Later candidates on that side are not copied, and each counts once in the DROPPED counter of the home lane. They stay in their home region.
+A cluster can be a candidate on both sides. On each side the first two candidates of the region in frame order are copied. Later candidates on that side are not copied, and each counts once in the DROPPED counter of the home lane, so a cluster that is a later candidate on both sides counts twice. They stay in their home region.
 
 Each region has OWN_SLOTS own cluster slots (OWN_SLOTS = 8 in this build; 6 and 7 are also supported). Clusters that are copied to at least one side are stored from slot OWN_SLOTS - 1 downward, the others from slot 0 upward, each in frame order. A cluster that arrives when all OWN_SLOTS slots of its region are taken is dropped, counts once in the home lane's DROPPED counter, and is not copied. Slots 0 to OWN_SLOTS - 5 therefore never hold a copied cluster.
 
@@ -204,7 +204,7 @@ Let E = OWN_SLOTS - 4. Slots 0 to E - 1 of a region are its early slots and slot
      - S + 266
      - late slots of region 15, late slots of region 0, early slots of region 14, early slots of region 15, late slots of region 13, late slots of region 14
 
-With OWN_SLOTS = 8 the windows fill cycles S + 162 to S + 289 with no gap, and back-to-back events at a period of 128 cycles fill the port exactly. With fewer own slots each window is shorter and keeps its first cycle. ``pu_neutral_valid`` is low in every other cycle. An empty position leaves ``pu_neutral_valid`` low in its cycle.
+With OWN_SLOTS = 8 the windows fill cycles S + 162 to S + 289 with no gap, and back-to-back events at a period of 128 cycles fill the port exactly. With fewer own slots each window is shorter and keeps its first cycle. ``pu_neutral_valid`` is low in every other cycle, and ``pu_neutral_data`` is zero whenever ``pu_neutral_valid`` is low. An empty position leaves ``pu_neutral_valid`` low in its cycle.
 
 Weights
 -------
@@ -312,6 +312,8 @@ The registers sit on the AHB-Lite slave at ``haddr[11:0]``. Every access is a 32
      - 0
      - [15:0] weights without a neutral
 
+A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high, so NONSEQ and SEQ are treated alike, and IDLE and BUSY get an OKAY response with no effect. A read in the cycle after a write to the same register returns the new value. ``hrdata`` is zero outside the data phase of a read, and its value during the wait states of a counter access is undefined.
+
 Fields that are not listed read as zero, and writes to them are ignored. Counters are 16 bits and saturate at 0xFFFF. A write of any value to a counter clears it.
 
 Responses
@@ -319,7 +321,7 @@ Responses
 
 - An access to an address that is not in the table, a size other than a word, or an address with ``haddr[1:0]`` other than 0 gets a two-cycle ERROR response and has no effect. Writes to ID and STATUS are ignored with an OKAY response.
 - Reads and writes of ID, CTRL, WINDOW, NEUTRAL_THRESHOLD, LINK_MIN_PT and STATUS complete with no wait state.
-- A counter read or clear needs the core. It inserts wait states (``hreadyout`` low) until the core has answered, at most 16 ``hclk`` cycles with both clocks running. While the core is in reset, a counter access gets an ERROR response.
+- A counter read or clear needs the core. It inserts wait states (``hreadyout`` low) until the core has answered, at most 16 ``hclk`` cycles with both clocks running. While the core is in reset, and after a core reset until the core has received its set, a counter access gets an ERROR response.
 - ``hreadyout`` is high while no transfer is waiting and during ``hresetn``.
 
 Configuration
@@ -331,19 +333,20 @@ CTRL, WINDOW, NEUTRAL_THRESHOLD and LINK_MIN_PT form the configuration set. The 
 - A write whose data phase ends after cycle S does not apply to the frame opened in S.
 - Between these two bounds the frame takes either the set before the write or the set after it.
 - Writes that come while an earlier set is still on its way are never lost. The core receives the set that the registers hold after the last of them.
-- STATUS[0] is 1 from a write, or from the end of ``hresetn``, until the core has the set that the registers show. STATUS[1] is 1 while the core is in reset, as seen through a synchronizer.
+- STATUS[0] is 1 from a write, from the end of ``hresetn`` and from a core reset, until the core has the set that the registers show.
+- After ``hresetn`` the default set applies to every frame that starts 16 ``hclk`` cycles or more after ``hresetn`` rises, unless a later write changes it. STATUS[1] is 1 while the core is in reset, as seen through a synchronizer.
 
 Counters
 --------
 
-Each counter increments in the core by the number of its events in a cycle. A clear takes effect in one core cycle, and an increment in that same cycle is lost. A read returns a copy of all counters taken in one core cycle after the read's address phase.
+Each counter increments in the core by the number of its events in a cycle, within 8 core cycles of the event at the ports. A clear takes effect in one core cycle, and an increment in that same cycle is lost. A read returns a copy of all counters taken in one core cycle after the read's address phase.
 
 Resets
 ------
 
 ``hresetn`` resets the bus side only. The registers return to their reset values, and the bus side then sends this default set to the core, which applies it at the next accepted frame start. Events in flight are not disturbed, and counters are kept. A transfer in the first cycle after ``hresetn`` rises is accepted.
 
-``rst_n`` resets the core only and must be low for at least two ``clk`` cycles. Let F be the first cycle at whose end ``rst_n`` is low. The core runs normally up to cycle F + 1, is in reset from cycle F + 2, and from cycle F + 3 the outputs show it: frames in progress are dropped and give no further neutral or MET word, ``met_valid`` and ``pu_neutral_valid`` are low, the MET word outputs and the counters are zero, and inputs are ignored and not counted. The register values on the bus side are kept.
+``rst_n`` resets the core only and must be low for at least two ``clk`` cycles. Let F be the first cycle at whose end ``rst_n`` is low. The core runs normally up to cycle F + 1, is in reset from cycle F + 2, and from cycle F + 3 the outputs show it: frames in progress are dropped and give no further neutral or MET word, ``met_valid`` and ``pu_neutral_valid`` are low, the MET word outputs and the counters are zero, and inputs are ignored and not counted. The register values on the bus side are kept. Until the bus side's set has arrived, the core holds the reset set (both lanes enabled), which decides whether framing errors outside a frame are counted.
 
 Let R be the first cycle at whose end ``rst_n`` is high again. The core leaves reset in cycle R + 2. The bus side then sends its current set, and the core accepts no frame until that set has arrived. An ``in_start`` from cycle R + 2 until then is ignored and counted in OVERRUN. From cycle R + 128, with ``hclk`` running, a frame is always accepted. The bus side sees a core reset of any length, however short.
 
@@ -353,6 +356,6 @@ Meeting requests
 - A configuration write while a set is on its way: the new set follows once the first has arrived. No write is lost.
 - A configuration write and a frame start in one cycle: the bounds above decide. Between them the order is free.
 - A counter increment and a clear of that counter in one core cycle: the clear wins and the increment is lost.
-- A counter read while the core is in reset: ERROR. A read whose wait has begun when the core enters reset ends with ERROR.
+- A counter access while the core is in reset: ERROR. The bus side learns of a core reset through a synchronizer, about 2 ``clk`` cycles plus 2 to 3 ``hclk`` cycles after cycle F + 2, and STATUS[1] and the ERROR response follow that. An access whose wait is in progress when the core enters reset ends with ERROR, or, if the core had answered before the reset, with either ERROR or OKAY and the counters as they were before the reset.
 - ``in_start`` during an open frame: ignored and counted in OVERRUN. The open frame goes on.
 - A cluster candidate for both edges of its region: it is copied to both sides if each side has room, and stored once at home.

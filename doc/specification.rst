@@ -1,0 +1,211 @@
+punata-met specification
+========================
+
+punata-met forms the missing-momentum sums of a Level-1 correlator trigger. Six correlator chips take crossings in rotation, so the block receives one event every 150 ns and must finish with it in a fixed time. Each event comes as a frame of 128 core cycles on two lanes. We buffer the frame in SRAM, link every track to the nearest calorimeter cluster, send the unlinked energy of each cluster to the pileup stage as a neutral, and project the weighted charged and neutral momenta onto x and y. The block is hardened flat on ASAP7 at 941 ps (1.0625 GHz), with eight 128x64 SRAMs and about 50,000 placed cells.
+
+What is seen at the ports and registers is given in the interface note. This note is the plan behind it: units, pipeline, memories, budgets, clocking, floorplan and power.
+
+The link rule is the minimum sum-of-absolute-differences search of template matching, cut to two coordinates. "A New Template Matching Algorithm and its ASIC Chip Implementation" (Seo and Sunwoo), section II.1, gives the SAD measure and section III its array of parallel difference units with a minimum search. "Architecture and VLSI Implementation of a Complete Chip Set for an MPEG2 MP@ML/HL Real-Time Encoder" (Kobayashi, Fujiwara and Nishi), section 3.2, shows the same full search over a fixed window as a motion-vector engine. We use the parallel form of both: every slot has its own difference unit, and the minimum is found in one stage.
+
+Event timeline
+--------------
+
+Cycles count from S, the cycle of an accepted ``in_start``. The frame occupies cycles S to S + 127, and its last input word slot is frame cycle 127.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - step
+   * - S + 1 to S + 128
+     - port registers hold frame cycles 0 to 127; ingest writes the banks of the frame's parity
+   * - S + 129
+     - processing starts: configuration and tag handed over, first track read
+   * - S + 130 to S + 260
+     - tracks leave the track register, one per lane per cycle, 16 cycles per region pair
+   * - S + 151 + 16k
+     - region results of pair k (regions 2k and 2k + 1) reach the residual units
+   * - S + 162 to S + 289
+     - neutral windows 0 to 7 on ``pu_neutral_*``
+   * - S + 168 to S + 295
+     - weights return on ``pu_weight_*``
+   * - S + 303
+     - MET word on ``met_*``
+
+At the sustained period of 128 cycles, events N, N + 1 and N + 2 are in flight together (ingest of N + 2 starts at S + 256, while N is still in its neutral windows). The tag, the configuration set and the close time therefore travel with each event in a copy per stage, and parity selects only banks in units that hold at most two events.
+
+Units
+-----
+
+Each lane has an ingest unit and a link array. One residual unit per lane, the neutral scheduler, three projection units and the MET close sit in the neutral path. Control holds the AHB-Lite slave and the crossings.
+
+Ingest
+  Registers the west streams, counts frame cycles and writes the banks. Tracks of a region are packed from word 0 of its 16-word block. A cluster within WIN_PHI of a region edge is copied to that neighbour, up to two per edge in frame order. Non-copied clusters fill own slots upward from word 0 and copied ones downward from word OWN_SLOTS - 1, so words 0 to OWN_SLOTS - 5 never hold a copy. Copies cross to the other lane's cluster bank through one register stage owned by the receiving lane, and are written in the second half of a block, when that bank has no own cluster writes (words 8 and 9 from the lower neighbour, 10 and 11 from the upper one).
+
+Link array
+  Twelve slots (OWN_SLOTS own clusters, then four copies). The pipeline is track broadcast register, distance and window, minimum, accumulate. A compare-select tree over twelve slots needs four dependent compare levels and does not fit 941 ps at SS, so the minimum is an all-pairs compare (66 comparators per lane). Slot i wins when it is a candidate and beats every other candidate, by less-or-equal against higher slots and strictly less against lower ones. The one-hot result enables the accumulators directly, and each slot accumulates in a one-cycle loop on a 21-bit adder. Slots are triple-buffered: the active set serves the current region, the shadow set is loaded from the cluster bank for the next region (12 reads in 16 cycles), and a preload set captures region 0 of the next event from the ingest writes, so that linking starts as soon as processing starts.
+
+Residual
+  Keeps each region's own clusters with their own-slot sums until the credits of their copies are in. A cluster's linked pT is its own sum plus the sums of its copies in the two neighbours, and a residual above NEUTRAL_THRESHOLD becomes a neutral. The credits cross from the other lane through one register stage owned by the receiving residual.
+
+Neutral scheduler
+  Emits at most one neutral per cycle in a static 128-cycle schedule per event, and meets each returned weight with a 6-deep delay line of pT, phi and event identity.
+
+Projection
+  Three identical units (charged lane 0, charged lane 1, neutral) form (pT x w) >> 8 in two stages, multiply by the cosine and sine of phi[9:2] in two more stages, shift right by 11 and accumulate x, y and the scalar sum in 32-bit registers. Each unit has two banks selected by event parity, since the tail of one event overlaps the start of the next.
+
+MET close
+  Adds the three units' banks of an event at a fixed cycle, clears them and drives the MET word for one cycle with the event's tag.
+
+Control
+  The AHB-Lite slave on ``hclk``, the configuration registers, the configuration and counter crossings, and the counters on the core side.
+
+Memories
+--------
+
+Eight ``fakeram7_128x64`` macros (16.72 by 21.6 um, single port, pins on the west edge on M4, typical Liberty only). Each lane has a track pair and a cluster pair, used ping-pong by frame parity. Ingest writes one bank of each pair while processing reads the other, so no bank is read and written in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - address
+     - word
+   * - track
+     - {region k, index 0 to 15}
+     - track word bits 44:0
+   * - cluster
+     - {region k, word 0 to 15}
+     - cluster word bits 35:0; words 8 to 11 (copies) add the home slot in bits 38:36
+
+A cluster bank holds per region 8 own words, 4 copy words and 4 spare. Every timing figure that rests on the typical-only SRAM model is an estimate, and the sign-off constraints derate the macro by 10%.
+
+Latency budget
+--------------
+
+Counted from the last input word slot (frame cycle 127, cycle S + 127):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - ends at
+   * - input register, last bank write
+     - 2
+     - 2
+   * - 128 tracks per lane through the read, the track register and the link pipeline, to the region results of pair 7 (S + 263)
+     - 134
+     - 136
+   * - credit crossing, residual and scheduler register, to window 7 (S + 266)
+     - 3
+     - 139
+   * - last 24 neutrals of window 7
+     - 24
+     - 162
+   * - pileup round trip
+     - 6
+     - 168
+   * - weight register
+     - 1
+     - 169
+   * - (pT x w) >> 8, two stages
+     - 2
+     - 171
+   * - multiply by cos and sin, two stages
+     - 2
+     - 173
+   * - accumulate
+     - 1
+     - 174
+   * - close (three-way sum) and output register
+     - 2
+     - 176
+
+The MET word leaves 176 cycles after the last input word slot, 8 cycles inside the limit of 184, and at the same cycle for every occupancy. Without the preload set the first region would wait 12 cycles for its slots and the margin would be gone.
+
+Neutral schedule
+----------------
+
+Pair k (regions 2k and 2k + 1) is linked in the k-th 16-cycle slot of processing. After pair k the early slots (0 to OWN_SLOTS - 5) of regions 2k and 2k + 1 are final, since they never hold a copied cluster and need no credits. The late slots of region 2k - 1 and 2k become final too, because both of their neighbours have then been linked. Window k therefore carries the early slots of 2k and 2k + 1 and the late slots of 2k - 1 and 2k. Region 0's late slots wait for region 15, so window 0 carries 8 positions and window 7 carries 24 (with OWN_SLOTS = 8). Window 0 sits in the second half of its 16-cycle slot, so that back-to-back events tile the port exactly: 8 + 6 x 16 + 24 = 128 positions in 128 cycles.
+
+At the sustained period, the next event's pair 0 results arrive at S + 279 and replace the entries of regions 0 and 1. Window 7 opens at S + 266 and therefore sends the late slots of regions 15 and 0 first, in cycles S + 266 to S + 273.
+
+A region-by-region order instead of the split into early and late slots would cost 8 more cycles of latency.
+
+Configuration and reset
+-----------------------
+
+A configuration write updates the bus-side register set. When no transfer is in flight, the bus side loads a transfer register from that set, holds it stable and raises a request through a two-flop synchronizer. A write during a transfer sets a dirty flag, which starts another transfer after the acknowledge. The core copies the transfer register on the synchronized request, acknowledges, and moves the set to the frame at the next accepted frame start. Counter reads take a snapshot through the same kind of handshake.
+
+- ``hresetn`` returns the registers to their defaults, and the default set is then transferred. The transfer register is not reset, so a core capture that meets the bus reset still sees stable data.
+- ``rst_n`` reaches the core through a two-flop reset synchronizer. The core's reset clears a "configuration loaded" flag, which crosses to the bus side as a level, so that even a short reset is seen. The bus side answers with a transfer of its current set, and the core accepts no frame until it has arrived.
+- Every clock-gate enable is forced on while its domain's reset is asserted, so that synchronous resets reach registers behind valid-driven gates. The exceptions are the gates of data held for a crossing (the transfer register, the counter snapshot and the bus-side answer), whose registers have no reset and must stay stable while the other side reads them.
+
+Clocks, modes and scan
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+   * - core
+     - ``clk``
+     - 941 ps
+     - 10 ns
+   * - fabric
+     - ``hclk``
+     - 4 ns, asynchronous to ``clk``
+     - 10 ns
+
+- Full scan with synchronous resets. Nine chains, eight on ``clk`` and one on ``hclk``, so that no chain mixes clocks. Flops are swapped for scan flops after the floorplan, and chains are stitched by location after global placement. No chain ends on a synchronizer's first stage.
+- Every crossing goes through a synchronizer wrapper. Crossing paths are bounded by set_max_delay with a false path for hold.
+- Clock gates are a wrapper around the kit's integrated clock gate, with the test enable on ``scan_en``. ``test_mode`` takes the core reset straight from ``rst_n`` for scan capture.
+- Every ``clk`` port register (west inputs, north pileup, east MET) is a plain ungated flop. Sign-off holds port registers within 30 ps of their mean clock arrival, which one clock-gate stage (about 40 ps at SS) would break, and the pileup ports keep only 329 ps (941 - 612) inside the block.
+
+Clock tree
+  ``clk`` enters at the middle of the south edge and runs up a trunk to the core centre, where an H-tree feeds 16 tap points. Clock gates and leaf clusters hang below the taps. Clock buffers and gates are SLVT and flops LVT, the clock wire is estimated on M5, and the SRAM clock pins are balanced on the register tree. The insertion budget is about 150 ps of trunk and H-tree, 60 ps of distribution, 40 ps of clock gate and 30 ps of leaf, 280 ps in all against the limit of 350 ps.
+
+Floorplan
+---------
+
+The die is a rectangle 1.6 times as wide as it is tall, from the synthesized area at 53% utilization (standard cells and macros over the core), fixed at RTL freeze. The first estimate was 5,500 um2 of cells and 2,889 um2 of SRAM (8 x 16.72 x 21.6), so a core of about 15,830 um2, 159 by 100 um.
+
+- Lane 0 takes the north half and lane 1 the south half, mirrored about the horizontal centre line. Copies and credits cross at that line through their single register stage.
+- Each lane's four SRAMs stand as a 2 by 2 group at the west end of its half, upright (R0 or MY only, since the M4 pins need horizontal access), with pins facing the lane's logic and a routing channel between the columns. Two stacked SRAMs take 43.2 um of the 50 um half-height, so halos of about 2 um fit with about 4 um to spare, and the platform's default 10 um halo does not.
+- From west to east: ingest, link array with its slot registers, residual and charged projection, then the MET close against the east edge.
+- The neutral scheduler sits at the centre line in the east half, the neutral projection unit and the pileup port registers at the north edge above it.
+- The AHB slave, the bus-side registers and the crossings sit at the south edge, where ``clk`` enters at the middle.
+- Signals use M1 to M7. M8 and M9 carry only the power grid, with block power pins on M9, and the SRAMs' M4 rails are strapped by M5 over the macros.
+
+Power
+-----
+
+- Three workloads give the power figures, all at the sustained period of 128 cycles per event: full occupancy, quarter occupancy (4 tracks and 2 clusters per region) and idle (empty frames). Standard-cell power at idle must be at most 15% of full load, and at quarter occupancy at most 45%. The SRAMs are left out of these ratios and counted at 1.5 mW each for IR drop.
+- At least 85% of the flops sit behind clock gates. Gating is fine-grained and driven by valid signals, and multiplier and distance inputs come from enabled registers, so an idle frame stops the datapath clocks and its operands.
+- At most 28% of the cells are SLVT, kept for the clock tree and for paths that need it after placement.
+- The grid feeds every rail from M9 block pins through M8, M7, M6 and M5 straps to the M1 and M2 rails. The static drop must stay within 2% per rail.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells before scan and repair (estimate)
+   * - link arrays, 2 x (12 distance units, all-pairs minimum, 12 accumulators, 3 slot sets)
+     - 17,500
+   * - ingest, 2
+     - 3,000
+   * - residual and park buffers, 2
+     - 5,000
+   * - projection, 3
+     - 9,000
+   * - neutral scheduler, MET close, control and crossings
+     - 5,000
+
+That is about 39,500 cells. The clock tree, hold and repair buffers bring it to about 51,000 placed. OWN_SLOTS (6 to 8, planned 8) moves the link array and residual size most. It is set at the first synthesis to come nearest 50,000 placed cells, and the event period stays 128 cycles across its range.
