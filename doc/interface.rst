@@ -167,7 +167,7 @@ A cluster can be a candidate on both sides. On each side the first two candidate
 
 Each region has OWN_SLOTS own cluster slots (OWN_SLOTS = 8 in this build; 6 and 7 are also supported). Clusters that are copied to at least one side are stored from slot OWN_SLOTS - 1 downward, the others from slot 0 upward, each in frame order. A cluster that arrives when all OWN_SLOTS slots of its region are taken is dropped, counts once in the home lane's DROPPED counter, and is not copied. Slots 0 to OWN_SLOTS - 5 therefore never hold a copied cluster.
 
-A region's link array has OWN_SLOTS + 4 slots. Slots OWN_SLOTS and OWN_SLOTS + 1 hold the copies from the lower neighbour r - 1 in the order they were copied, and slots OWN_SLOTS + 2 and OWN_SLOTS + 3 the copies from the upper neighbour r + 1. A copy exists only if the home lane is enabled in the frame's set.
+A region's link array has OWN_SLOTS + 4 slots. Slots OWN_SLOTS and OWN_SLOTS + 1 hold the copies from the lower neighbour r - 1 in the order they were copied, and slots OWN_SLOTS + 2 and OWN_SLOTS + 3 the copies from the upper neighbour r + 1. A copy exists only if the home lane is enabled in the frame's set, and it is dropped at the neighbour when the neighbour's lane is disabled. Whether a cluster counts as copied, for its slot and for the limit of two per edge, depends on its home region alone.
 
 Linking
 -------

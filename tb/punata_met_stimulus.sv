@@ -631,6 +631,27 @@ package punata_met_stimulus;
       return frame;
     endfunction
 
+    // Copies whose phi lies far from the home region under a wide phi window, each beating an own
+    // cluster of the target region by a small margin, so the high phi bits of every copy slot of
+    // regions 0 and 1 decide a link. Each group has its own eta band.
+    function Frame far_copies(output config_t cfg);
+      Frame frame;
+      int   source [8];
+      int   target [8];
+      int   phi [8];
+      frame = new();
+      cfg = make_config(3, 20, 400, 0, 0);
+      source = '{15, 15, 1, 1, 0, 0, 2, 2};
+      target = '{0, 0, 0, 0, 1, 1, 1, 1};
+      phi = '{300, 260, -200, -100, 300, -470, -100, -300};
+      for (int i = 0; i < 8; i++) begin
+        frame.add_cluster(source[i], i / 2 % 2 * 2 + i % 2, clu(900 + 10 * i, -400 + 100 * i, phi[i]));
+        frame.add_cluster(target[i], 4 + i % 4, clu(700 + 10 * i, -400 + 100 * i, phi[i] + 10));
+        frame.add_track(target[i], i, trk(200 + i, -400 + 100 * i, phi[i], 256));
+      end
+      return frame;
+    endfunction
+
     // Eight clusters at the lower edge of every region, for counter saturation
     function Frame lower_edge_clusters();
       Frame frame;

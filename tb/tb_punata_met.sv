@@ -1559,6 +1559,7 @@ module tb_punata_met;
       frame = directed.link_minimum(cfg); frames.push_back(frame); sets.push_back(cfg); names.push_back("LINK_MIN_PT edge");
       frame = directed.threshold_edge(cfg); frames.push_back(frame); sets.push_back(cfg); names.push_back("threshold edge");
       frame = directed.large_sums(cfg);   frames.push_back(frame); sets.push_back(cfg); names.push_back("large sums");
+      frame = directed.far_copies(cfg);   frames.push_back(frame); sets.push_back(cfg); names.push_back("far copies");
     end
 
     // Hand results, for eight own slots
