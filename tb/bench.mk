@@ -1,8 +1,7 @@
-# Testbench build and runs, from the project root.
-
 BENCH_TOP    ?= tb_punata_met
 BENCH_BUILD  ?= build/bench
-BENCH_CELLS  ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_CELLS  ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,\
+  asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 BENCH_RTL    ?= rtl/punata_met_pkg.sv $(filter-out rtl/punata_met_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_TB     := tb/punata_met_model.sv tb/punata_met_stimulus.sv tb/tb_punata_met.sv
 BENCH_FILES   = $(BENCH_RTL) tests/models/fakeram7_128x64.sv $(BENCH_CELLS) $(BENCH_TB)

@@ -888,7 +888,7 @@ module tb_punata_met;
       fail($sformatf("bench: configuration written too late for the frame in cycle %0d", start));
   endfunction
 
-  // SEQUENCING HELPERS
+  // SEQUENCING TASKS
   task automatic wait_cycle(int c);
     while (cycle < c) @(cycle_driven);
   endtask
