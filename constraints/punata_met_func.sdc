@@ -80,10 +80,9 @@ set_input_delay {*}$bus_clock -min 0 -add_delay $test_inputs
 # The core scan ports carry no data in functional use, and shift mode times them at its own
 # period. A 2 ns budget can't fit a 941 ps cycle, so setup is left out here and hold stays.
 set_false_path -setup -to $core_scan_outputs
-if {!$signoff_mode} {
-  # With scan_en free in the flow the scan inputs reach the flops, for the same reason as above.
-  set_false_path -setup -from $core_scan_inputs
-}
+# The core scan inputs reach only the scan flops' SI pins, whose setup check stands whether or not
+# scan_en selects them. For the same reason as above, setup is left to shift mode.
+set_false_path -setup -from $core_scan_inputs
 
 # ASYNCHRONOUS RESET
 # rst_n is asynchronous and enters through the reset synchronizer (or the test_mode bypass), so it gets
