@@ -22,8 +22,9 @@ define run_stage
 	@$(ORFS) $(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: all synth floorplan global-place place ci-flow check-floorplan eqcheck early report-placed images clean FORCE
-all: place
+.PHONY: all synth floorplan global-place place cts global-route route final ci-flow check-floorplan equivalence early \
+	report-placed images targets check-vt check-gating check-insertion check-outline signoff clean FORCE
+all: final
 
 # CONTENT CHECKSUMS
 # A stage runs again when the checksum of its inputs changes, not when a date does.
@@ -41,11 +42,24 @@ $(STAMPS)/floorplan.sum: $(SYNTH_DIR)/$(DESIGN_NAME).v $(SDC_FILE) flow/config.m
 		flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl FORCE
 	$(call checksum,CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN LAYOUT_DONT_USE)
 
-$(STAMPS)/global-place.sum: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pins.tcl FORCE
+$(STAMPS)/global-place.sum: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pins.tcl flow/port_buffers.tcl FORCE
 	$(call checksum,PLACE_DENSITY SCAN_CHAINS)
 
 $(STAMPS)/place.sum: $(RESULTS)/3_3_place_gp.odb FORCE
 	$(call checksum,PLACE_DENSITY)
+
+$(STAMPS)/cts.sum: $(RESULTS)/3_place.odb $(SDC_FILE) flow/clock_tree.tcl flow/clock_tree_repair.tcl \
+		flow/parasitics.tcl FORCE
+	$(call checksum,CORNERS CTS_ARGS CLOCK_TAPS_X CLOCK_TAPS_Y SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN)
+
+$(STAMPS)/global-route.sum: $(RESULTS)/4_cts.odb FORCE
+	$(call checksum,CORNERS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MAX_ROUTING_LAYER)
+
+$(STAMPS)/route.sum: $(RESULTS)/5_1_grt.odb FORCE
+	$(call checksum,MAX_ROUTING_LAYER)
+
+$(STAMPS)/final.sum: $(RESULTS)/5_route.odb FORCE
+	$(call checksum)
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/$(DESIGN_NAME).v
@@ -74,6 +88,38 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 $(BUILD)/$(DESIGN_NAME)_placed.def: $(RESULTS)/3_place.odb flow/write_def.tcl
 	LAYOUT_DB=$< LAYOUT_DEF=$@ $(call run_layout_script,flow/write_def.tcl,$(BUILD)/write_def.log)
 
+# CLOCK TREE
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	$(call run_stage,cts,do-4_1_cts do-4_cts)
+
+# ROUTING
+# The router stops at global routing on any overflow.
+global-route: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/global-route.sum
+	$(call run_stage,global-route,do-5_1_grt)
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sum
+	$(call run_stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# FINAL DATABASE, GDS, DEF AND NETLIST
+# Sign-off reads the layout as DEF, written from the final database.
+final: $(BUILD)/$(DESIGN_NAME)_final.def $(BUILD)/$(DESIGN_NAME)_final.v
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final.sum
+	$(call run_stage,final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call run_stage,gds,do-gds)
+
+$(BUILD)/$(DESIGN_NAME)_final.def: $(RESULTS)/6_final.odb flow/write_def.tcl
+	LAYOUT_DB=$< LAYOUT_DEF=$@ $(call run_layout_script,flow/write_def.tcl,$(BUILD)/write_def_final.log)
+
+$(BUILD)/$(DESIGN_NAME)_final.v: $(RESULTS)/6_final.odb
+	cp $(RESULTS)/6_final.v $@
+
 # CHECKS
 # The floorplan and scan targets on the placed design, and what the flow through global placement
 # must never leave: unconstrained endpoints, constraints that match nothing, illegal SRAMs and
@@ -93,7 +139,7 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb
 
 # EQUIVALENCE
 # The last netlist of the CI flow against the RTL, with scan held off.
-eqcheck: $(RESULTS)/3_3_place_gp.odb
+equivalence: $(RESULTS)/3_3_place_gp.odb
 	LAYOUT_DB=$< NETLIST=$(BUILD)/$(DESIGN_NAME)_global_place.v \
 		$(call run_layout_script,tools/equivalence_netlist.tcl,$(BUILD)/equivalence_netlist.log)
 	$(call run_equivalence,$(BUILD)/$(DESIGN_NAME)_global_place.v)
@@ -113,13 +159,58 @@ report-placed: $(RESULTS)/3_place.odb
 	LAYOUT_DB=$< $(call run_layout_script,scripts/report_placed.tcl,$(BUILD)/report_placed.txt)
 	sed -n '/^SLACK/,/^ENDPOINTS/p' $(BUILD)/report_placed.txt
 
+# TARGETS THAT SIGN-OFF DOES NOT MEASURE
+# SLVT share, clock gating and core clock insertion on the final layout, and its outline and
+# utilization by the floorplan check.
+FINAL_DB = $(RESULTS)/6_final.odb
+
+targets: check-vt check-gating check-insertion check-outline
+
+check-vt: $(FINAL_DB)
+	LAYOUT_DB=$< $(call run_layout_script,scripts/check_vt_share.tcl,$(BUILD)/check_vt_share.log)
+	tail -n 1 $(BUILD)/check_vt_share.log
+
+check-gating: $(FINAL_DB)
+	LAYOUT_DB=$< $(call run_layout_script,scripts/check_clock_gating.tcl,$(BUILD)/check_clock_gating.log)
+	tail -n 1 $(BUILD)/check_clock_gating.log
+
+check-insertion: $(FINAL_DB)
+	LAYOUT_DB=$< CLOCK_CORNER=FF $(call run_layout_script,scripts/check_insertion.tcl,$(BUILD)/clock_fast.log)
+	LAYOUT_DB=$< CLOCK_CORNER=SS $(call run_layout_script,scripts/check_insertion.tcl,$(BUILD)/check_insertion.log)
+	tail -n 2 $(BUILD)/clock_fast.log $(BUILD)/check_insertion.log
+
+check-outline: $(FINAL_DB)
+	LAYOUT_DB=$(RESULTS)/1_synth.odb AREA_FILE=$(BUILD)/synth_area.txt \
+		$(call run_layout_script,scripts/design_area.tcl,$(BUILD)/synth_area.log)
+	LAYOUT_DB=$< SYNTH_AREA_FILE=$(BUILD)/synth_area.txt \
+		$(call run_layout_script,scripts/check_floorplan.tcl,$(BUILD)/check_outline.log)
+	grep -E '^(Die|Synthesized|FLOORPLAN)' $(BUILD)/check_outline.log
+
+# SIGN-OFF
+# From a clean build to GDS, then the sign-off command and the targets above. Both run to the end,
+# and either failing fails the target.
+signoff:
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory final
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full; status=$$?; \
+		$(MAKE) --no-print-directory -k targets || status=1; exit $$status
+
 # PICTURES
-images: $(BUILD)/$(DESIGN_NAME)_placed.def flow/image.tcl
+images: $(BUILD)/images/placed.png $(BUILD)/images/final.png
+
+$(BUILD)/images/placed.png: $(BUILD)/$(DESIGN_NAME)_placed.def flow/image.tcl
 	@mkdir -p $(BUILD)/images
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< IMAGE_LAYERS="M5 M6" IMAGE_RESOLUTION=0.08 \
-		IMAGE_FILE=$(BUILD)/images/placed.png openroad -exit flow/image.tcl > $(BUILD)/images/placed.log 2>&1
+		IMAGE_FILE=$@ openroad -exit flow/image.tcl > $(BUILD)/images/placed.log 2>&1
+
+# About 800 pixels across the die.
+$(BUILD)/images/final.png: $(BUILD)/$(DESIGN_NAME)_final.def flow/image.tcl
+	@mkdir -p $(BUILD)/images
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< IMAGE_LAYERS="M1 M2 M3 M4 M5 M6 M7" IMAGE_RESOLUTION=0.215 \
+		IMAGE_FILE=$@ openroad -exit flow/image.tcl > $(BUILD)/images/final.log 2>&1
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/logs $(BUILD)/equivalence $(BUILD)/signoff/early
+	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/logs $(BUILD)/equivalence $(BUILD)/signoff/early \
+		$(BUILD)/$(DESIGN_NAME)_final.def $(BUILD)/$(DESIGN_NAME)_final.v
 
 FORCE:

@@ -22,6 +22,14 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/punata_met_func.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
+# CORNERS
+# The layout is timed at the slow and the fast corner. The SRAM has a typical view only, which
+# stands in at both.
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/parasitics.tcl
+
 # FLOORPLAN
 # Cells and SRAMs fill 53% of the core, which is 1.6 times as wide as it is tall. The margins
 # keep the die at the same ratio.
@@ -38,11 +46,29 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/port_buffers.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export IO_PLACER_H = M6
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = 9
+
+# CLOCK TREE
+# The trunk and H-tree are built by hand before the tree builder fills in below the taps. The port
+# budgets follow the tree, so the constraints are read again before timing is repaired.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_CONSTRAINTS = $(SDC_FILE)
+export CLOCK_TAPS_X = 4
+export CLOCK_TAPS_Y = 4
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+	-max_skew 20
+
+# TIMING REPAIR
+# The SRAM pins want about 50 ps of hold at every corner.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is one layout. Slack is at the slow corner (setup) and the fast corner (hold), from the
+flow's own timer unless the stage is a sign-off run. GR marks the flow's figures at global routing. Area is the standard-cell area without fill and taps,
+with the SRAMs in brackets.
+
+======================================  ===============  ============  ==========  =========  ===========  =========  =====================
+Run                                     Stage reached    WNS, ps       TNS, ps     Hold, ps   Overflow     DRC        Area, um2
+======================================  ===============  ============  ==========  =========  ===========  =========  =====================
+:doc:`01-trial-placement`               placement        +18.9         0           not run    0 (trial)    not run    7,446 (+2,889)
+:doc:`02-clock-tree-per-net`            clock tree       +27.4         0           +5.8       not run      not run    not measured
+:doc:`03-clock-tap-balance`, first      GDS              +20.6 (GR)    0 (GR)      +15 (CTS)  0            0          8,462 (+2,889)
+:doc:`03-clock-tap-balance`, second     GDS              +29.2 (GR)    0 (GR)      +15 (CTS)  0            0          8,438 (+2,889)
+:doc:`04-first-signoff`                 sign-off         -1283.5 [#]_  -10,140     +3.9       0            0          8,438 (+2,889)
+:doc:`04-first-signoff`, new SDC        sign-off slack   +37.7         0           +3.9       0            0          8,438 (+2,889)
+:doc:`05-reset-bypass-layout`, second   sign-off subset  +36.0         0           +5.0       0            0          8,492 (+2,889)
+:doc:`05-reset-bypass-layout`, third    sign-off subset  +37.3         0           +4.2       0            0          8,426 (+2,889)
+======================================  ===============  ============  ==========  =========  ===========  =========  =====================
+
+.. [#] Only the eight paths from the core scan inputs, which the constraints now leave to shift mode.
