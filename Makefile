@@ -22,7 +22,7 @@ define run_stage
 	@$(ORFS) $(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: all synth floorplan global-place place cts global-route route final ci-flow check-floorplan equivalence early \
+.PHONY: ci all synth floorplan global-place place cts global-route route final ci-flow check-floorplan equivalence early \
 	report-placed images targets check-vt check-gating check-insertion check-outline signoff clean FORCE
 all: final
 
@@ -214,3 +214,16 @@ clean:
 		$(BUILD)/$(DESIGN_NAME)_final.def $(BUILD)/$(DESIGN_NAME)_final.v
 
 FORCE:
+
+# CONTINUOUS INTEGRATION
+# Sign-off's function checks on the sources, the flow through global placement with its checks,
+# the equivalence proof of that netlist against the RTL, and the early sign-off run on its layout.
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory early
+
+# TESTBENCH AND PROJECT CHECKS
+include tb/bench.mk
+include tools/checks.mk

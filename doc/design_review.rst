@@ -16,59 +16,59 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - At 128-cycle spacing, event N's region 0 late slots and the region 15 credits from region 0 are needed in window 7 (S + 266 to S + 289), but event N + 1's pair 0 replaces them at S + 279.
      - medium
      - Window 7 sends the late slots of regions 15 and 0 first.
-     - bench run ``test=wrap`` (spacings 128, 139, 140)
+     - bench run ``test=wrap`` (spacings 128, 139, 140): passes
    * - R2
      - Three events are in flight at 128-cycle spacing. Parity cannot tell N from N + 2, so tag, configuration or close time taken by parity come from the wrong event.
      - medium
      - Tag, configuration set and close time travel with each event, a copy per stage.
-     - bench run ``test=inflight`` (spacings 128, 150, 159, 160)
+     - bench run ``test=inflight`` (spacings 128, 150, 159, 160): passes
    * - R3
      - WINDOW written, then NEUTRAL_THRESHOLD two cycles later during the first transfer: the threshold never reaches the core, or a frame gets a mix of old and new bits.
      - high
      - Transfer register loaded only when idle and held until the acknowledge, dirty flag for a further transfer, set applied at the next frame start.
-     - bench run ``test=config`` (two writes at spacings 1 to 40 ``hclk`` cycles)
+     - bench run ``test=config`` (two writes at spacings 1 to 40 ``hclk`` cycles): passes. The stability of the transfer register is an assertion in the RTL.
    * - R4
      - ``rst_n`` at frame cycle 60 with every valid low: the gates stay closed and the projection banks keep a partial sum for the next event.
      - high
      - Every clock-gate enable is forced on during its domain's reset, and banks and slot sums reset to zero.
-     - bench run ``test=resets``, and a four-state run from power-up with no unknown control output after reset
+     - bench run ``test=resets``: passes. Four-state run from power-up: ``make four-state-check``
    * - R5
      - After ``hresetn`` the registers read defaults while the core keeps the old set. A 3 ns ``rst_n`` pulse between two ``hclk`` edges is missed by the bus side, which never resends the set.
      - medium
      - The bus side transfers its defaults after ``hresetn``. The core's reset clears a "configuration loaded" level that the bus side answers with a transfer, and the core ignores and counts ``in_start`` until the set has arrived.
-     - bench run ``test=resets`` (each reset alone, a two-cycle ``rst_n`` pulse, an access in the first cycle after each reset)
+     - bench run ``test=resets`` (each reset alone, a two-cycle ``rst_n`` pulse, an access in the first cycle after each reset): passes after the counter fix of commit 1c60681
    * - R6
      - With OWN_SLOTS of 6 or 7, copied clusters written downward from word 7 land outside the own slots and are never linked or emitted.
      - medium
      - Copies go downward from word OWN_SLOTS - 1, words 0 to OWN_SLOTS - 5 are the early slots, and a cluster beyond OWN_SLOTS is dropped and counted.
-     - bench run ``test=links`` on builds with OWN_SLOTS of 6 and 7 (``make bench-slots``)
+     - bench run ``test=links`` and the other runs on builds with OWN_SLOTS of 6 and 7 (``make bench-own6 bench-own7``)
    * - R7
      - After CTRL = 01, lane 1's gated link array keeps its last copy sums, and lane 0 takes them as credits or links to stale copies.
      - medium
      - Every transfer between lanes is qualified by the sending lane's enable in the frame's set, and the receiving lane owns the crossing registers.
-     - bench run ``test=lanes``
+     - bench run ``test=lanes``: passes
    * - R8
      - A 12-way compare-select tree takes about 1,550 ps in RVT, 1,160 in LVT and 950 in SLVT at SS, against about 715 to 770 ps of usable logic time.
      - high
      - All-pairs compare (66 comparators per lane) giving a one-hot winner in one stage.
-     - synthesis and placement at SS with the functional constraints, worst path through the minimum stage; bench run ``test=links`` (ties, window edges)
+     - trial placement (runs/01): no link-array path within 3% of the period at SS; bench run ``test=links`` (ties, window edges): passes
    * - R9
      - At quarter occupancy a source sends the words of regions 14 and 15 early, the last valid word is frame cycle 115, and the MET word comes 186 cycles after it.
      - medium
      - The last input word is defined as the frame's last word slot (cycle 127), and latency is counted from it.
-     - bench run ``test=quarter`` (block 7 words sent early, regions 14 and 15 empty)
+     - bench run ``test=quarter`` (block 7 words sent early, regions 14 and 15 empty): passes, latency 176 from frame cycle 127
    * - R10
      - From the middle of the south edge to the far corners is about 180 um, and an RVT-first default tree gives 480 to 530 ps of insertion delay against 350.
      - medium
      - Designed tree: trunk to the core centre, H-tree to 16 taps, SLVT clock cells, LVT flops, clock wire estimated on M5, SRAM clock pins on the register tree.
-     - first clock-tree run at SS, insertion delay and cells per threshold voltage
+     - runs/02 to 05: insertion delay 262 ps at SS (``make check-insertion``), 8.1% SLVT cells
    * - R11
      - One clock-gate stage is 37 to 57 ps at SS, and sign-off holds port registers within 30 ps of their mean arrival.
      - medium
      - Every ``clk`` port register is a plain ungated flop, and the MET word is held by a feedback multiplexer.
-     - first clock-tree run (arrival at every port register at SS and FF), then the sign-off clocks check
+     - runs/05: port registers within 17.7 ps of their mean at SS and 9.7 ps at FF in the sign-off clocks check
    * - R12
      - The 17 by 12 signed multiply takes about 1,010 ps in RVT and 750 ps in LVT at SS, and the 16 by 9 multiply 900 and 670 ps.
      - medium
      - Two stages for each multiply in all three projection units, with the table lookup in parallel, for a latency of 176 cycles.
-     - synthesis and placement at SS, stage slack of the projection units
+     - trial placement (runs/01): projection stages at +19 to +22 ps, the worst paths of the design; routed setup slack +37 ps at SS

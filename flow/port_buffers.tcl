@@ -17,8 +17,10 @@ foreach bterm [$block getBTerms] {
   if {$buffered || ![llength [$net getITerms]]} {
     continue
   }
+  # Bus brackets in a cell name don't survive the parasitics files.
+  set name [string map {[ _ ] _} [$bterm getName]]
   set box [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getBox]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name input_[$bterm getName] \
-    -net_name [$bterm getName]_buffered -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name input_$name \
+    -net_name ${name}_buffered -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
   puts "Port buffer on [$bterm getName]"
 }
