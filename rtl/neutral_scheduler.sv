@@ -209,41 +209,95 @@ module neutral_scheduler
   end
 
   // PARK BUFFER
-  // The gate is open only while a window is sent or loaded, so the count never passes below zero.
-  logic                        park_clk;
+  // A word of the window is live while its residual is nonzero and the window still has to send
+  // it. Only live words are needed, so a word register is clocked at a load and when a live word
+  // moves into it. A dead word can stay behind with stale fields, and it is never sent.
+  logic                        count_clk;
+  logic                        live_clk;
   logic [COUNT_W-1:0]          window_remaining;
   logic [LAST_WORDS-1:0][35:0] park_word;
+  logic [LAST_WORDS-1:0]       park_live;
+  logic [LAST_WORDS-1:0][35:0] load_words;
+  logic [COUNT_W-1:0]          load_count;
+  logic [LAST_WORDS-1:0]       load_live;
 
-  clock_gate u_park_gate (
+  assign load_words = load_last ? last_words : (LAST_WORDS * 36)'(middle_words);
+  assign load_count = load_last ? COUNT_W'(LAST_WORDS) : (load_middle ? COUNT_W'(MIDDLE_WORDS) : COUNT_W'(FIRST_WORDS));
+
+  always_comb begin
+    for (int word = 0; word < LAST_WORDS; word++) begin
+      load_live[word] = (load_words[word][15:0] != 16'd0) && (COUNT_W'(word) < load_count);
+    end
+  end
+
+  // The count gate is open only while a window is sent or loaded, so the count never passes below zero.
+  clock_gate u_count_gate (
     .clk         (clk),
     .enable      (window_load | (window_remaining != '0) | rst),
     .test_enable (scan_en),
-    .gated_clk   (park_clk)
+    .gated_clk   (count_clk)
   );
 
-  always_ff @(posedge park_clk) begin
+  always_ff @(posedge count_clk) begin
     if (rst) begin
       window_remaining <= '0;
-    end else if (load_last) begin
-      window_remaining <= COUNT_W'(LAST_WORDS);
-    end else if (load_middle) begin
-      window_remaining <= COUNT_W'(MIDDLE_WORDS);
-    end else if (load_first) begin
-      window_remaining <= COUNT_W'(FIRST_WORDS);
+    end else if (window_load) begin
+      window_remaining <= load_count;
     end else begin
       window_remaining <= window_remaining - COUNT_W'(1);
     end
   end
 
-  always_ff @(posedge park_clk) begin
-    if (load_last) begin
-      park_word <= last_words;
+  clock_gate u_live_gate (
+    .clk         (clk),
+    .enable      (window_load | (|park_live) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (live_clk)
+  );
+
+  always_ff @(posedge live_clk) begin
+    if (rst) begin
+      park_live <= '0;
     end else if (window_load) begin
-      park_word <= (LAST_WORDS * 36)'(middle_words);
+      park_live <= load_live;
     end else begin
-      park_word <= {36'd0, park_word[LAST_WORDS-1:1]};
+      park_live <= {1'b0, park_live[LAST_WORDS-1:1]};
     end
   end
+
+  for (genvar word = 0; word < LAST_WORDS; word++) begin : g_park
+    logic        park_clk;
+    logic        shift_in;
+    logic [35:0] shift_word;
+    logic [35:0] value;
+
+    if (word == LAST_WORDS - 1) begin : g_top
+      assign shift_in = 1'b0;
+      assign shift_word = 36'd0;
+    end else begin : g_below
+      assign shift_in = park_live[word + 1];
+      assign shift_word = park_word[word + 1];
+    end
+
+    clock_gate u_park_gate (
+      .clk         (clk),
+      .enable      (window_load | shift_in | rst),
+      .test_enable (scan_en),
+      .gated_clk   (park_clk)
+    );
+
+    always_ff @(posedge park_clk) begin
+      if (window_load) begin
+        value <= load_words[word];
+      end else begin
+        value <= shift_word;
+      end
+    end
+
+    assign park_word[word] = value;
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (window_remaining != '0) || (park_live == '0));
 
   // Back-to-back events tile the port, so a window loads only as the previous one sends its last word.
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !window_load || window_remaining <= COUNT_W'(1));
@@ -251,7 +305,7 @@ module neutral_scheduler
   // NEUTRAL PORT
   logic head_due;
 
-  assign head_due = window_remaining != '0 && park_word[0][15:0] > window_threshold;
+  assign head_due = window_remaining != '0 && park_live[0] && park_word[0][15:0] > window_threshold;
 
   always_ff @(posedge clk) begin
     if (rst) begin

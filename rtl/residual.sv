@@ -39,11 +39,27 @@ module residual
   localparam int OTHER_PAIR_FIRST = (LANE == 0) ? 2 : 0;
 
   // CAPTURE
+  // The capture is clocked only when a slot or a credit is valid, or when the last capture had one
+  // and must be cleared. A skipped capture leaves every residual at zero, so the stale positions
+  // belong to words that are never sent. The live flags are set in reset, so that the first
+  // capture and load after it always take place.
+  logic index_clk;
   logic capture_clk;
+  logic capture_enable;
+  logic captured_live;   // the last capture had a valid slot or credit
+
+  assign capture_enable = region_done & ((|own_valid) | (|credit_valid) | captured_live);
+
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (region_done | rst),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
 
   clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (region_done | rst),
+    .enable      (capture_enable | rst),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
@@ -65,14 +81,25 @@ module residual
     end
   end
 
+  always_ff @(posedge index_clk) begin
+    captured_index <= region_index;
+  end
+
   always_ff @(posedge capture_clk) begin
     captured_rest <= own_rest;
     captured_eta <= own_eta;
     captured_phi <= own_phi;
-    captured_index <= region_index;
     crossing_valid <= credit_valid;
     crossing_sum <= credit_sum;
     crossing_word <= credit_word;
+  end
+
+  always_ff @(posedge capture_clk) begin
+    if (rst) begin
+      captured_live <= 1'b1;
+    end else begin
+      captured_live <= (|own_valid) | (|credit_valid);
+    end
   end
 
   logic complete;   // the cycle after region_done
@@ -154,11 +181,13 @@ module residual
   end
 
   // HELD LATE SLOTS
+  // Held and pending registers load only when the capture or their own contents can be nonzero.
   logic held_clk;
+  logic held_live;
 
   clock_gate u_held_gate (
     .clk         (clk),
-    .enable      ((complete & hold_own) | rst),
+    .enable      ((complete & hold_own & (captured_live | held_live)) | rst),
     .test_enable (scan_en),
     .gated_clk   (held_clk)
   );
@@ -171,12 +200,21 @@ module residual
     end
   end
 
+  always_ff @(posedge held_clk) begin
+    if (rst) begin
+      held_live <= 1'b1;
+    end else begin
+      held_live <= captured_live;
+    end
+  end
+
   // PENDING CREDITS
   logic pending_clk;
+  logic pending_live;
 
   clock_gate u_pending_gate (
     .clk         (clk),
-    .enable      ((complete & store_pending) | rst),
+    .enable      ((complete & store_pending & (captured_live | pending_live)) | rst),
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
   );
@@ -188,6 +226,14 @@ module residual
       end else begin
         pending_credit[late] <= other_total[late][16:0];
       end
+    end
+  end
+
+  always_ff @(posedge pending_clk) begin
+    if (rst) begin
+      pending_live <= 1'b1;
+    end else begin
+      pending_live <= captured_live;
     end
   end
 
