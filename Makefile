@@ -187,13 +187,13 @@ check-outline: $(FINAL_DB)
 	grep -E '^(Die|Synthesized|FLOORPLAN)' $(BUILD)/check_outline.log
 
 # SIGN-OFF
-# From a clean build to GDS, then the sign-off command and the targets above. Both run to the end,
-# and either failing fails the target.
+# From a clean build to GDS, then the sign-off command, the targets above and the project checks.
+# All run to the end, and any failing fails the target.
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory final
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full; status=$$?; \
-		$(MAKE) --no-print-directory -k targets || status=1; exit $$status
+		$(MAKE) --no-print-directory -k targets checks || status=1; exit $$status
 
 # PICTURES
 images: $(BUILD)/images/placed.png $(BUILD)/images/final.png

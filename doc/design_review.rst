@@ -31,7 +31,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - ``rst_n`` at frame cycle 60 with every valid low: the gates stay closed and the projection banks keep a partial sum for the next event.
      - high
      - Every clock-gate enable is forced on during its domain's reset, and banks and slot sums reset to zero.
-     - bench run ``test=resets``: passes. Four-state run from power-up: ``make four-state-check``
+     - bench run ``test=resets``: passes. Four-state run from power-up with no unknown control output after reset: ``make four-state-check``, passes on the RTL and the synthesized netlist
    * - R5
      - After ``hresetn`` the registers read defaults while the core keeps the old set. A 3 ns ``rst_n`` pulse between two ``hclk`` edges is missed by the bus side, which never resends the set.
      - medium

@@ -172,7 +172,7 @@ Clock tree
 Floorplan
 ---------
 
-The die is a rectangle 1.6 times as wide as it is tall, from the synthesized area at 53% utilization (standard cells and macros over the core), fixed at RTL freeze. The first estimate was 5,500 um2 of cells and 2,889 um2 of SRAM (8 x 16.72 x 21.6), so a core of about 15,830 um2, 159 by 100 um.
+The die is a rectangle 1.6 times as wide as it is tall, from the synthesized area at 53% utilization (standard cells and macros over the core), fixed at RTL freeze. The first estimate was 5,500 um2 of cells and 2,889 um2 of SRAM (8 x 16.72 x 21.6), so a core of about 15,830 um2, 159 by 100 um. Synthesis of the full design gave 9,456 um2 of cells (43,220 cells), so the core is 168.9 by 105.6 um (17,832 um2) and the die 172.4 by 107.8 um (18,579 um2), with the SRAM groups' halos and the rows' margins on each side.
 
 - Lane 0 takes the north half and lane 1 the south half, mirrored about the horizontal centre line. Copies and credits cross at that line through their single register stage.
 - Each lane's four SRAMs stand as a 2 by 2 group at the west end of its half, upright (R0 or MY only, since the M4 pins need horizontal access), with pins facing the lane's logic and a routing channel between the columns. Two stacked SRAMs take 43.2 um of the 50 um half-height, so halos of about 2 um fit with about 4 um to spare, and the platform's default 10 um halo does not.
@@ -208,4 +208,4 @@ Size
    * - neutral scheduler, MET close, control and crossings
      - 5,000
 
-That is about 39,500 cells. The clock tree, hold and repair buffers bring it to about 51,000 placed. OWN_SLOTS (6 to 8, planned 8) moves the link array and residual size most. It is set at the first synthesis to come nearest 50,000 placed cells, and the event period stays 128 cycles across its range.
+That is about 39,500 cells. The clock tree, hold and repair buffers bring it to about 51,000 placed. Synthesis gave 43,220 cells, and the routed layout holds 56,593, about 9,000 of them hold buffers on the scan paths. OWN_SLOTS (6 to 8, planned 8) moves the link array and residual size most. It is set at the first synthesis to come nearest 50,000 placed cells, and the event period stays 128 cycles across its range.

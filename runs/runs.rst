@@ -16,6 +16,8 @@ Run                                     Stage reached    WNS, ps       TNS, ps  
 :doc:`04-first-signoff`, new SDC        sign-off slack   +37.7         0           +3.9       0            0          8,438 (+2,889)
 :doc:`05-reset-bypass-layout`, second   sign-off subset  +36.0         0           +5.0       0            0          8,492 (+2,889)
 :doc:`05-reset-bypass-layout`, third    sign-off subset  +37.3         0           +4.2       0            0          8,426 (+2,889)
+:doc:`06-first-signoff-pass`            sign-off         +37.3         0           +4.2       0            0          8,426 (+2,889)
+:doc:`07-idle-power`                    sign-off         +34.4         0           +8.3       0            0          8,630 (+2,889)
 ======================================  ===============  ============  ==========  =========  ===========  =========  =====================
 
 .. [#] Only the eight paths from the core scan inputs, which the constraints now leave to shift mode.
