@@ -191,3 +191,17 @@ bench-slots:
 	for slots in 6 7; do cat $(BUILD)/bench-own$$slots/obj/*.result 2>/dev/null | sed "s/^/$$slots own slots, /"; done; \
 	if [ $$status -eq 0 ]; then echo "BENCH SLOTS PASS: 6 and 7 own slots"; \
 	else echo "BENCH SLOTS FAIL: log $(BUILD)/bench-slots.log"; exit 1; fi
+
+# TESTBENCH IN FOUR STATES
+# The twelve runs of the testbench on the RTL, from unknown registers.
+bench-four-state: $(addprefix bench-four-state-,$(BENCH_RUNS))
+	@cat $(addprefix $(CHECKS)/bench/,$(addsuffix .result,$(BENCH_RUNS)))
+	@! grep -q FAIL $(addprefix $(CHECKS)/bench/,$(addsuffix .result,$(BENCH_RUNS)))
+
+bench-four-state-%: $(BENCH_BUILD)/files.f
+	@mkdir -p $(CHECKS)/bench
+	@$(POPPY) -f $(BENCH_BUILD)/files.f --top $(BENCH_TOP) $(bench_args_$*) +period_ns=$(BENCH_PERIOD) \
+		> $(CHECKS)/bench/$*.log 2>&1; status=$$?; \
+	last=$$(tail -n 1 $(CHECKS)/bench/$*.log); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(CHECKS)/bench/$*.log; \
+	then echo "$*: pass"; else echo "$*: FAIL (exit $$status, $$last)"; fi > $(CHECKS)/bench/$*.result
