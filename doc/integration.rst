@@ -1,0 +1,114 @@
+punata-met integration notes
+============================
+
+punata-met is delivered as a hardened flat block on ASAP7 for the correlator chip's top level. This note gives what the top needs to place, connect, clock, time, power and test it. What is seen at the ports and registers is in the interface note, and the figures below come from the sign-off run recorded in ``runs/07-idle-power.rst``.
+
+Views
+-----
+
+``make handoff`` writes the views from the final layout into ``build/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the merged layout, with the SRAMs as references to the kit's macro
+   * - LEF
+     - the abstract, with signal pins on their layers and power pins on M9
+   * - Liberty
+     - timing views at the SS, TT and FF corners, each written in a session of its own from constraints without a driving cell on the ports
+   * - netlist
+     - the final Verilog netlist, with the scan ports
+   * - SPEF
+     - parasitics extracted from the final layout for each corner
+   * - SDC
+     - the constraints of the functional and shift modes
+
+Outline and pins
+----------------
+
+- Die 172.413 by 107.758 um, core 168.912 by 105.570 um. The outline is a rectangle and has no keep-out of its own.
+- West edge: ``in_*`` on M5 and above, over the SRAM groups. North edge: ``pu_*`` over the neutral scheduler. East edge: ``met_*``. South edge: the AHB-Lite port, ``rst_n``, the scan ports, ``clk`` at the middle and ``hclk``.
+- Signals use M1 to M7. M8 and M9 carry only the power grid, and the block's VDD and VSS pins are straps on M9.
+
+Clocks
+------
+
+- ``clk`` runs at 941 ps and ``hclk`` at 4 ns, asynchronous to each other. In the shift mode both run at 10 ns.
+- The clock tree is inside the block. Insertion delay from the ``clk`` pin to the last register is 295.7 ps at SS and 187.0 ps at FF. The port registers see ``clk`` at 228 ps on average at SS (209 to 246 ps) and 148 ps at FF.
+- Port budgets count from that mean arrival. The top must therefore launch and capture against the block's mean port-register arrival, as the Liberty views do, and not against the clock pin.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``in_*``
+     - ``clk``
+     - 424 ps
+     -
+   * - ``pu_*``
+     - ``clk``
+     - 612 ps
+     - 612 ps
+   * - ``met_*``
+     - ``clk``
+     -
+     - 376 ps
+   * - AHB-Lite
+     - ``hclk``
+     - 2.0 ns
+     - 2.0 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (chains 0 to 7), ``hclk`` (chain 8)
+     - 2.0 ns
+     - 2.0 ns
+
+Minimum delays are 0. Every port is timed with a BUFx2_ASAP7_75t_R driver and a 5 fF load. ``rst_n`` is asynchronous and bounded by set_max_delay. ``scan_en`` and ``test_mode`` are static in functional use.
+
+Resets and start-up
+-------------------
+
+- ``rst_n`` must be low for at least two ``clk`` cycles with ``clk`` running. ``hresetn`` is synchronous to ``hclk``.
+- Each reset may be applied alone. After ``rst_n`` the bus side sends its configuration set again, and the block accepts frames from 128 ``clk`` cycles after ``rst_n`` rises at the latest. An earlier ``in_start`` is ignored and counted in OVERRUN.
+- The registers need no programming before the first frame. The reset set enables both lanes with windows of 32 codes.
+
+Scan
+----
+
+Full scan with nine chains, stitched by placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - length
+   * - 0 to 7
+     - ``clk``
+     - 1,382 or 1,383 flops
+   * - 8
+     - ``hclk``
+     - 156 flops
+
+``scan_en`` selects shift, and ``test_mode`` takes the core reset straight from ``rst_n`` for capture. The scan flops of ASAP7 have only an inverted output, so every stage of a chain inverts the shifted data. ``make scan-check`` shifts patterns through every chain of the final netlist.
+
+Power
+-----
+
+- VDD and VSS enter on the M9 straps. The block's own static drop is 1.70% on VDD and 1.86% on VSS with every M9 pin taken as an ideal source and 1.5 mW in each SRAM. The top's drop to those pins adds to it, so the chip budget must leave the top what remains of its per-rail limit after the block's share.
+- Power on the sustained workload at TT is 54.4 mW, of which 36.0 mW are the SRAMs as the sign-off takes them.
+- Standard-cell power at idle is 32.8% of full load and at quarter occupancy 53.3%, against targets of 15% and 45%. These are open.
+
+Caveats
+-------
+
+- The SRAM model is typical-only. Every path and power figure that touches an SRAM is an estimate, and the constraints derate the macro by 10%.
+- The block was signed off flat. A top that reads its Liberty views should add the margin that flat timing of a hierarchy can show (a few picoseconds of hold at the block boundary).
