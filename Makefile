@@ -120,6 +120,71 @@ $(BUILD)/$(DESIGN_NAME)_final.def: $(RESULTS)/6_final.odb flow/write_def.tcl
 $(BUILD)/$(DESIGN_NAME)_final.v: $(RESULTS)/6_final.odb
 	cp $(RESULTS)/6_final.v $@
 
+# HAND-OFF VIEWS
+# The block's views for chip integration, in build/handoff. They are made from the final database
+# alone, and if it is missing the target stops instead of starting a layout run.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_SOURCES = $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef .v _func.sdc _shift.sdc \
+	$(foreach corner,SS TT FF,_$(corner).lib _$(corner).spef))
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	@for view in $^; do test -s $$view || { echo "Hand-off view $$view is missing or empty"; exit 1; }; done
+	@ls -l $^
+
+define check_view
+	@test -s $(1) || { echo "Hand-off view $(1) is missing or empty"; rm -f $(1); exit 1; }
+endef
+
+# The views follow the checksum of the final results. The results are no prerequisite, so that their
+# rules never run from here.
+$(STAMPS)/handoff.sum: FORCE
+	@for file in $(HANDOFF_SOURCES); do \
+		test -s $$file || { echo "$$file is missing, run make final first"; exit 1; }; done
+	@mkdir -p $(@D)
+	@new=$@.$$$$; sha256sum $(HANDOFF_SOURCES) > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
+
+$(HANDOFF)/$(DESIGN_NAME).gds: $(STAMPS)/handoff.sum
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.gds $@
+	$(call check_view,$@)
+
+$(HANDOFF)/$(DESIGN_NAME).v: $(STAMPS)/handoff.sum
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.v $@
+	$(call check_view,$@)
+
+$(HANDOFF)/$(DESIGN_NAME).lef: $(STAMPS)/handoff.sum flow/handoff_lef.tcl
+	@mkdir -p $(@D) $(BUILD)/logs
+	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_LEF=$@ \
+		$(call run_layout_script,flow/handoff_lef.tcl,$(BUILD)/logs/handoff_lef.log)
+	$(call check_view,$@)
+
+# Timing views are written without the input driving cells, which write_timing_model would count
+# into every arc.
+$(BUILD)/$(DESIGN_NAME)_views.sdc: $(SDC_FILE)
+	sed '/set_driving_cell/d' $< > $@
+
+# Extraction and timing view of one corner, in a session of its own. With several corners loaded,
+# every view gets the slow clock-to-output.
+$(HANDOFF)/$(DESIGN_NAME)_%.lib $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(STAMPS)/handoff.sum \
+		$(BUILD)/$(DESIGN_NAME)_views.sdc flow/handoff.tcl
+	@mkdir -p $(@D) $(BUILD)/logs
+	LAYOUT_DB=$(RESULTS)/6_final.odb HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) \
+		HANDOFF_SDC=$(BUILD)/$(DESIGN_NAME)_views.sdc \
+		$(call run_layout_script,flow/handoff.tcl,$(BUILD)/logs/handoff_$*.log)
+	$(call check_view,$(HANDOFF)/$(DESIGN_NAME)_$*.lib)
+	$(call check_view,$(HANDOFF)/$(DESIGN_NAME)_$*.spef)
+
+# Each mode's constraints as the timer reads them, written at the slow corner with the test inputs held.
+$(HANDOFF)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc $(HANDOFF)/$(DESIGN_NAME)_SS.spef \
+		flow/handoff_sdc.tcl
+	@mkdir -p $(BUILD)/logs
+	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_SPEF=$(HANDOFF)/$(DESIGN_NAME)_SS.spef SIGNOFF_MODE=$* LAYOUT_SDC=$@ \
+		$(call run_layout_script,flow/handoff_sdc.tcl,$(BUILD)/logs/handoff_$*_sdc.log)
+	$(call check_view,$@)
+
 # CHECKS
 # The floorplan and scan targets on the placed design, and what the flow through global placement
 # must never leave: unconstrained endpoints, constraints that match nothing, illegal SRAMs and
