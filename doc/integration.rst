@@ -111,4 +111,7 @@ Caveats
 -------
 
 - The SRAM model is typical-only. Every path and power figure that touches an SRAM is an estimate, and the constraints derate the macro by 10%.
+- The mode SDCs name an internal register pin as the ``-reference_pin`` of the port budgets. They serve flat timing with the netlist and SPEF, while the Liberty views already contain the budgets' reference.
+- The Liberty views are written with an ideal driver on the inputs, so some inputs carry a small hold requirement that the sign-off driver (BUFx2_ASAP7_75t_R) covers inside the block. In the SS view, ``in_clu1_data[32]`` asks for 11.5 ps.
+- In shift mode the kit's clock-gate view stops the clock when its test enable is held at 1 by case analysis. A top that times the shift mode with the kit's libraries must drop that condition, as the sign-off timing does.
 - The block was signed off flat. A top that reads its Liberty views should add the margin that flat timing of a hierarchy can show (a few picoseconds of hold at the block boundary).
