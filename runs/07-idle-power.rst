@@ -45,6 +45,8 @@ The layout was rebuilt and signed off again (SIGNOFF PASS, 27 checks, commit 343
 
 The clock network now carries 58% of the idle power, and on its own it is 19% of full load, above the idle limit of 15%. The gates are all at the leaves, so the trunk, the H-tree and the roughly 1,450 clock buffers between the taps and the 270 gates toggle in every cycle, busy or not. The 601 flops that no gate holds (the port registers and the frame counters) add the rest of the idle flop power. Both limits therefore need gating higher in the tree: unit-level gates whose enable is the OR of their leaf gates' enables, placed at the taps, so that the tree below them stops when a whole unit is idle. That change touches the RTL of the link arrays, residuals, scheduler and projection units and the clock-tree hooks, and is the next work. The RTL is not frozen until it is done.
 
+Gating alone will not reach the idle limit. At SS the standard cells leak 0.84 mW at idle (4.9% of full load), and the 601 flops that no gate may hold (the port registers, which the plan keeps ungated for the port-register skew, and the frame counters) draw about 1.0 mW of clock power in every cycle (5.8%). With the tree that feeds them, that floor is about 13% before any other logic runs. The further steps are therefore, in order: unit-level gates high in the tree, threshold-voltage swaps by slack on the routed layout to cut leakage (the flops are all LVT today), and a reviewed change of the plan for the port registers if those two leave the idle ratio above 15%.
+
 Sign-off figures of the rebuilt layout (commit 343e76b):
 
 - Setup slack +34.4 ps at SS, +156.7 at TT, +196.7 at FF (functional), +7.39 ns in shift mode. Hold +26.3, +18.1 and +8.3 ps.
