@@ -4,6 +4,7 @@ module frame_control
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // WEST PORT
   input  logic        in_start,
@@ -81,15 +82,22 @@ module frame_control
   end
 
   // FRAME SET AND TAG
-  // Plain enables rather than clock gates, because this unit has no scan_en for a gate's test enable.
   config_t     frame_config;
   logic [11:0] frame_tag;
+  logic        frame_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (accept | rst),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
     if (rst) begin
       frame_config <= CONFIG_RESET;
       frame_tag <= '0;
-    end else if (accept) begin
+    end else begin
       frame_config <= core_config;
       frame_tag <= tag_register;
     end
@@ -112,12 +120,21 @@ module frame_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic process_clk;
+
+  clock_gate u_process_gate (
+    .clk         (clk),
+    .enable      (frame_end | rst),
+    .test_enable (scan_en),
+    .gated_clk   (process_clk)
+  );
+
+  always_ff @(posedge process_clk) begin
     if (rst) begin
       process_parity <= 1'b0;
       process_config <= CONFIG_RESET;
       process_tag <= '0;
-    end else if (frame_end) begin
+    end else begin
       process_parity <= frame_parity;
       process_config <= frame_config;
       process_tag <= frame_tag;

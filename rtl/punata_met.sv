@@ -112,6 +112,7 @@ module punata_met
   frame_control u_frame_control (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .in_start       (in_start),
     .in_tag         (in_tag),
     .config_loaded  (config_loaded),
