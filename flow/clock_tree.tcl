@@ -15,10 +15,13 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK GATES
-# Synthesis leaves the gates in RVT. They move to SLVT, as the clock buffers are.
+# Placement repair sizes the gates up to drive their whole register load, which the tree builder
+# takes over. Every gate goes back to the smallest size, in SLVT as the clock buffers are, so that
+# the taps drive small clock pins.
+set gate_master [$db findMaster ICGx1_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
-  if {[regsub {^(ICGx[0-9a-z]+_ASAP7_75t_)R$} [[$inst getMaster] getName] {\1SL} faster]} {
-    $inst swapMaster [$db findMaster $faster]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
   }
 }
 
@@ -37,10 +40,13 @@ foreach inst [$block getInsts] {
 
 # A clock buffer at a place, driven by a net, driving a new net of the given name.
 set ::clock_buffer_master [$db findMaster BUFx12f_ASAP7_75t_SL]
-proc clock_buffer {name x y input} {
+proc clock_buffer {name x y input {master ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set inst [odb::dbInst_create $block $::clock_buffer_master ${name}_buffer]
+  if {$master eq ""} {
+    set master $::clock_buffer_master
+  }
+  set inst [odb::dbInst_create $block $master ${name}_buffer]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
@@ -49,6 +55,83 @@ proc clock_buffer {name x y input} {
   [$inst findITerm Y] connect $output
   return $output
 }
+
+# GATE CLONES
+# A gate whose registers spread over more than 100 um (half the perimeter of their box) gets a clone
+# in each further tile that holds at least eight of them, so that no gated branch has to cross the
+# die. The clones share the gate's enables. Each clone's clock pin runs in every cycle, so smaller
+# branches are left whole.
+set ::clock_grid [list $west $south [expr {($east - $west) / $::env(CLOCK_TAPS_X)}] \
+  [expr {($north - $south) / $::env(CLOCK_TAPS_Y)}] $dbu]
+proc tile_of {inst} {
+  lassign $::clock_grid west south tile_width tile_height dbu
+  set box [$inst getBBox]
+  set column [expr {min($::env(CLOCK_TAPS_X) - 1, max(0, int(([$box xCenter] / double($dbu) - $west) / $tile_width)))}]
+  set row [expr {min($::env(CLOCK_TAPS_Y) - 1, max(0, int(([$box yCenter] / double($dbu) - $south) / $tile_height)))}]
+  return ${column}_$row
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+set clones 0
+foreach iterm [$clock_net getITerms] {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set by_tile {}
+  set xs {}
+  set ys {}
+  foreach load [$gated getITerms] {
+    if {[$load isInputSignal]} {
+      dict lappend by_tile [tile_of [$load getInst]] $load
+      lappend xs [[[$load getInst] getBBox] xCenter]
+      lappend ys [[[$load getInst] getBBox] yCenter]
+    }
+  }
+  if {[dict size $by_tile] < 2} {
+    continue
+  }
+  set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$spread <= 100.0} {
+    continue
+  }
+  set home ""
+  set most 0
+  dict for {tile loads} $by_tile {
+    if {[llength $loads] > $most} {
+      set home $tile
+      set most [llength $loads]
+    }
+  }
+  dict for {tile loads} $by_tile {
+    if {$tile eq $home || [llength $loads] < 8} {
+      continue
+    }
+    set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$tile]
+    set x 0
+    set y 0
+    foreach load $loads {
+      set box [[$load getInst] getBBox]
+      incr x [$box xCenter]
+      incr y [$box yCenter]
+    }
+    $clone setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    $clone setPlacementStatus PLACED
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set output [odb::dbNet_create $block [$gated getName]_$tile]
+    $output setSigType CLOCK
+    [$clone findITerm GCLK] connect $output
+    foreach load $loads {
+      $load disconnect
+      $load connect $output
+    }
+    incr clones
+  }
+}
+puts "Gate clones: $clones"
 
 # TRUNK
 # A buffer at the pin in the middle of the south edge drives the trunk up to the centre of the
@@ -90,23 +173,86 @@ while {[lindex $tiles 0 5] < $columns || [lindex $tiles 0 6] < $rows} {
 }
 
 # SINKS TO TAPS
-# Every clock gate and ungated flop joins the tap of its tile. Sinks west of the cell area go to
-# the western taps.
-set tile_width [expr {($east - $west) / $columns}]
-set tile_height [expr {($north - $south) / $rows}]
+# Clock gates hang on the tap of their tile through one small buffer, so that no balancing buffer
+# above a gate runs while the gate is closed. The ungated flops of a tile get a buffer of their own
+# at their centre, and the builder fills in below it. Sinks west of the cell area go to the western
+# taps.
 set taps {}
 foreach tile $tiles {
   lassign $tile net x y
-  dict set taps [expr {int(($x - $west) / $tile_width)}],[expr {int(($y - $south) / $tile_height)}] $net
+  lassign $::clock_grid west south tile_width tile_height
+  dict set taps [expr {int(($x - $west) / $tile_width)}]_[expr {int(($y - $south) / $tile_height)}] $net
 }
+set gates {}
+set ungated {}
 foreach iterm $sinks {
-  set box [[$iterm getInst] getBBox]
-  set column [expr {min($columns - 1, max(0, int(([$box xCenter] / double($dbu) - $west) / $tile_width)))}]
-  set row [expr {min($rows - 1, max(0, int(([$box yCenter] / double($dbu) - $south) / $tile_height)))}]
   $iterm disconnect
-  $iterm connect [dict get $taps $column,$row]
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    dict lappend gates [tile_of [$iterm getInst]] $iterm
+  } else {
+    dict lappend ungated [tile_of [$iterm getInst]] $iterm
+  }
 }
-puts "Clock taps: [dict size $taps], [llength $sinks] sinks, $level levels below the trunk"
+
+# GATE GROUPS
+# A tap loaded with all the gates of its tile gives them a slow edge. The gates of a tile are split
+# in halves across the longer side until at most ten are left, and each group gets a small buffer at
+# its centre.
+proc sink_centre {iterms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + [$box xCenter] / double($dbu)}]
+    set y [expr {$y + [$box yCenter] / double($dbu)}]
+  }
+  list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+proc gate_groups {iterms} {
+  if {[llength $iterms] <= 10} {
+    return [list $iterms]
+  }
+  set points [lmap iterm $iterms { list $iterm [[[$iterm getInst] getBBox] xCenter] [[[$iterm getInst] getBBox] yCenter] }]
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $across $points] { lindex $point 0 }]
+  set half [expr {[llength $sorted] / 2}]
+  concat [gate_groups [lrange $sorted 0 $half-1]] [gate_groups [lrange $sorted $half end]]
+}
+
+set group_master [$db findMaster BUFx6f_ASAP7_75t_SL]
+set group_count 0
+set gate_count 0
+dict for {tile iterms} $gates {
+  set index 0
+  foreach group [gate_groups $iterms] {
+    lassign [sink_centre $group] x y
+    set net [clock_buffer clock_gates_${tile}_$index $x $y [dict get $taps $tile] $group_master]
+    foreach iterm $group {
+      $iterm connect $net
+    }
+    lappend hand_built $net
+    incr index
+    incr group_count
+    incr gate_count [llength $group]
+  }
+}
+
+# UNGATED FLOPS
+set ungated_master [$db findMaster BUFx4_ASAP7_75t_SL]
+set ungated_nets {}
+dict for {tile iterms} $ungated {
+  lassign [sink_centre $iterms] x y
+  set net [clock_buffer clock_ungated_$tile $x $y [dict get $taps $tile] $ungated_master]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  lappend ungated_nets $net
+}
+puts "Clock taps: [dict size $taps], $gate_count gates in $group_count groups, [llength $sinks] sinks, $level levels below the trunk"
 
 # FABRIC CLOCK
 set bus_net [[$block findBTerm hclk] getNet]
@@ -119,10 +265,10 @@ foreach iterm $bus_sinks {
 }
 lappend hand_built $bus_net $bus_trunk
 
-# The hand-built buffers and the nets between them stay as they are. The builder then fills in
-# below the taps and behind the clock gates, and balances all of it from the port. The tap nets are
-# left open for it.
-foreach net $hand_built {
+# The hand-built buffers and the nets down to the gates stay as they are. The builder then fills
+# in behind the gates and below the buffers of the ungated flops, and balances all of it from the
+# port.
+foreach net [concat $hand_built $ungated_nets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       [$iterm getInst] setDoNotTouch 1
@@ -130,7 +276,7 @@ foreach net $hand_built {
   }
 }
 foreach net $hand_built {
-  if {$net ni [dict values $taps] && $net ne $bus_trunk} {
+  if {$net ne $bus_trunk} {
     $net setDoNotTouch 1
   }
 }

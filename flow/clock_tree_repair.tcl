@@ -73,25 +73,12 @@ foreach name $::sram_clock_pins {
 }
 detailed_placement
 
-# TAP BALANCE
-# The builder balances the tree below each tap on its own, so taps with few sinks come out up to
-# 60 ps early. Delay buffers right behind the early taps bring the middle of each tap's arrivals
-# to that of the latest tap.
-set taps {}
-foreach net [$block getNets] {
-  if {[string match clock_h* [$net getName]] && ![$net isDoNotTouch]} {
-    dict set taps [$net getName] {}
-  }
-}
-set net_taps {}
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set path {}
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL" && ![dict exists $taps [$net getName]] && ![dict exists $net_taps [$net getName]]} {
-    lappend path [$net getName]
+# BRANCH BALANCE
+# The builder balances each branch below a gate or an ungated buffer on its own, so branches with
+# few registers come out early. Delay buffers go in at the head of each early branch, below its gate,
+# where they run only while the gate is open.
+proc branch_head {net} {
+  while {$net ne "NULL"} {
     set driver NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -99,60 +86,93 @@ foreach inst [$block getInsts] {
       }
     }
     if {$driver eq "NULL"} {
-      set net NULL
-    } elseif {[string match ICG* [[$driver getMaster] getName]]} {
-      set net [[$driver findITerm CLK] getNet]
-    } else {
-      set net [[$driver findITerm A] getNet]
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]] || [string match clock_ungated_* [$driver getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set branches {}
+set net_heads {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {![dict exists $net_heads [$net getName]]} {
+    dict set net_heads [$net getName] [branch_head $net]
+  }
+  set head [dict get $net_heads [$net getName]]
+  if {$head ne "" && ![dict exists $branches $head]} {
+    set above [[[$block findInst $head] findITerm [expr {[string match ICG* [[[$block findInst $head] getMaster] getName]] ? "CLK" : "A"}]] getNet]
+    if {[clock_head $above] ne "clk"} {
+      dict set net_heads [$net getName] ""
+      continue
     }
   }
-  set tap ""
-  if {$net ne "NULL"} {
-    set tap [expr {[dict exists $taps [$net getName]] ? [$net getName] : [dict get $net_taps [$net getName]]}]
-  }
-  foreach name $path {
-    dict set net_taps $name $tap
-  }
-  if {$tap ne ""} {
-    dict lappend taps $tap [get_pins [get_full_name [get_cells [$inst getName]]]/CLK]
+  if {$head ne ""} {
+    dict lappend branches $head [get_pins [get_full_name [get_cells [$inst getName]]]/CLK]
   }
 }
 
-# The middle of the late arrivals of a tap's registers.
+# The middle of the late arrivals of a branch's registers.
 proc arrival_middle {pins} {
   set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
   expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}
 }
 
+# The target is the ninth decile of the middle arrivals. The few branches above it stay late, so that
+# they do not set the insertion delay of the whole tree.
 estimate_parasitics -placement
-set target [tcl::mathfunc::max {*}[lmap {tap pins} $taps { arrival_middle $pins }]]
+set middles [dict map {head pins} $branches { arrival_middle $pins }]
+set sorted [lsort -real [dict values $middles]]
+set target [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+puts [format "Branch balance: %d branches, middle arrivals %.1f to %.1f ps, target %.1f" [dict size $branches] \
+  [lindex $sorted 0] [lindex $sorted end] $target]
+puts "Branch balance: deciles [lmap step {0 1 2 3 4 5 6 7 8 9 10} { format %.0f [lindex $sorted [expr {int($step * ([llength $sorted] - 1) / 10)}]] }]"
 
-# The first buffer takes over the tap's load, and each later one goes in ahead of the last.
-set delays {}
-dict for {tap pins} $taps {
-  set middle [arrival_middle $pins]
-  set before $middle
-  set loads {}
-  foreach iterm [[$block findNet $tap] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [get_pins [get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
+# Each round puts one buffer ahead of every branch that is still early: the first takes over the
+# branch's load, and each later one goes in ahead of the last. The later ones are RVT, which leaks
+# far less than SLVT and gives more delay a stage.
+set heads {}
+dict for {head middle} $middles {
+  if {$target - $middle > 6.0} {
+    set output [[[$block findInst $head] findITerm [expr {[string match ICG* [[[$block findInst $head] getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
+      }
     }
+    dict set heads $head $loads
   }
-  set cell BUFx12f_ASAP7_75t_SL
-  for {set step 0} {$step < 8 && $target - $middle > 6.0} {incr step} {
+}
+set delays {}
+set cell BUFx4_ASAP7_75t_SL
+for {set step 0} {$step < 8 && [dict size $heads]} {incr step} {
+  dict for {head loads} $heads {
     set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name clock_delay -net_name clock_delay]
     lappend delays $buffer
-    set loads [get_pins [get_full_name $buffer]/A]
-    set cell BUFx2_ASAP7_75t_SL
-    estimate_parasitics -placement
-    set middle [arrival_middle $pins]
+    dict set heads $head [get_pins [get_full_name $buffer]/A]
   }
-  puts [format "%s: %d registers, middle arrival %.1f ps, now %.1f" $tap [llength $pins] $before $middle]
+  set cell BUFx2_ASAP7_75t_R
+  estimate_parasitics -placement
+  dict for {head loads} $heads {
+    if {$target - [arrival_middle [dict get $branches $head]] <= 6.0} {
+      dict unset heads $head
+    }
+  }
 }
 foreach buffer $delays {
   set_dont_touch $buffer
 }
-puts "Tap balance: [llength $delays] delay buffers towards [format %.1f $target] ps"
+set middles [dict map {head pins} $branches { arrival_middle $pins }]
+puts [format "Branch balance: %d delay buffers, middle arrivals now %.1f to %.1f ps" [llength $delays] \
+  [tcl::mathfunc::min {*}[dict values $middles]] [tcl::mathfunc::max {*}[dict values $middles]]]
 detailed_placement
 
 # PORT BUDGETS

@@ -75,5 +75,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # LAYOUT CELLS
-# DFFHQx4 has no scan twin, and the small cells crowd the pins.
-export LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASR*
+# DFFHQx4 has no scan twin, and the small cells crowd the pins. The DC clock gates have 5.9 fF on
+# the clock pin against 2.2 fF for the others, and that pin toggles while the gate is closed.
+export LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASR* ICGx*DC_*
