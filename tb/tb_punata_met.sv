@@ -585,6 +585,8 @@ module tb_punata_met;
       fail("met_valid or pu_neutral_valid is unknown");
     if ($isunknown({met_x, met_y, met_sum, met_tag}))
       fail("MET word outputs are unknown");
+    if (pu_neutral_valid !== 1'b1 && pu_neutral_data !== '0)
+      fail($sformatf("pu_neutral_data %h with pu_neutral_valid low", pu_neutral_data));
 
     if (c == output_reset_from) begin
       held_x   = '0;
