@@ -3,6 +3,8 @@ punata-met design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. The last column names the testbench run or flow run that covers the finding, with its latest result.
 
+The plan was changed once since, when the power runs called for gating the port data registers (R11). The change was reviewed in the same way, by a reviewer who had only the requirements, the plan and the change, and rows R13 to R15 are its findings.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -65,10 +67,25 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R11
      - One clock-gate stage is 37 to 57 ps at SS, and sign-off holds port registers within 30 ps of their mean arrival.
      - medium
-     - Every ``clk`` port register is a plain ungated flop, and the MET word is held by a feedback multiplexer.
-     - runs/05: port registers within 17.7 ps of their mean at SS and 9.7 ps at FF in the sign-off clocks check
+     - Every ``clk`` port register is a plain flop with nothing between it and its pin. At first they were all ungated. Since run 08 the data registers sit behind gates, and the tree brings gated and ungated branches to one arrival by delay buffers below the gates.
+     - runs/05: port registers within 17.7 ps of their mean at SS. runs/08: within 16.0 ps at SS in the sign-off clocks check, with the data registers gated
    * - R12
      - The 17 by 12 signed multiply takes about 1,010 ps in RVT and 750 ps in LVT at SS, and the 16 by 9 multiply 900 and 670 ps.
      - medium
      - Two stages for each multiply in all three projection units, with the table lookup in parallel, for a latency of 176 cycles.
      - trial placement (runs/01): projection stages at +19 to +22 ps, the worst paths of the design; routed setup slack +37 ps at SS
+   * - R13
+     - The weight register's gate enabled by ``pu_weight_valid``: the gate sees the clock at about 137 ps and needs 37 to 46 ps of enable setup at SS, which leaves about 141 ps from the pin to the gate, against 254 ps from the pin to the register. A power path takes about 110 ps of the north ports' 329 ps.
+     - medium
+     - The weight register's gate takes its enable from the last stage of the scheduler's delay line, which loads the due flag at the same edge. The weight is read only with that flag, and no north pin reaches a gate.
+     - bench, all twelve runs: pass. Sign-off slack on the layout of run 08: +45.0 ps at SS
+   * - R14
+     - The neutral word's clear taken from ``pu_neutral_valid`` puts a second load on a north output register, whose path has about 151 ps to spare at SS.
+     - low
+     - The clear comes from the first stage of the delay line, which holds the same bit.
+     - bench, all twelve runs: pass, with the check that ``pu_neutral_data`` is zero whenever ``pu_neutral_valid`` is low (seen to fail on RTL that leaves the word on the port)
+   * - R15
+     - The change alone cannot meet either power limit. At most 0.71 mW of idle power leaves (the 327 registers, the buffers that feed only them, and the lane logic behind the west data registers), for at best 23.2% at idle and 45.5% at quarter occupancy.
+     - medium
+     - The power ratios stay in ``signoff/pending`` with the measured figures, and leakage is recovered on the routed layout by moving cells with slack to spare to a higher threshold voltage.
+     - ``make power-check`` on the layout of run 08: 22.9% at idle and 46.4% at quarter occupancy

@@ -32,9 +32,20 @@ module frame_control
   // PORT REGISTERS
   logic        start_register;
   logic [11:0] tag_register;
+  logic        tag_clk;
+
+  clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (in_start | rst),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
 
   always_ff @(posedge clk) begin
     start_register <= in_start;
+  end
+
+  always_ff @(posedge tag_clk) begin
     tag_register <= in_tag;
   end
 

@@ -94,8 +94,30 @@ module ingest
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The data registers load only with their valid, so that words on an idle port do not toggle
+  // the lane. The pin still goes straight to the register.
+  logic port_track_clk;
+  logic port_cluster_clk;
+
+  clock_gate u_port_track_gate (
+    .clk         (clk),
+    .enable      (trk_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (port_track_clk)
+  );
+
+  clock_gate u_port_cluster_gate (
+    .clk         (clk),
+    .enable      (clu_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (port_cluster_clk)
+  );
+
+  always_ff @(posedge port_track_clk) begin
     port_track_data <= trk_data[44:0];
+  end
+
+  always_ff @(posedge port_cluster_clk) begin
     port_cluster_data <= clu_data[35:0];
   end
 

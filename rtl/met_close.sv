@@ -90,40 +90,35 @@ module met_close (
   end
 
   // EAST PORT
-  // The word is held by a multiplexer rather than a clock gate, to keep the port registers on the
-  // ungated clock.
-  logic [31:0] next_x;
-  logic [31:0] next_y;
-  logic [31:0] next_sum;
-  logic [11:0] next_tag;
+  // The word registers load only with a new word and hold it behind their gate.
+  logic met_clk;
 
-  always_comb begin
-    if (sum_valid) begin
-      next_x = charged_x + neutral_x;
-      next_y = charged_y + neutral_y;
-      next_sum = charged_sum + neutral_sum;
-      next_tag = sum_tag;
-    end else begin
-      next_x = met_x;
-      next_y = met_y;
-      next_sum = met_sum;
-      next_tag = met_tag;
-    end
-  end
+  clock_gate u_met_gate (
+    .clk         (clk),
+    .enable      (sum_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (met_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
       met_valid <= 1'b0;
+    end else begin
+      met_valid <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge met_clk) begin
+    if (rst) begin
       met_x <= '0;
       met_y <= '0;
       met_sum <= '0;
       met_tag <= '0;
     end else begin
-      met_valid <= sum_valid;
-      met_x <= next_x;
-      met_y <= next_y;
-      met_sum <= next_sum;
-      met_tag <= next_tag;
+      met_x <= charged_x + neutral_x;
+      met_y <= charged_y + neutral_y;
+      met_sum <= charged_sum + neutral_sum;
+      met_tag <= sum_tag;
     end
   end
 

@@ -303,16 +303,34 @@ module neutral_scheduler
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !window_load || window_remaining <= COUNT_W'(1));
 
   // NEUTRAL PORT
-  logic head_due;
+  logic                  head_due;
+  logic [WEIGHT_DELAY:0] line_valid;
 
   assign head_due = window_remaining != '0 && park_live[0] && park_word[0][15:0] > window_threshold;
+
+  // The data register loads a due word and clears in the cycle after it. The first stage of the
+  // delay line stands in for the valid register, which drives only its pin.
+  logic neutral_port_clk;
+
+  clock_gate u_neutral_port_gate (
+    .clk         (clk),
+    .enable      (head_due | line_valid[0] | rst),
+    .test_enable (scan_en),
+    .gated_clk   (neutral_port_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pu_neutral_valid <= 1'b0;
-      pu_neutral_data <= '0;
     end else begin
       pu_neutral_valid <= head_due;
+    end
+  end
+
+  always_ff @(posedge neutral_port_clk) begin
+    if (rst) begin
+      pu_neutral_data <= '0;
+    end else begin
       pu_neutral_data <= head_due ? park_word[0] : 36'd0;
     end
   end
@@ -320,7 +338,6 @@ module neutral_scheduler
   // DELAY LINE TO THE WEIGHTS
   // The line starts beside the port register rather than behind it, so that the port register drives
   // only its pin. Stage s holds a neutral s cycles after it was sent.
-  logic [WEIGHT_DELAY:0]       line_valid;
   logic [WEIGHT_DELAY:0]       line_parity;
   logic [WEIGHT_DELAY:0][15:0] line_pt;
   logic [WEIGHT_DELAY:0][7:0]  line_index;
@@ -377,8 +394,23 @@ module neutral_scheduler
   logic       weight_port_valid;
   logic [8:0] weight_port;
 
+  // The weight loads only in the cycle that a neutral falls due, when it is the one read. The gate
+  // takes its enable from the delay line rather than the valid pin, so that the pin's short budget
+  // gains no path.
+  logic weight_port_clk;
+
+  clock_gate u_weight_port_gate (
+    .clk         (clk),
+    .enable      (line_valid[WEIGHT_DELAY] | rst),
+    .test_enable (scan_en),
+    .gated_clk   (weight_port_clk)
+  );
+
   always_ff @(posedge clk) begin
     weight_port_valid <= pu_weight_valid;
+  end
+
+  always_ff @(posedge weight_port_clk) begin
     weight_port <= pu_weight;
   end
 
