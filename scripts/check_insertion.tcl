@@ -24,10 +24,14 @@ if {![llength $latencies]} {
 set insertion [tcl::mathfunc::max {*}$latencies]
 
 # PORT REGISTERS
-# Their arrivals are only reported here. Sign-off holds them to their mean.
+# Their arrivals are only reported here. Sign-off holds them to their mean. The clock gates that
+# input valids enable are endpoints too, but not port registers.
 set registers {}
 foreach pin [get_fanout -from [get_ports {in_* pu_weight*}] -endpoints_only] {
-  lappend registers [get_cells -of_objects $pin]
+  set cell [get_cells -of_objects $pin]
+  if {![string match ICG* [get_property $cell ref_name]]} {
+    lappend registers $cell
+  }
 }
 foreach pin [get_fanin -to [get_ports {met_* pu_neutral*}] -startpoints_only] {
   lappend registers [get_cells -of_objects $pin]
