@@ -58,7 +58,7 @@ $(STAMPS)/global-route.sum: $(RESULTS)/4_cts.odb FORCE
 $(STAMPS)/route.sum: $(RESULTS)/5_1_grt.odb FORCE
 	$(call checksum,MAX_ROUTING_LAYER)
 
-$(STAMPS)/final.sum: $(RESULTS)/5_route.odb FORCE
+$(STAMPS)/final.sum: $(RESULTS)/5_route.odb flow/leakage_recovery.tcl FORCE
 	$(call checksum)
 
 # SYNTHESIS

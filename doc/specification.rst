@@ -187,6 +187,7 @@ Power
 - Three workloads give the power figures, all at the sustained period of 128 cycles per event: full occupancy, quarter occupancy (4 tracks and 2 clusters per region) and idle (empty frames). Standard-cell power at idle must be at most 15% of full load, and at quarter occupancy at most 45%. The SRAMs are left out of these ratios and counted at 1.5 mW each for IR drop.
 - At least 85% of the flops sit behind clock gates. Gating is fine-grained and driven by valid signals, and multiplier and distance inputs come from enabled registers, so an idle frame stops the datapath clocks and its operands.
 - At most 28% of the cells are SLVT, kept for the clock tree and for paths that need it after placement.
+- Leakage is recovered on the routed layout. Logic cells and flops with setup slack to spare move from SLVT to LVT and from LVT to RVT, in batches from the most slack down, as long as the flow's timer keeps 10 ps of setup slack at the slow corner and 5 ps of hold at the fast one. The flavours share footprint and pins, so the wiring stays as it is. Clock cells, gates and SRAMs are left alone.
 - The grid feeds every rail from M9 block pins through M8, M7, M6 and M5 straps to the M1 and M2 rails. The static drop must stay within 2% per rail.
 
 Size

@@ -74,6 +74,11 @@ export HOLD_SLACK_MARGIN = 15
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# FINAL REPORT
+# Cells with slack to spare move to a higher threshold voltage on the routed database, to cut
+# leakage. The flavours share footprint and pins, so the wiring stays as it is.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/leakage_recovery.tcl
+
 # LAYOUT CELLS
 # DFFHQx4 has no scan twin, and the small cells crowd the pins. The DC clock gates have 5.9 fF on
 # the clock pin against 2.2 fF for the others, and that pin toggles while the gate is closed.
