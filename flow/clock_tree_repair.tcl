@@ -181,6 +181,11 @@ set ::clock_tree_built 1
 source $::env(TIMING_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The mean arrival is estimated here, before routing. After extraction it came out up to 14 ps
+# earlier at FF, which left the west inputs' hold at +0.1 ps in sign-off. The flow repairs the input
+# ports' hold as if their data could come 15 ps early. Sign-off reads the constraints alone.
+set_input_delay {*}$core_clock -min -15 [concat $west_inputs $pileup_inputs]
 foreach corner $::env(CORNERS) {
   report_clock_latency -corner $corner -digits 1
 }
