@@ -167,7 +167,7 @@ Clocks, modes and scan
 - Every ``clk`` port register (west inputs, north pileup, east MET) is a flop with nothing between it and its pin. The valid and start registers are ungated. The data registers behind them load through a clock gate: the west data by their own valid pin, the tag by ``in_start``, the weight when a neutral falls due (from the scheduler's delay line, so that no north pin reaches a gate), the neutral word when a word is due or was sent in the cycle before, and the MET word when a new word is ready. Each of these enables is forced on in reset, as every other. Sign-off holds port registers within 30 ps of their mean clock arrival, and the tree balances gated and ungated branches to one arrival (below), so a gate stage does not open that window. The pileup ports keep only 329 ps (941 - 612) inside the block, and the gates add nothing to those paths.
 
 Clock tree
-  ``clk`` enters at the middle of the south edge and runs up a trunk to the core centre, where an H-tree feeds 16 tap points. Each tap drives one buffer for every group of up to ten clock gates of its tile and one buffer for the tile's ungated flops, and nothing else, so that the clock stops at a closed gate one buffer below the tap. A gate whose registers spread over more than 100 um is cloned into each further tile that holds eight or more of them. The tree builder fills in below each gate and below the ungated buffers, and each branch that comes out early is then brought to the ninth decile of the branch arrivals by delay buffers right below its gate, where they run only while the gate is open. Clock buffers and gates are SLVT (the delay buffers after the first RVT) and flops LVT, the clock wire is estimated on M5, and the SRAM clock pins are balanced on the register tree. The insertion budget is about 140 ps of trunk and H-tree, 40 ps of group buffer, 30 ps of clock gate and 70 ps of branch, 280 ps in all against the limit of 350 ps.
+  ``clk`` enters at the middle of the south edge and runs up a trunk to the core centre, where an H-tree feeds 16 tap points. Each tap drives one buffer for every group of up to ten clock gates of its tile and one buffer for the tile's ungated flops, and nothing else, so that the clock stops at a closed gate one buffer below the tap. A gate whose registers spread over more than 100 um is cloned into each further tile that holds eight or more of them. The tree builder fills in below each gate and below the ungated buffers, and each branch that comes out early is then brought to the ninth decile of the branch arrivals by delay buffers right below its gate, where they run only while the gate is open. The trunk, H-tree, group and ungated buffers, which run in every cycle, are SLVT. The gates, the trees below them and the first delay buffer of each branch are LVT and the further delay buffers RVT, because they leak in every cycle but switch only while their gate is open. Flops are LVT before leakage recovery, the clock wire is estimated on M5, and the SRAM clock pins are balanced on the register tree. The insertion budget is about 140 ps of trunk and H-tree, 40 ps of group buffer, 30 ps of clock gate and 70 ps of branch, 280 ps in all against the limit of 350 ps.
 
 Floorplan
 ---------

@@ -16,9 +16,9 @@ foreach inst [$block getInsts] {
 
 # CLOCK GATES
 # Placement repair sizes the gates up to drive their whole register load, which the tree builder
-# takes over. Every gate goes back to the smallest size, in SLVT as the clock buffers are, so that
-# the taps drive small clock pins.
-set gate_master [$db findMaster ICGx1_ASAP7_75t_SL]
+# takes over. Every gate goes back to the smallest size, so that the taps drive small clock pins,
+# and to LVT, because a gate leaks in every cycle.
+set gate_master [$db findMaster ICGx1_ASAP7_75t_L]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     $inst swapMaster $gate_master

@@ -137,7 +137,7 @@ puts "Branch balance: deciles [lmap step {0 1 2 3 4 5 6 7 8 9 10} { format %.0f 
 
 # Each round puts one buffer ahead of every branch that is still early: the first takes over the
 # branch's load, and each later one goes in ahead of the last. The later ones are RVT, which leaks
-# far less than SLVT and gives more delay a stage.
+# far less and gives more delay a stage.
 set heads {}
 dict for {head middle} $middles {
   if {$target - $middle > 6.0} {
@@ -152,7 +152,7 @@ dict for {head middle} $middles {
   }
 }
 set delays {}
-set cell BUFx4_ASAP7_75t_SL
+set cell BUFx4_ASAP7_75t_L
 for {set step 0} {$step < 8 && [dict size $heads]} {incr step} {
   dict for {head loads} $heads {
     set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name clock_delay -net_name clock_delay]

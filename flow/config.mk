@@ -55,14 +55,15 @@ export SCAN_CHAINS = 9
 
 # CLOCK TREE
 # The trunk and H-tree are built by hand before the tree builder fills in below the taps. The port
-# budgets follow the tree, so the constraints are read again before timing is repaired.
+# budgets follow the tree, so the constraints are read again before timing is repaired. The builder
+# works below the gates and the ungated buffers, where LVT leaks far less than SLVT.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_CONSTRAINTS = $(SDC_FILE)
 export CLOCK_TAPS_X = 4
 export CLOCK_TAPS_Y = 4
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
 	-max_skew 20
 
 # TIMING REPAIR
