@@ -40,7 +40,7 @@ $(STAMPS)/synth.sum: $(RTL_FILES) constraints/punata_met_func.sdc tools/synth.tc
 
 $(STAMPS)/floorplan.sum: $(SYNTH_DIR)/$(DESIGN_NAME).v $(SDC_FILE) flow/config.mk flow/scan_replace.tcl \
 		flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl FORCE
-	$(call checksum,CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN LAYOUT_DONT_USE)
+	$(call checksum,DIE_AREA CORE_AREA LAYOUT_DONT_USE)
 
 $(STAMPS)/global-place.sum: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pins.tcl flow/port_buffers.tcl FORCE
 	$(call checksum,PLACE_DENSITY SCAN_CHAINS)

@@ -29,7 +29,7 @@ Views
 Outline and pins
 ----------------
 
-- Die 172.413 by 107.758 um, core 168.912 by 105.570 um. The outline is a rectangle and has no keep-out of its own.
+- Die 172.141 by 107.588 um, core 168.642 by 105.300 um, fixed at RTL freeze. The outline is a rectangle and has no keep-out of its own.
 - West edge: ``in_*`` on M5 and above, over the SRAM groups. North edge: ``pu_*`` over the neutral scheduler. East edge: ``met_*``. South edge: the AHB-Lite port, ``rst_n``, the scan ports, ``clk`` at the middle and ``hclk``.
 - Signals use M1 to M7. M8 and M9 carry only the power grid, and the block's VDD and VSS pins are straps on M9.
 

@@ -172,7 +172,7 @@ Clock tree
 Floorplan
 ---------
 
-The die is a rectangle 1.6 times as wide as it is tall, from the synthesized area at 53% utilization (standard cells and macros over the core), fixed at RTL freeze. The first estimate was 5,500 um2 of cells and 2,889 um2 of SRAM (8 x 16.72 x 21.6), so a core of about 15,830 um2, 159 by 100 um. Synthesis of the full design gave 9,456 um2 of cells (43,220 cells), so the core is 168.9 by 105.6 um (17,832 um2) and the die 172.4 by 107.8 um (18,579 um2), with the SRAM groups' halos and the rows' margins on each side.
+The die is a rectangle 1.6 times as wide as it is tall, from the synthesized area at 53% utilization (standard cells and macros over the core), fixed at RTL freeze. The first estimate was 5,500 um2 of cells and 2,889 um2 of SRAM (8 x 16.72 x 21.6), so a core of about 15,830 um2, 159 by 100 um. Synthesis of the frozen RTL gave 9,426 um2 of cells and SRAMs (43,089 cells), so the core is 168.642 by 105.300 um (17,758 um2) and the die 172.141 by 107.588 um (18,520 um2), with the SRAM groups' halos and the rows' margins on each side. The flow now takes these two boxes as they are, so that later RTL changes do not move the outline.
 
 - Lane 0 takes the north half and lane 1 the south half, mirrored about the horizontal centre line. Copies and credits cross at that line through their single register stage.
 - Each lane's four SRAMs stand as a 2 by 2 group at the west end of its half, upright (R0 or MY only, since the M4 pins need horizontal access), with pins facing the lane's logic and a routing channel between the columns. Two stacked SRAMs take 43.2 um of the 50 um half-height, so halos of about 2 um fit with about 4 um to spare, and the platform's default 10 um halo does not.

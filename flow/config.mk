@@ -31,11 +31,10 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/parasitics.tcl
 
 # FLOORPLAN
-# Cells and SRAMs fill 53% of the core, which is 1.6 times as wide as it is tall. The margins
-# keep the die at the same ratio.
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 1.08 1.08 1.728 1.728
+# The outline is fixed at RTL freeze. It came from the frozen RTL's synthesized cells and SRAMs at 53%
+# of a core 1.6 times as wide as it is tall, with margins that keep the die at the same ratio.
+export DIE_AREA = 0 0 172.141 107.588
+export CORE_AREA = 1.728 1.080 170.370 106.380
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2

@@ -1,5 +1,7 @@
 set target_utilization 0.53
 set target_aspect 1.6
+set frozen_die {0 0 172.141 107.588}
+set frozen_core {1.728 1.080 170.370 106.380}
 set halo 2.0
 set failures {}
 
@@ -18,11 +20,12 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # SETTINGS
-if {$::env(CORE_UTILIZATION) != 100 * $target_utilization} {
-  fail "CORE_UTILIZATION is $::env(CORE_UTILIZATION), not [expr {100 * $target_utilization}]"
+# The outline was fixed at RTL freeze.
+if {[lmap value $::env(DIE_AREA) { format %.3f $value }] ne [lmap value $frozen_die { format %.3f $value }]} {
+  fail "DIE_AREA is $::env(DIE_AREA), not the frozen $frozen_die"
 }
-if {![near [expr {1.0 / $::env(CORE_ASPECT_RATIO)}] $target_aspect 0.001]} {
-  fail "CORE_ASPECT_RATIO $::env(CORE_ASPECT_RATIO) gives a core [expr {1.0 / $::env(CORE_ASPECT_RATIO)}]:1, not $target_aspect:1"
+if {[lmap value $::env(CORE_AREA) { format %.3f $value }] ne [lmap value $frozen_core { format %.3f $value }]} {
+  fail "CORE_AREA is $::env(CORE_AREA), not the frozen $frozen_core"
 }
 if {[lindex $::env(MACRO_PLACE_HALO) 0] != $halo || $::env(MACRO_ROWS_HALO_X) != $halo || $::env(MACRO_ROWS_HALO_Y) != $halo} {
   fail "SRAM halos are not $halo um"
@@ -37,6 +40,10 @@ if {$::env(SCAN_CHAINS) != 9} {
 # OUTLINE AND UTILIZATION
 set die [$block getDieArea]
 set core [$block getCoreArea]
+set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { format %.3f [expr {$value / $dbu}] }]
+if {$die_box ne [lmap value $frozen_die { format %.3f $value }]} {
+  fail "the die is $die_box, not the frozen $frozen_die"
+}
 set die_width [expr {[$die dx] / $dbu}]
 set die_height [expr {[$die dy] / $dbu}]
 set core_width [expr {[$core dx] / $dbu}]
