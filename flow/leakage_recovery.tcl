@@ -1,11 +1,8 @@
 set start [clock seconds]
-set block [ord::get_db_block]
-set slow_corner WC
-set fast_corner BC
 
 # PARASITICS
 # The routed wires are extracted as the final report does it, and the SPEF is read for each corner
-# on its own. Read once for both, it left fast-corner hold a few picoseconds off sign-off.
+# on its own. A single read for both corners left fast-corner hold a few picoseconds off sign-off.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(OBJECTS_DIR)/leakage_recovery.spef
@@ -46,6 +43,78 @@ proc timing_holds {limits slow_corner fast_corner} {
   expr {$now_setup >= $setup && $now_hold >= $hold && $now_slew <= $slew && $now_capacitance <= $capacitance}
 }
 
+# STARTING POINT
+# Slack may fall to the margin, or stay where it is if it starts below it.
+set slow_corner WC
+set fast_corner BC
+set setup_margin 10.0 ;# ps, slow corner
+set hold_margin 5.0   ;# ps, fast corner
+lassign [timing_state $slow_corner $fast_corner] setup_before hold_before slew_before capacitance_before
+set limits [list [expr {min($setup_before, $setup_margin)}] [expr {min($hold_before, $hold_margin)}] \
+  $slew_before $capacitance_before]
+lassign [leakage $slow_corner] leakage_before macro_leakage
+set block [ord::get_db_block]
+set counts_before [flavour_counts $block]
+
+# CANDIDATES
+# Same-size master of the other flavour, with the same pins and a Liberty cell at every corner
+proc fitting_master {db from to} {
+  set old [$db findMaster $from]
+  set new [$db findMaster $to]
+  if {$new eq "NULL" || [$new getWidth] != [$old getWidth] || [$new getHeight] != [$old getHeight]
+      || [llength [get_lib_cells -quiet */$to]] != [llength [get_lib_cells */$from]]} {
+    return NULL
+  }
+  set old_pins [lsort [lmap mterm [$old getMTerms] { $mterm getName }]]
+  set new_pins [lsort [lmap mterm [$new getMTerms] { $mterm getName }]]
+  expr {$old_pins eq $new_pins ? $new : "NULL"}
+}
+
+# Clock buffers and inverters, clock gates, SRAMs, physical cells and dont_touch cells stay as
+# they are.
+set db [ord::get_db]
+set candidates {SL {} L {}}
+set targets {}
+foreach cell [get_cells *] {
+  if {![regexp {^(.+_ASAP7_75t_)(SL|L)$} [get_property $cell ref_name] master stem flavour]} {
+    continue
+  }
+  if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]
+      || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  if {[$inst isDoNotTouch] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set clocked 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set clocked 1
+    }
+  }
+  set pins [get_pins -of_objects $cell]
+  foreach pin $pins {
+    if {[get_property $pin direction] eq "output" && [llength [get_property $pin clocks]]} {
+      set clocked 1
+    }
+  }
+  if {$clocked} {
+    continue
+  }
+  if {![dict exists $targets $master]} {
+    dict set targets $master [fitting_master $db $master [expr {$flavour eq "SL" ? "${stem}L" : "${stem}R"}]]
+    if {$flavour eq "SL" && ![dict exists $targets ${stem}L] && [$db findMaster ${stem}L] ne "NULL"} {
+      dict set targets ${stem}L [fitting_master $db ${stem}L ${stem}R]
+    }
+  }
+  if {[dict get $targets $master] ne "NULL"} {
+    dict lappend candidates $flavour [list $inst $pins]
+  }
+}
+
+# SWAPS BY SLACK
 # Worst setup slack through a cell
 proc cell_slack {pins} {
   set worst 1e30
@@ -105,74 +174,6 @@ proc swap_halves {swaps limits slow_corner fast_corner} {
     [swap_batch [lrange $swaps $half end] $limits $slow_corner $fast_corner]}
 }
 
-# STARTING POINT
-# Slack may fall to the margin, or stay where it is if it starts below it.
-set setup_margin 10.0 ;# ps, slow corner
-set hold_margin 5.0   ;# ps, fast corner
-lassign [timing_state $slow_corner $fast_corner] setup_before hold_before slew_before capacitance_before
-set limits [list [expr {min($setup_before, $setup_margin)}] [expr {min($hold_before, $hold_margin)}] \
-  $slew_before $capacitance_before]
-lassign [leakage $slow_corner] leakage_before macro_leakage
-set counts_before [flavour_counts $block]
-
-# Same-size master of the other flavour, with the same pins and a Liberty cell at every corner
-proc fitting_master {db from to} {
-  set old [$db findMaster $from]
-  set new [$db findMaster $to]
-  if {$new eq "NULL" || [$new getWidth] != [$old getWidth] || [$new getHeight] != [$old getHeight]
-      || [llength [get_lib_cells -quiet */$to]] != [llength [get_lib_cells */$from]]} {
-    return NULL
-  }
-  set old_pins [lsort [lmap mterm [$old getMTerms] { $mterm getName }]]
-  set new_pins [lsort [lmap mterm [$new getMTerms] { $mterm getName }]]
-  expr {$old_pins eq $new_pins ? $new : "NULL"}
-}
-
-# CANDIDATES
-# Clock buffers and inverters, clock gates, SRAMs, physical cells and dont_touch cells stay as
-# they are.
-set db [ord::get_db]
-set candidates {SL {} L {}}
-set targets {}
-foreach cell [get_cells *] {
-  if {![regexp {^(.+_ASAP7_75t_)(SL|L)$} [get_property $cell ref_name] master stem flavour]} {
-    continue
-  }
-  if {[get_property $cell is_macro] || [get_property $cell is_clock_gate] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
-    continue
-  }
-  set inst [$block findInst [get_full_name $cell]]
-  if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] getType] ne "CORE"} {
-    continue
-  }
-  set clocked 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      set clocked 1
-    }
-  }
-  set pins [get_pins -of_objects $cell]
-  foreach pin $pins {
-    if {[get_property $pin direction] eq "output" && [llength [get_property $pin clocks]]} {
-      set clocked 1
-    }
-  }
-  if {$clocked} {
-    continue
-  }
-  if {![dict exists $targets $master]} {
-    dict set targets $master [fitting_master $db $master [expr {$flavour eq "SL" ? "${stem}L" : "${stem}R"}]]
-    if {$flavour eq "SL" && ![dict exists $targets ${stem}L] && [$db findMaster ${stem}L] ne "NULL"} {
-      dict set targets ${stem}L [fitting_master $db ${stem}L ${stem}R]
-    }
-  }
-  if {[dict get $targets $master] ne "NULL"} {
-    dict lappend candidates $flavour [list $inst $pins]
-  }
-}
-
-# SWAPS BY SLACK
 # SLVT to LVT goes first, because it saves about six times as much leakage a cell as LVT to RVT.
 # Each round takes the cells with at least its slack above the setup limit, in batches from the
 # most slack down. A cell whose swap was tried and undone is not tried again in that step. Cells
