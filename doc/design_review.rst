@@ -63,12 +63,12 @@ The plan was changed once since, when the power runs called for gating the port 
      - From the middle of the south edge to the far corners is about 180 um, and an RVT-first default tree gives 480 to 530 ps of insertion delay against 350.
      - medium
      - Designed tree: trunk to the core centre, H-tree to 16 taps, SLVT clock cells, LVT flops, clock wire estimated on M5, SRAM clock pins on the register tree.
-     - runs/02 to 05: insertion delay 262 ps at SS (``make check-insertion``), 8.1% SLVT cells
+     - runs/02 to 05: insertion delay 262 ps at SS (``make check-insertion``), 8.1% SLVT cells. runs/10, with the gates hung on the taps and LVT below them: 284.5 ps at SS, 2.8% SLVT cells
    * - R11
      - One clock-gate stage is 37 to 57 ps at SS, and sign-off holds port registers within 30 ps of their mean arrival.
      - medium
      - Every ``clk`` port register is a plain flop with nothing between it and its pin. At first they were all ungated. Since run 08 the data registers sit behind gates, and the tree brings gated and ungated branches to one arrival by delay buffers below the gates.
-     - runs/05: port registers within 17.7 ps of their mean at SS. runs/08: within 16.0 ps at SS in the sign-off clocks check, with the data registers gated
+     - runs/05: port registers within 17.7 ps of their mean at SS. runs/10: within 14.9 ps at SS, 11.5 at TT and 10.1 at FF in the sign-off clocks check, with the data registers gated
    * - R12
      - The 17 by 12 signed multiply takes about 1,010 ps in RVT and 750 ps in LVT at SS, and the 16 by 9 multiply 900 and 670 ps.
      - medium
@@ -78,7 +78,7 @@ The plan was changed once since, when the power runs called for gating the port 
      - The weight register's gate enabled by ``pu_weight_valid``: the gate sees the clock at about 137 ps and needs 37 to 46 ps of enable setup at SS, which leaves about 141 ps from the pin to the gate, against 254 ps from the pin to the register. A power path takes about 110 ps of the north ports' 329 ps.
      - medium
      - The weight register's gate takes its enable from the last stage of the scheduler's delay line, which loads the due flag at the same edge. The weight is read only with that flag, and no north pin reaches a gate.
-     - bench, all twelve runs: pass. Sign-off slack on the layout of run 08: +45.0 ps at SS
+     - bench, all twelve runs: pass. Sign-off slack on the frozen layout (runs/10): +14.6 ps at SS, after leakage recovery
    * - R14
      - The neutral word's clear taken from ``pu_neutral_valid`` puts a second load on a north output register, whose path has about 151 ps to spare at SS.
      - low
@@ -88,4 +88,4 @@ The plan was changed once since, when the power runs called for gating the port 
      - The change alone cannot meet either power limit. At most 0.71 mW of idle power leaves (the 327 registers, the buffers that feed only them, and the lane logic behind the west data registers), for at best 23.2% at idle and 45.5% at quarter occupancy.
      - medium
      - The power ratios stay in ``signoff/pending`` with the measured figures, and leakage is recovered on the routed layout by moving cells with slack to spare to a higher threshold voltage.
-     - ``make power-check`` on the layout of run 08: 22.9% at idle and 46.4% at quarter occupancy
+     - ``make power-check``: 22.9% at idle and 46.4% at quarter occupancy on the layout of run 08, 20.9% and 45.0% after leakage recovery (runs/10). Idle stays in ``signoff/pending``

@@ -1,7 +1,7 @@
 punata-met integration notes
 ============================
 
-punata-met is delivered as a hardened flat block on ASAP7 for the correlator chip's top level. This note gives what the top needs to place, connect, clock, time, power and test it. What is seen at the ports and registers is in the interface note, and the figures below come from the sign-off run recorded in ``runs/07-idle-power.rst``.
+punata-met is delivered as a hardened flat block on ASAP7 for the correlator chip's top level. This note gives what the top needs to place, connect, clock, time, power and test it. What is seen at the ports and registers is in the interface note, and the figures below come from the sign-off run recorded in ``runs/10-rtl-freeze.rst``.
 
 Views
 -----
@@ -37,7 +37,7 @@ Clocks
 ------
 
 - ``clk`` runs at 941 ps and ``hclk`` at 4 ns, asynchronous to each other. In the shift mode both run at 10 ns.
-- The clock tree is inside the block. Insertion delay from the ``clk`` pin to the last register is 295.7 ps at SS and 187.0 ps at FF. The port registers see ``clk`` at 228 ps on average at SS (209 to 246 ps) and 148 ps at FF.
+- The clock tree is inside the block. Insertion delay from the ``clk`` pin to the last register is 284.5 ps at SS and 174.2 ps at FF. The port registers see ``clk`` at 229.5 ps on average at SS (220.7 to 246.5 ps) and 144.7 ps at FF (run 10).
 - Port budgets count from that mean arrival. The top must therefore launch and capture against the block's mean port-register arrival, as the Liberty views do, and not against the clock pin.
 
 Port budgets
@@ -103,9 +103,9 @@ Full scan with nine chains, stitched by placement:
 Power
 -----
 
-- VDD and VSS enter on the M9 straps. The block's own static drop is 1.70% on VDD and 1.86% on VSS with every M9 pin taken as an ideal source and 1.5 mW in each SRAM. The top's drop to those pins adds to it, so the chip budget must leave the top what remains of its per-rail limit after the block's share.
-- Power on the sustained workload at TT is 54.4 mW, of which 36.0 mW are the SRAMs as the sign-off takes them.
-- Standard-cell power at idle is 32.8% of full load and at quarter occupancy 53.3%, against targets of 15% and 45%. These are open.
+- VDD and VSS enter on the M9 straps. The block's own static drop is 1.72% on VDD and 1.74% on VSS with every M9 pin taken as an ideal source and 1.5 mW in each SRAM. The top's drop to those pins adds to it, so the chip budget must leave the top what remains of its per-rail limit after the block's share.
+- Power on the sustained workload at TT is 52.2 mW, of which 36.0 mW are the SRAMs as the sign-off takes them.
+- Standard-cell power at SS at idle is 20.9% of full load (14.72 mW) and at quarter occupancy 44.98%, against targets of 15% and 45%. The idle target is open.
 
 Caveats
 -------

@@ -209,4 +209,4 @@ Size
    * - neutral scheduler, MET close, control and crossings
      - 5,000
 
-That is about 39,500 cells. The clock tree, hold and repair buffers bring it to about 51,000 placed. Synthesis gave 43,220 cells, and the routed layout holds 56,593, about 9,000 of them hold buffers on the scan paths. OWN_SLOTS (6 to 8, planned 8) moves the link array and residual size most. It is set at the first synthesis to come nearest 50,000 placed cells, and the event period stays 128 cycles across its range.
+That is about 39,500 cells. The clock tree, hold and repair buffers bring it to about 51,000 placed. Synthesis of the frozen RTL gave 43,081 cells, and the routed layout holds 57,242. Of these, 10,349 are hold buffers, 7,712 of them in front of scan inputs. OWN_SLOTS (6 to 8, planned 8) moves the link array and residual size most. It is set at the first synthesis to come nearest 50,000 placed cells, and the event period stays 128 cycles across its range.

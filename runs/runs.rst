@@ -18,6 +18,13 @@ Run                                     Stage reached    WNS, ps       TNS, ps  
 :doc:`05-reset-bypass-layout`, third    sign-off subset  +37.3         0           +4.2       0            0          8,426 (+2,889)
 :doc:`06-first-signoff-pass`            sign-off         +37.3         0           +4.2       0            0          8,426 (+2,889)
 :doc:`07-idle-power`                    sign-off         +34.4         0           +8.3       0            0          8,630 (+2,889)
+:doc:`08-clock-tree-above-gates`, tree  sign-off subset  +32.3         0           +0.3       0            not run    not recorded
+:doc:`08-clock-tree-above-gates`, port  sign-off subset  +45.0         0           +0.1       0            not run    not recorded
+:doc:`09-leakage-recovery`, margin 25   sign-off subset  +14.5         0           +11.4      0            not run    9,109 (+2,889) [#]_
+:doc:`09-leakage-recovery`              sign-off subset  +13.5         0           +13.0      0            not run    8,603 (+2,889) [#]_
+:doc:`10-rtl-freeze`                     sign-off         +14.6         0           +12.9      0            0          8,596 (+2,889)
 ======================================  ===============  ============  ==========  =========  ===========  =========  =====================
 
 .. [#] Only the eight paths from the core scan inputs, which the constraints now leave to shift mode.
+.. [#] From the flow's final report, with the tap cells, so not quite the sign-off's figure.
+.. [#] As above.
