@@ -129,3 +129,23 @@ Power of the three workloads at SS on the routed netlist, SRAMs left out (``make
 Quarter occupancy is 44.98% of full load and meets its limit with almost nothing to spare. Idle misses by 5.9 points. Four attempts have now been made on the power ratios (runs 07 to 10): leaf gating of the park buffer and residual registers, the gates hung on the taps with the balancing moved below them, the gated port data registers, and leakage recovery with LVT below the gates. Together they took idle from 38.3% to 20.9% and quarter occupancy from 57.3% to 45.0%. What is left at idle is mostly the clock network that runs in every cycle: the trunk and H-tree, 52 group buffers, the trees of the ungated flops, and the clock pins of 363 gates. The idle ratio stays in ``signoff/pending`` with this figure.
 
 Not checked: power at TT and FF for the ratios, and glitch power, since the activity comes from a simulation without cell delays.
+
+Rebuild from a clean clone
+--------------------------
+
+``make signoff`` in a fresh clone of commit f8a3c6f, with an empty build folder and the locked folder beside it, rebuilt the design from synthesis to GDS in about 48 minutes and gave the same layout and figures:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS punata_met: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   VT CHECK PASSED: 2.8% of 57242 cells are SLVT
+   GATING CHECK PASSED: 11035 of 11215 flops (98.4%) are behind clock gates
+   INSERTION CHECK PASSED: clk reaches its last register after 284.5 ps at SS
+   FLOORPLAN CHECK PASSED
+   SCAN CHECK PASS: 9 chains shifted and every flop checked
+   FOUR-STATE CHECK PASS: 426 samples, no unknown control output, data outputs 0
+   BENCH SLOTS PASS: 6 and 7 own slots
+   POWER CHECK FAIL: idle 20.9% > 15.0%
+
+The target ends with an error because of the idle ratio alone, which stands in ``signoff/pending``. CI's test command (``.ci/run``) passed in the same commit's clone with an empty environment, in 10 minutes.
