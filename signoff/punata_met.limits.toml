@@ -80,3 +80,11 @@ max = 184
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# OUTLINE
+# Fixed at RTL freeze: a 1.6:1 rectangle, die 172.141 by 107.588 um, from the frozen RTL's
+# synthesized cells and SRAMs at 53% of the core.
+[[goal]]
+figure = "die_area_um2"
+min = 18520.0
+max = 18521.0
