@@ -261,18 +261,20 @@ signoff:
 		$(MAKE) --no-print-directory -k targets checks || status=1; exit $$status
 
 # PICTURES
-images: $(BUILD)/images/placed.png $(BUILD)/images/final.png
+# Drawn from the final DEF into build/images and copied to doc/, where the documents show them.
+PICTURES := placement clock_tree layout
 
-$(BUILD)/images/placed.png: $(BUILD)/$(DESIGN_NAME)_placed.def flow/image.tcl
-	@mkdir -p $(BUILD)/images
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< IMAGE_LAYERS="M5 M6" IMAGE_RESOLUTION=0.08 \
-		IMAGE_FILE=$@ openroad -exit flow/image.tcl > $(BUILD)/images/placed.log 2>&1
+images: $(addprefix doc/,$(addsuffix .png,$(PICTURES)))
 
-# About 800 pixels across the die.
-$(BUILD)/images/final.png: $(BUILD)/$(DESIGN_NAME)_final.def flow/image.tcl
-	@mkdir -p $(BUILD)/images
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< IMAGE_LAYERS="M1 M2 M3 M4 M5 M6 M7" IMAGE_RESOLUTION=0.215 \
-		IMAGE_FILE=$@ openroad -exit flow/image.tcl > $(BUILD)/images/final.log 2>&1
+.PRECIOUS: $(BUILD)/images/%.png
+
+doc/%.png: $(BUILD)/images/%.png
+	cp $< $@
+
+$(BUILD)/images/%.png: $(BUILD)/$(DESIGN_NAME)_final.def flow/draw_block.py
+	@mkdir -p $(@D)
+	python3 flow/draw_block.py $* $< $@ --lef $(SYNTH_LEF) > $(@D)/$*.log 2>&1 || { cat $(@D)/$*.log; exit 1; }
+	@cat $(@D)/$*.log
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/logs $(BUILD)/equivalence $(BUILD)/signoff/early \

@@ -33,6 +33,11 @@ Outline and pins
 - West edge: ``in_*`` on M5 and above, over the SRAM groups. North edge: ``pu_*`` over the neutral scheduler. East edge: ``met_*``. South edge: the AHB-Lite port, ``rst_n``, the scan ports, ``clk`` at the middle and ``hclk``.
 - Signals use M1 to M7. M8 and M9 carry only the power grid, and the block's VDD and VSS pins are straps on M9.
 
+.. image:: layout.png
+   :width: 800
+
+The picture is the routed layout of the frozen design (run 10), drawn by ``make images`` from the final DEF. It shows the signal wires on M2 to M7, the eight SRAMs framed at the west end and the signal pins on the edges, and leaves out the power grid.
+
 Clocks
 ------
 

@@ -169,6 +169,11 @@ Clocks, modes and scan
 Clock tree
   ``clk`` enters at the middle of the south edge and runs up a trunk to the core centre, where an H-tree feeds 16 tap points. Each tap drives one buffer for every group of up to ten clock gates of its tile and one buffer for the tile's ungated flops, and nothing else, so that the clock stops at a closed gate one buffer below the tap. A gate whose registers spread over more than 100 um is cloned into each further tile that holds eight or more of them. The tree builder fills in below each gate and below the ungated buffers, and each branch that comes out early is then brought to the ninth decile of the branch arrivals by delay buffers right below its gate, where they run only while the gate is open. The trunk, H-tree, group and ungated buffers, which run in every cycle, are SLVT. The gates, the trees below them and the first delay buffer of each branch are LVT and the further delay buffers RVT, because they leak in every cycle but switch only while their gate is open. Flops are LVT before leakage recovery, the clock wire is estimated on M5, and the SRAM clock pins are balanced on the register tree. The insertion budget is about 140 ps of trunk and H-tree, 40 ps of group buffer, 30 ps of clock gate and 70 ps of branch, 280 ps in all against the limit of 350 ps.
 
+.. image:: clock_tree.png
+   :width: 800
+
+The picture shows the clock tree of the frozen design's final layout (run 10), drawn by ``make images`` from its DEF with the wires as routed. The trunk runs from the ``clk`` pin to the H-tree, whose 16 taps feed 52 group buffers and through them the 363 clock gates of ``clk``, clones included. The 14 buffers of the ungated flops hang on the taps as well. The trees that the builder grows below the gates and below the ungated buffers are left out.
+
 Floorplan
 ---------
 
