@@ -16,3 +16,8 @@ if {$::env(POWER_SPEF) ne ""} {
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
 report_activity_annotation
 report_power -digits 6
+
+# Every instance's power, for the breakdown by unit and clock tree level.
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+  report_power -instances [get_cells *] -format json -digits 9 > $::env(POWER_INSTANCES)
+}
