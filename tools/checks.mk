@@ -143,7 +143,7 @@ define power_run
 	@echo "Power of $(1), report in $(POWER_DIR)/$(1).rpt"
 	@DESIGN_NAME=$(DESIGN_NAME) POWER_LEF="$(SYNTH_LEF)" POWER_LIBERTY="$(POWER_LIBERTY)" \
 	POWER_NETLIST=$(POWER_DIR)/netlist.v POWER_SDC=$(SDC_FILE) POWER_SPEF="$(if $(POWER_SPEF),$(POWER_DIR)/parasitics.spef)" \
-	POWER_SCOPE=tb_punata_met/dut POWER_VCD=$(POWER_DIR)/$(1).vcd \
+	POWER_SCOPE=tb_punata_met/dut POWER_VCD=$(POWER_DIR)/$(1).vcd POWER_INSTANCES=$(POWER_DIR)/$(1).instances.json \
 	timeout $(CHECK_TIMEOUT) openroad -no_init -exit -threads $(CHECK_THREADS) scripts/power_report.tcl \
 		> $(POWER_DIR)/$(1).power.log 2>&1 \
 		|| { tail -20 $(POWER_DIR)/$(1).power.log; echo "POWER CHECK FAIL: power analysis of $(1)"; exit 1; }
@@ -168,6 +168,9 @@ power-check: $(CELL_MODELS)
 		--idle-limit $(POWER_IDLE_LIMIT) --output $(POWER_DIR)/power_table.txt \
 		--netlist $(POWER_NETLIST) --netlist-copy $(POWER_DIR)/netlist.v --spef "$(POWER_SPEF)" \
 		|| { echo "POWER CHECK FAIL: see $(POWER_DIR)/power_table.txt"; exit 1; }
+	@python3 scripts/power_breakdown.py --netlist $(POWER_DIR)/netlist.v --output $(POWER_DIR)/breakdown.txt \
+		$(foreach run,workload quarter idle,--workload $(run)=$(POWER_DIR)/$(run).instances.json) \
+		> $(POWER_DIR)/breakdown.log 2>&1 || { tail -5 $(POWER_DIR)/breakdown.log; echo "POWER CHECK FAIL: no breakdown"; exit 1; }
 
 # The table against the sustained run's report in place of the quarter and idle runs', and against
 # a report that lost its total row.
