@@ -1,9 +1,9 @@
 punata-met design review
 ========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. The last column names the testbench run or flow run that covers the finding, with its latest result.
+The plan was reviewed before design work against the requirements and the plan alone, in three passes that each hunted one class of failure (ordinary operation, limits and mode changes, budgets). Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. The last column names the testbench run or flow run that covers the finding, with its latest result.
 
-The plan was changed once since, when the power runs called for gating the port data registers (R11). The change was reviewed in the same way, by a reviewer who had only the requirements, the plan and the change, and rows R13 to R15 are its findings.
+The plan was changed once since, when the power runs called for gating the port data registers (R11). The change was reviewed in the same way, against the requirements, the plan and the change alone, and rows R13 to R15 are its findings.
 
 .. list-table::
    :header-rows: 1
