@@ -3,14 +3,18 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # SRAM CLOCK PINS
-# The tree builder would put the SRAMs on a tree of their own and clock them well ahead of the
-# flops. Their clock pins come off here and go onto the register tree once it stands.
+# The tree builder would put SRAMs on the port's net on a tree of their own and clock them well ahead
+# of the flops. Their clock pins come off here and go onto the register tree once it stands. An SRAM
+# behind a clock gate stays on its gate's net and is balanced like the gate's registers.
+set clock_net [[$block findBTerm clk] getNet]
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
-    lappend ::sram_clock_pins [$inst getName]
-    $pin disconnect
+    if {[$pin getNet] eq $clock_net} {
+      lappend ::sram_clock_pins [$inst getName]
+      $pin disconnect
+    }
   }
 }
 
@@ -22,6 +26,18 @@ set gate_master [$db findMaster ICGx1_ASAP7_75t_L]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     $inst swapMaster $gate_master
+  }
+}
+
+# UNIT GATES
+# A unit gate stops the clock of a whole unit ahead of its leaf gates and drives up to ten of them
+# in a tile, so it gets the next size.
+set unit_master [$db findMaster ICGx2_ASAP7_75t_L]
+set ::unit_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_unit_gate* [$inst getName]]} {
+    $inst swapMaster $unit_master
+    lappend ::unit_gates $inst
   }
 }
 
@@ -72,10 +88,14 @@ proc tile_of {inst} {
 }
 
 set clock_net [[$block findBTerm clk] getNet]
+set leaf_clock_nets [list $clock_net]
+foreach unit $::unit_gates {
+  lappend leaf_clock_nets [[$unit findITerm GCLK] getNet]
+}
 set clones 0
-foreach iterm [$clock_net getITerms] {
+foreach iterm [concat {*}[lmap net $leaf_clock_nets { $net getITerms }]] {
   set gate [$iterm getInst]
-  if {![string match ICG* [[$gate getMaster] getName]]} {
+  if {![string match ICG* [[$gate getMaster] getName]] || [lsearch -exact $::unit_gates $gate] >= 0 || ![$iterm isInputSignal]} {
     continue
   }
   set gated [[$gate findITerm GCLK] getNet]
@@ -133,6 +153,78 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "Gate clones: $clones"
 
+# GATE GROUPS
+# A tap loaded with all the gates of its tile gives them a slow edge. The gates of a tile are split
+# in halves across the longer side until at most ten are left, and each group gets a driver of its
+# own at its centre: a unit gate clone for the leaf gates of a unit gate, else a small buffer.
+proc sink_centre {iterms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + [$box xCenter] / double($dbu)}]
+    set y [expr {$y + [$box yCenter] / double($dbu)}]
+  }
+  list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+proc gate_groups {iterms} {
+  if {[llength $iterms] <= 10} {
+    return [list $iterms]
+  }
+  set points [lmap iterm $iterms { list $iterm [[[$iterm getInst] getBBox] xCenter] [[[$iterm getInst] getBBox] yCenter] }]
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $across $points] { lindex $point 0 }]
+  set half [expr {[llength $sorted] / 2}]
+  concat [gate_groups [lrange $sorted 0 $half-1]] [gate_groups [lrange $sorted $half end]]
+}
+
+# UNIT GATE CLONES
+# The leaf gates of a unit hang on a clone of its unit gate in their own tile, in groups of at most
+# ten, so that the clock of an idle unit stops one gate below the tap. The clones share the unit
+# gate's enables, and the unit gate itself serves the first group.
+set unit_clones {}
+foreach unit $::unit_gates {
+  set output [$unit findITerm GCLK]
+  set by_tile {}
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      dict lappend by_tile [tile_of [$load getInst]] $load
+    }
+  }
+  set first 1
+  dict for {tile loads} $by_tile {
+    set index 0
+    foreach group [gate_groups $loads] {
+      lassign [sink_centre $group] x y
+      if {$first} {
+        set clone $unit
+        set first 0
+      } else {
+        set clone [odb::dbInst_create $block [$unit getMaster] [$unit getName]_${tile}_$index]
+        foreach pin {CLK ENA SE} {
+          [$clone findITerm $pin] connect [[$unit findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block [[$output getNet] getName]_${tile}_$index]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach load $group {
+          $load disconnect
+          $load connect $net
+        }
+      }
+      $clone setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $clone setPlacementStatus PLACED
+      lappend unit_clones $clone
+      incr index
+    }
+  }
+}
+puts "Unit gates: [llength $::unit_gates], [llength $unit_clones] with their clones"
+
 # TRUNK
 # A buffer at the pin in the middle of the south edge drives the trunk up to the centre of the
 # cell area, where the H-tree starts.
@@ -173,8 +265,8 @@ while {[lindex $tiles 0 5] < $columns || [lindex $tiles 0 6] < $rows} {
 }
 
 # SINKS TO TAPS
-# Clock gates hang on the tap of their tile through one small buffer, so that no balancing buffer
-# above a gate runs while the gate is closed. The ungated flops of a tile get a buffer of their own
+# Unit gates hang on the tap of their tile straight. The other clock gates hang on it through one
+# small buffer, so that no balancing buffer above a gate runs while the gate is closed. The ungated flops of a tile get a buffer of their own
 # at their centre, and the builder fills in below it. Sinks west of the cell area go to the western
 # taps.
 set taps {}
@@ -185,42 +277,17 @@ foreach tile $tiles {
 }
 set gates {}
 set ungated {}
+set unit_count 0
 foreach iterm $sinks {
   $iterm disconnect
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+  if {[lsearch -exact $unit_clones [$iterm getInst]] >= 0} {
+    $iterm connect [dict get $taps [tile_of [$iterm getInst]]]
+    incr unit_count
+  } elseif {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
     dict lappend gates [tile_of [$iterm getInst]] $iterm
   } else {
     dict lappend ungated [tile_of [$iterm getInst]] $iterm
   }
-}
-
-# GATE GROUPS
-# A tap loaded with all the gates of its tile gives them a slow edge. The gates of a tile are split
-# in halves across the longer side until at most ten are left, and each group gets a small buffer at
-# its centre.
-proc sink_centre {iterms} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {$x + [$box xCenter] / double($dbu)}]
-    set y [expr {$y + [$box yCenter] / double($dbu)}]
-  }
-  list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-}
-
-proc gate_groups {iterms} {
-  if {[llength $iterms] <= 10} {
-    return [list $iterms]
-  }
-  set points [lmap iterm $iterms { list $iterm [[[$iterm getInst] getBBox] xCenter] [[[$iterm getInst] getBBox] yCenter] }]
-  set xs [lmap point $points { lindex $point 1 }]
-  set ys [lmap point $points { lindex $point 2 }]
-  set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lmap point [lsort -integer -index $across $points] { lindex $point 0 }]
-  set half [expr {[llength $sorted] / 2}]
-  concat [gate_groups [lrange $sorted 0 $half-1]] [gate_groups [lrange $sorted $half end]]
 }
 
 set group_master [$db findMaster BUFx6f_ASAP7_75t_SL]
@@ -252,7 +319,7 @@ dict for {tile iterms} $ungated {
   }
   lappend ungated_nets $net
 }
-puts "Clock taps: [dict size $taps], $gate_count gates in $group_count groups, [llength $sinks] sinks, $level levels below the trunk"
+puts "Clock taps: [dict size $taps], $unit_count unit gates, $gate_count gates in $group_count groups, [llength $sinks] sinks, $level levels below the trunk"
 
 # FABRIC CLOCK
 set bus_net [[$block findBTerm hclk] getNet]
@@ -268,6 +335,9 @@ lappend hand_built $bus_net $bus_trunk
 # The hand-built buffers and the nets down to the gates stay as they are. The builder then fills
 # in behind the gates and below the buffers of the ungated flops, and balances all of it from the
 # port.
+foreach clone $unit_clones {
+  lappend hand_built [[$clone findITerm GCLK] getNet]
+}
 foreach net [concat $hand_built $ungated_nets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

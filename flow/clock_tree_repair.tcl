@@ -1,7 +1,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The port or clock gate at the head of a clock net, through the buffers of the tree.
+# The port or clock gate at the head of a clock net, through the buffers of the tree and the unit
+# gates, which stand ahead of the leaf gates.
 proc clock_head {net} {
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]]} {
@@ -17,7 +18,11 @@ proc clock_head {net} {
       return ""
     }
     if {[string match ICG* [[$driver getMaster] getName]]} {
-      return gate
+      if {![string match *u_unit_gate* [$driver getName]]} {
+        return gate
+      }
+      set net [[$driver findITerm CLK] getNet]
+      continue
     }
     set net [[$driver findITerm A] getNet]
   }
@@ -75,8 +80,9 @@ detailed_placement
 
 # BRANCH BALANCE
 # The builder balances each branch below a gate or an ungated buffer on its own, so branches with
-# few registers come out early. Delay buffers go in at the head of each early branch, below its gate,
-# where they run only while the gate is open.
+# few registers come out early. An SRAM behind a gate counts as a register of its branch. Delay
+# buffers go in at the head of each early branch, below its gate, where they run only while the gate
+# is open.
 proc branch_head {net} {
   while {$net ne "NULL"} {
     set driver NULL
@@ -99,10 +105,14 @@ proc branch_head {net} {
 set branches {}
 set net_heads {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  set clock_pin [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]
+  if {![string match SDF* [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
     continue
   }
-  set net [[$inst findITerm CLK] getNet]
+  if {[lsearch -exact $::sram_clock_pins [$inst getName]] >= 0} {
+    continue
+  }
+  set net [[$inst findITerm $clock_pin] getNet]
   if {![dict exists $net_heads [$net getName]]} {
     dict set net_heads [$net getName] [branch_head $net]
   }
@@ -115,7 +125,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {$head ne ""} {
-    dict lappend branches $head [get_pins [get_full_name [get_cells [$inst getName]]]/CLK]
+    dict lappend branches $head [get_pins [get_full_name [get_cells [$inst getName]]]/$clock_pin]
   }
 }
 
