@@ -16,7 +16,7 @@ Views
    * - GDS
      - the merged layout, with the SRAMs as references to the kit's macro
    * - LEF
-     - the abstract, with signal pins on their layers and power pins on M9
+     - the abstract, with signal pins on their layers, power pins on M9, and obstructions over the whole die on M1 to M9
    * - Liberty
      - timing views at the SS, TT and FF corners, each written in a session of its own from constraints without a driving cell on the ports
    * - netlist
@@ -25,6 +25,8 @@ Views
      - parasitics extracted from the final layout for each corner
    * - SDC
      - the constraints of the functional and shift modes
+
+``make view-checks`` reads the views back against the layout they came from: the Liberty against flat timing of the final netlist and its SPEF, the LEF against the final DEF and GDS, and a trial top that places the block from its LEF, routes its pins to the top's edges and times them with the SS view. All three passed on the layout of commit 044d04e, as recorded in run 12 (Hand-off views against the layout, and a trial top).
 
 Outline and pins
 ----------------
@@ -78,6 +80,37 @@ Port budgets
 
 Minimum delays are 0. Every port is timed with a BUFx2_ASAP7_75t_R driver and a 5 fF load. ``rst_n`` is asynchronous and bounded by set_max_delay. ``scan_en`` and ``test_mode`` are static in functional use.
 
+Timing from the views
+~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty arcs count from the block's clock pin, with the clock tree inside them, while the budgets count from the mean port-register arrival. A top that times the block from its views therefore adds to every budget the arrival of the register nearest that mean: the late arrival where the top launches into the block and the early one where it captures from it, and the reverse for hold. The clock-to-output arcs also come without the block's derates, while the setup and hold arcs carry them, so the top applies the block's cell derates (0.95 early, 1.05 late) to the instance and no check derate. ``flow/trial_top/punata_met_top.sdc`` does both. The arrivals of the current layout (run 12) are:
+
+.. list-table:: Reference arrivals, ps after the edge at the clock pin
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - late
+     - early
+   * - ``clk``
+     - SS
+     - 237.8
+     - 201.7
+   * - ``clk``
+     - FF
+     - 150.2
+     - 129.9
+   * - ``hclk``
+     - SS
+     - 122.7
+     - 105.8
+   * - ``hclk``
+     - FF
+     - 80.5
+     - 69.2
+
+With these, the SS and FF views gave the flat slack of every input within 0.1 ps, and of every output up to 17.0 ps lower, since flat timing credits the clock path that a port register shares with the reference register (run 12). The top needs no margin on the port arcs beyond 0.5 ps, which ``make view-timing-check`` holds the views to. Two kinds of path need the block's own figures instead. ``rst_n``, and ``scan_en`` and ``test_mode`` into ``clk`` registers from ``hclk``, are bounded by set_max_delay, which no Liberty arc carries, and the views read 83 to 155 ps more slack than the block has. ``rst_n`` keeps 29.4 ps at SS when it arrives as budgeted, and a top must not take its slack from the view. The north outputs leave little to the top's wires: ``pu_neutral_data`` has 18.2 ps at the block's pins at SS in flat timing, and the 20 um of wire to the trial top's edge took it to 4.9 ps.
+
 Resets and start-up
 -------------------
 
@@ -116,7 +149,8 @@ Caveats
 -------
 
 - The SRAM model is typical-only. Every path and power figure that touches an SRAM is an estimate, and the constraints derate the macro by 10%.
-- The mode SDCs name an internal register pin as the ``-reference_pin`` of the port budgets. They serve flat timing with the netlist and SPEF, while the Liberty views already contain the budgets' reference.
+- The mode SDCs name an internal register pin as the ``-reference_pin`` of the port budgets. They serve flat timing with the netlist and SPEF. The Liberty views count from the clock pin instead, and a top that reads them adds the reference arrivals given under port budgets.
 - The Liberty views are written with an ideal driver on the inputs, so some inputs carry a small hold requirement that the sign-off driver (BUFx2_ASAP7_75t_R) covers inside the block. In the SS view, ``in_clu1_data[32]`` asks for 11.5 ps.
 - In shift mode the kit's clock-gate view stops the clock when its test enable is held at 1 by case analysis. A top that times the shift mode with the kit's libraries must drop that condition, as the sign-off timing does.
-- The block was signed off flat. A top that reads its Liberty views should add the margin that flat timing of a hierarchy can show (a few picoseconds of hold at the block boundary).
+- The block was signed off flat. Its views were compared with flat timing of the block alone, and flat timing of a whole chip, with the block's netlist inside, was not run.
+- The LEF obstructs M8 and M9 over the whole die, the power pins included, and no top has joined the block's supply yet.

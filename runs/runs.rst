@@ -23,8 +23,10 @@ Run                                     Stage reached    WNS, ps       TNS, ps  
 :doc:`09-leakage-recovery`, margin 25   sign-off subset  +14.5         0           +11.4      0            not run    9,109 (+2,889) [#]_
 :doc:`09-leakage-recovery`              sign-off subset  +13.5         0           +13.0      0            not run    8,603 (+2,889) [#]_
 :doc:`10-rtl-freeze`                     sign-off         +14.6         0           +12.9      0            0          8,596 (+2,889)
+:doc:`12-trial-top`                     trial top        +4.9 [#]_     0           not run    0            0          no cells
 ======================================  ===============  ============  ==========  =========  ===========  =========  =====================
 
 .. [#] Only the eight paths from the core scan inputs, which the constraints now leave to shift mode.
 .. [#] From the flow's final report, with the tap cells, so not quite the sign-off's figure.
 .. [#] As above.
+.. [#] Port slack at the trial top's pins at SS, with the block's SS view.
