@@ -9,7 +9,9 @@ CHECK_TIMEOUT ?= 3600
 CHECK_NETLIST ?= $(BUILD)/$(DESIGN_NAME)_final.v
 
 .PHONY: checks scan-check four-state-check power-check bench-slots placed-netlist \
-	scan-check-broken four-state-check-broken power-check-broken
+	scan-check-broken four-state-check-broken power-check-broken \
+	view-checks view-timing-check view-lef-check trial-top \
+	view-timing-check-broken view-lef-check-broken trial-top-broken
 
 checks: scan-check four-state-check power-check bench-slots
 
@@ -208,3 +210,154 @@ bench-four-state-%: $(BENCH_BUILD)/files.f
 	last=$$(tail -n 1 $(CHECKS)/bench/$*.log); \
 	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(CHECKS)/bench/$*.log; \
 	then echo "$*: pass"; else echo "$*: FAIL (exit $$status, $$last)"; fi > $(CHECKS)/bench/$*.result
+
+# HAND-OFF VIEWS
+# The Liberty views against flat timing of the final netlist, the LEF against the final DEF and GDS,
+# and a trial top that places, routes and times the block from its views alone. They read
+# build/handoff and never make it.
+VIEWS             = $(BUILD)/handoff
+VIEW_LIBERTY_DIR ?= $(VIEWS)
+VIEW_LEF         ?= $(VIEWS)/$(DESIGN_NAME).lef
+VIEW_SDC          = $(BUILD)/$(DESIGN_NAME)_views.sdc
+VIEW_CORNERS     ?= SS FF
+VIEW_TIMING      ?= $(CHECKS)/views
+VIEW_PYTHON      ?= $(or $(PYTHON_EXE),python3)
+VIEW_LAYOUT       = timeout $(CHECK_TIMEOUT) $(LAYOUT) -no_init -exit -threads $(CHECK_THREADS)
+TOP_DIR           = flow/trial_top
+TOP_CHECKS       ?= $(CHECKS)/trial_top
+
+# The view may be optimistic by the rounding of its tables and their interpolation, 0.5 ps at most.
+# It may be pessimistic by the clock reconvergence credit that flat timing gives between a port
+# register and the budgets' reference register, which is never more than that register's spread
+# from early to late arrival. The comparison takes the spread from the flat run.
+VIEW_OPTIMISM = 0.5
+
+view-checks: view-timing-check view-lef-check trial-top
+
+# One script that prints its own PASS or FAIL line. A crash or time-out gets a FAIL line here.
+# $(1) command, $(2) log, $(3) name of the check
+define run_check
+	@$(1) > $(2) 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^$(3) PASS' $(2); then grep '^$(3) PASS' $(2); \
+	elif grep -q '^$(3) FAIL' $(2); then grep '^$(3) FAIL' $(2); exit 1; \
+	else tail -5 $(2); echo "$(3) FAIL: exit $$status, log $(2)"; exit 1; fi
+endef
+
+# Flat timing of the final netlist with the corner's parasitics, from the SDC that the views were
+# written from. It writes the budgets' reference arrivals and each port's slack.
+# $(1) corner, $(2) output folder, $(3) name of the check
+define flat_port_timing
+	@VIEW_CORNER=$(1) VIEW_NETLIST=$(VIEWS)/$(DESIGN_NAME).v VIEW_SPEF=$(VIEWS)/$(DESIGN_NAME)_$(1).spef \
+	VIEW_SDC=$(VIEW_SDC) VIEW_REFERENCE=$(2)/reference_$(1).tcl VIEW_SLACKS=$(2)/flat_$(1).txt \
+	$(VIEW_LAYOUT) scripts/flat_port_timing.tcl > $(2)/flat_$(1).log 2>&1 \
+		|| { tail -5 $(2)/flat_$(1).log; echo "$(3) FAIL: flat timing at $(1), log $(2)/flat_$(1).log"; exit 1; }
+	@! grep -m5 '^\[WARNING STA-[0-9]*\] .*\.spef' $(2)/flat_$(1).log \
+		|| { echo "$(3) FAIL: the parasitics do not match the netlist at $(1)"; exit 1; }
+endef
+
+# LIBERTY AGAINST FLAT TIMING
+# At each corner the top holds the block alone, timed with its Liberty under the same budgets, and
+# every port's setup and hold slack is compared with flat timing.
+view_files = $(VIEWS)/$(DESIGN_NAME).v $(VIEW_SDC) $(VIEW_LEF) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_LIBERTY_DIR)/$(DESIGN_NAME)_$(corner).lib $(VIEWS)/$(DESIGN_NAME)_$(corner).spef)
+
+# The top with the block's Liberty at one corner. $(1) corner
+define view_port_timing
+	@VIEW_LEF=$(VIEW_LEF) VIEW_LIBERTY=$(VIEW_LIBERTY_DIR)/$(DESIGN_NAME)_$(1).lib TECH_LEF=$(firstword $(SYNTH_LEF)) \
+	TOP_NETLIST=$(TOP_DIR)/$(DESIGN_NAME)_top.v TOP_NAME=$(DESIGN_NAME)_top TOP_SDC=$(TOP_DIR)/$(DESIGN_NAME)_top.sdc \
+	VIEW_REFERENCE=$(VIEW_TIMING)/reference_$(1).tcl VIEW_SLACKS=$(VIEW_TIMING)/liberty_$(1).txt \
+	$(VIEW_LAYOUT) scripts/view_port_timing.tcl > $(VIEW_TIMING)/liberty_$(1).log 2>&1 \
+		|| { tail -5 $(VIEW_TIMING)/liberty_$(1).log; echo "VIEW TIMING CHECK FAIL: view timing at $(1)"; exit 1; }
+endef
+
+define newline
+
+
+endef
+
+view-timing-check:
+	$(foreach file,$(view_files),$(call need_file,$(file),VIEW TIMING CHECK)$(newline))
+	@rm -rf $(VIEW_TIMING) && mkdir -p $(VIEW_TIMING)
+	$(foreach corner,$(VIEW_CORNERS),$(call flat_port_timing,$(corner),$(VIEW_TIMING),VIEW TIMING CHECK)$(newline))
+	$(foreach corner,$(VIEW_CORNERS),$(call view_port_timing,$(corner))$(newline))
+	$(call run_check,python3 scripts/compare_port_timing.py --check "VIEW TIMING CHECK" --optimism $(VIEW_OPTIMISM) \
+		--report $(VIEW_TIMING)/report.txt $(foreach corner,$(VIEW_CORNERS),--corner $(corner) \
+		$(addprefix $(VIEW_TIMING)/,flat_$(corner).txt liberty_$(corner).txt reference_$(corner).tcl)),$(VIEW_TIMING)/compare.log,VIEW TIMING CHECK)
+
+# The same on a copy of the SS view in which the setup arc of one west input is 20 ps shorter.
+VIEW_BROKEN = $(CHECKS)/views-broken
+
+view-timing-check-broken:
+	$(call need_file,$(VIEWS)/$(DESIGN_NAME)_SS.lib,VIEW TIMING CHECK)
+	@rm -rf $(VIEW_BROKEN) && mkdir -p $(VIEW_BROKEN)/liberty
+	python3 tests/faults/shift_liberty_arc.py $(VIEWS)/$(DESIGN_NAME)_SS.lib $(VIEW_BROKEN)/liberty/$(DESIGN_NAME)_SS.lib \
+		--pin 'in_clu1_data[32]' --type setup_rising --delta -20
+	$(call expect_failure,$(MAKE) --no-print-directory view-timing-check VIEW_CORNERS=SS \
+		VIEW_LIBERTY_DIR=$(VIEW_BROKEN)/liberty VIEW_TIMING=$(VIEW_BROKEN)/timing,$(VIEW_BROKEN)/timing.log,VIEW TIMING CHECK FAIL: .*optimistic)
+
+# LEF AGAINST THE LAYOUT
+# Pins as in the final DEF, the size of the die, and obstructions over everything drawn on the metal
+# layers of the GDS. The SRAMs have no shapes in the GDS and count with their outline.
+view-lef-check:
+	$(call need_file,$(VIEW_LEF),VIEW LEF CHECK)
+	$(call need_file,$(BUILD)/$(DESIGN_NAME)_final.def,VIEW LEF CHECK)
+	$(call need_file,$(VIEWS)/$(DESIGN_NAME).gds,VIEW LEF CHECK)
+	@mkdir -p $(CHECKS)/lef
+	$(call run_check,$(VIEW_PYTHON) scripts/check_lef.py $(VIEW_LEF) $(BUILD)/$(DESIGN_NAME)_final.def \
+		$(VIEWS)/$(DESIGN_NAME).gds --macro $(DESIGN_NAME) $(addprefix --macro-lef ,$(ADDITIONAL_LEFS)),$(CHECKS)/lef/$(notdir $(VIEW_LEF)).log,VIEW LEF CHECK)
+
+# The same on a copy with one east pin a track higher, and on one whose M3 obstruction covers only
+# the west half of the die.
+view-lef-check-broken:
+	$(call need_file,$(VIEWS)/$(DESIGN_NAME).lef,VIEW LEF CHECK)
+	@mkdir -p $(CHECKS)/lef-broken
+	python3 tests/faults/damage_lef.py $(VIEWS)/$(DESIGN_NAME).lef $(CHECKS)/lef-broken/shifted_pin.lef \
+		--shift-pin 'met_x[3]' 0 0.064
+	python3 tests/faults/damage_lef.py $(VIEWS)/$(DESIGN_NAME).lef $(CHECKS)/lef-broken/half_obstruction.lef \
+		--halve-obstruction M3
+	$(call expect_failure,$(MAKE) --no-print-directory view-lef-check \
+		VIEW_LEF=$(CHECKS)/lef-broken/shifted_pin.lef,$(CHECKS)/lef-broken/shifted_pin.log,VIEW LEF CHECK FAIL: met_x\[3\] has shapes)
+	$(call expect_failure,$(MAKE) --no-print-directory view-lef-check \
+		VIEW_LEF=$(CHECKS)/lef-broken/half_obstruction.lef,$(CHECKS)/lef-broken/half_obstruction.log,VIEW LEF CHECK FAIL: [0-9]* shapes on M3)
+
+# TRIAL TOP
+# The block from its LEF in a die 20 um larger east and west and 17 um north and south, its pins
+# routed to the top's edges on M2 to M7, and its ports timed with the SS view against the same
+# budgets at the top's pins. It passes with no router violation, open or unrouted net, and no
+# negative port slack.
+top_files = $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME)_SS.spef $(VIEW_SDC) $(VIEW_LEF) $(VIEWS)/$(DESIGN_NAME)_SS.lib
+
+trial-top:
+	$(foreach file,$(top_files),$(call need_file,$(file),TRIAL TOP)$(newline))
+	@rm -rf $(TOP_CHECKS) && mkdir -p $(TOP_CHECKS)
+	$(call flat_port_timing,SS,$(TOP_CHECKS),TRIAL TOP)
+	@echo "Trial top, log in $(TOP_CHECKS)/trial_top.log"
+	@TOP_RESULTS=$(TOP_CHECKS) VIEW_LEF=$(VIEW_LEF) VIEW_LIBERTY=$(VIEWS)/$(DESIGN_NAME)_SS.lib \
+	TOP_NETLIST=$(TOP_DIR)/$(DESIGN_NAME)_top.v TOP_NAME=$(DESIGN_NAME)_top TOP_SDC=$(TOP_DIR)/$(DESIGN_NAME)_top.sdc \
+	VIEW_REFERENCE=$(TOP_CHECKS)/reference_SS.tcl VIEW_SLACKS=$(TOP_CHECKS)/top_SS.txt \
+	$(VIEW_LAYOUT) $(TOP_DIR)/trial_top.tcl > $(TOP_CHECKS)/trial_top.log 2>&1 \
+		|| { grep -m3 -E '^\[ERROR|^Error' $(TOP_CHECKS)/trial_top.log; echo "TRIAL TOP FAIL: the layout run stopped, log $(TOP_CHECKS)/trial_top.log"; exit 1; }
+	@VIEW_LEF=$(VIEW_LEF) TOP_DEF=$(TOP_CHECKS)/$(DESIGN_NAME)_top.def $(VIEW_LAYOUT) tools/check_wiring.tcl \
+		> $(TOP_CHECKS)/wiring.log 2>&1 || { tail -5 $(TOP_CHECKS)/wiring.log; echo "TRIAL TOP FAIL: wiring check, log $(TOP_CHECKS)/wiring.log"; exit 1; }
+	@log=$(TOP_CHECKS)/trial_top.log; \
+	violations=$$(sed -n 's/.*Number of violations = \([0-9]*\)\./\1/p' $$log | tail -n 1); \
+	length=$$(sed -n 's/^Total wire length = \([0-9.]*\) um\./\1/p' $$log | tail -n 1); \
+	unrouted=$$(sed -n 's/^Unrouted signal nets: \([0-9]*\).*/\1/p' $$log); \
+	faults=$$(sed -n 's/^Wiring faults: \([0-9]*\)$$/\1/p' $(TOP_CHECKS)/wiring.log); \
+	if [ -z "$$violations" ] || [ -z "$$length" ] || [ -z "$$unrouted" ] || [ -z "$$faults" ]; then \
+		echo "TRIAL TOP FAIL: no routing figures in $$log"; exit 1; fi; \
+	if [ "$$violations" != 0 ] || [ "$$unrouted" != 0 ] || [ "$$faults" != 0 ]; then \
+		echo "TRIAL TOP FAIL: $$violations router violations, $$unrouted unrouted nets, $$faults wiring faults"; exit 1; fi; \
+	echo "routed $$length um, 0 router violations" > $(TOP_CHECKS)/route.txt
+	$(call run_check,python3 scripts/compare_port_timing.py --check "TRIAL TOP" --least-slack 0 \
+		--note "$$(cat $(TOP_CHECKS)/route.txt)" --report $(TOP_CHECKS)/report.txt \
+		--corner SS $(addprefix $(TOP_CHECKS)/,flat_SS.txt top_SS.txt reference_SS.tcl),$(TOP_CHECKS)/compare.log,TRIAL TOP)
+
+# The same with one east pin moved 10 um into the block, under its obstructions.
+trial-top-broken:
+	$(call need_file,$(VIEWS)/$(DESIGN_NAME).lef,TRIAL TOP)
+	@mkdir -p $(CHECKS)/trial-top-broken
+	python3 tests/faults/damage_lef.py $(VIEWS)/$(DESIGN_NAME).lef $(CHECKS)/trial-top-broken/inner_pin.lef \
+		--shift-pin 'met_x[3]' -10 0
+	$(call expect_failure,$(MAKE) --no-print-directory trial-top VIEW_LEF=$(CHECKS)/trial-top-broken/inner_pin.lef \
+		TOP_CHECKS=$(CHECKS)/trial-top-broken/top,$(CHECKS)/trial-top-broken/trial_top.log,TRIAL TOP FAIL)
