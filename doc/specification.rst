@@ -40,7 +40,7 @@ Units
 Each lane has an ingest unit and a link array. One residual unit per lane, the neutral scheduler, three projection units and the MET close sit in the neutral path. Control holds the AHB-Lite slave and the crossings.
 
 Ingest
-  Registers the west streams, counts frame cycles and writes the banks. Tracks of a region are packed from word 0 of its 16-word block. A cluster within WIN_PHI of a region edge is copied to that neighbour, up to two per edge in frame order. Non-copied clusters fill own slots upward from word 0 and copied ones downward from word OWN_SLOTS - 1, so words 0 to OWN_SLOTS - 5 never hold a copy. Copies cross to the other lane's cluster bank through one register stage owned by the receiving lane, and are written in the second half of a block, when that bank has no own cluster writes (words 8 and 9 from the lower neighbour, 10 and 11 from the upper one).
+  Registers the west streams, counts frame cycles and writes the banks. Tracks of a region are packed from word 0 of its 16-word block. A cluster within WIN_PHI of a region edge is copied to that neighbour, up to two per edge in frame order. Non-copied clusters fill own slots upward from word 0 and copied ones downward from word OWN_SLOTS - 1, so words 0 to OWN_SLOTS - 5 never hold a copy. Copies cross to the other lane's cluster bank through one register stage owned by the receiving lane, and are written in the second half of a block, when that bank has no own cluster writes (words 8 and 9 from the lower neighbour, 10 and 11 from the upper one). The lane's control registers (track index, decision stage, slot and copy counts, hold flags) load through one clock gate, which is open in reset and from S + 1 to S + 129 of each frame whose set enables the lane. In every other cycle the gate is closed and these registers hold their values.
 
 Link array
   Twelve slots (OWN_SLOTS own clusters, then four copies). The pipeline is track broadcast register, distance and window, minimum, accumulate. A compare-select tree over twelve slots needs four dependent compare levels and does not fit 941 ps at SS, so the minimum is an all-pairs compare (66 comparators per lane). Slot i wins when it is a candidate and beats every other candidate, by less-or-equal against higher slots and strictly less against lower ones. The one-hot result enables the accumulators directly, and each slot accumulates in a one-cycle loop on a 21-bit adder. Slots are triple-buffered: the active set serves the current region, the shadow set is loaded from the cluster bank for the next region (12 reads in 16 cycles), and a preload set captures region 0 of the next event from the ingest writes, so that linking starts as soon as processing starts.
@@ -128,6 +128,8 @@ Neutral schedule
 ----------------
 
 Pair k (regions 2k and 2k + 1) is linked in the k-th 16-cycle slot of processing. After pair k the early slots (0 to OWN_SLOTS - 5) of regions 2k and 2k + 1 are final, since they never hold a copied cluster and need no credits. The late slots of region 2k - 1 and 2k become final too, because both of their neighbours have then been linked. Window k therefore carries the early slots of 2k and 2k + 1 and the late slots of 2k - 1 and 2k. Region 0's late slots wait for region 15, so window 0 carries 8 positions and window 7 carries 24 (with OWN_SLOTS = 8). Window 0 sits in the second half of its 16-cycle slot, so that back-to-back events tile the port exactly: 8 + 6 x 16 + 24 = 128 positions in 128 cycles.
+
+Window 0 has 2 x (OWN_SLOTS - 4) positions, windows 1 to 6 have 8 more and window 7 has 16 more. The scheduler loads a count with the window's length together with its words and lowers it by one in every cycle until it reaches zero, so the count never exceeds 2 x OWN_SLOTS + 8 (24 with OWN_SLOTS = 8).
 
 At the sustained period, the next event's pair 0 results arrive at S + 279 and replace the entries of regions 0 and 1. Window 7 opens at S + 266 and therefore sends the late slots of regions 15 and 0 first, in cycles S + 266 to S + 273.
 

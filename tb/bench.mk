@@ -3,7 +3,9 @@ BENCH_BUILD  ?= build/bench
 BENCH_CELLS  ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,\
   asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 BENCH_RTL    ?= rtl/punata_met_pkg.sv $(filter-out rtl/punata_met_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-BENCH_TB     := tb/punata_met_model.sv tb/punata_met_stimulus.sv tb/tb_punata_met.sv
+# The bound checks of internal signals run only here and in the simulator's four-state runs. The
+# sign-off bench must not reach inside the design, and its gate and mutant runs see a flat netlist.
+BENCH_TB     := tb/punata_met_model.sv tb/punata_met_stimulus.sv tb/tb_punata_met.sv tb/punata_met_checks.sv
 BENCH_FILES   = $(BENCH_RTL) tests/models/fakeram7_128x64.sv $(BENCH_CELLS) $(BENCH_TB)
 BENCH_PERIOD ?= 0.941
 BENCH_FLAGS  ?=
@@ -59,3 +61,37 @@ bench-own6 bench-own7: bench-own%:
 	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_BUILD=$(BENCH_BUILD)-own$*/obj \
 	  BENCH_RTL="$(BENCH_BUILD)-own$*/rtl/punata_met_pkg.sv $(filter-out %/punata_met_pkg.sv,$(addprefix $(BENCH_BUILD)-own$*/,$(sort $(wildcard rtl/*.sv))))" \
 	  BENCH_FLAGS=-GOWN_SLOTS=$*
+
+# The bench against copies of the RTL that differ only in power: the control gate of lane 0's ingest
+# held open, and bit 4 of the park window count held at 1. No port shows either, so a pass here needs
+# the run to fail on the bound check's own message. The edited file loses its own assertions, as in a
+# mutant run, because one of them would otherwise stop the park count run first.
+BROKEN_CASES := control-gate park-count
+
+broken_file_control-gate    := ingest.sv
+broken_edit_control-gate    := s/(ingest_valid \& lane_enabled) | decide_active/((LANE == 0 ? 1'b1 : ingest_valid) \& lane_enabled) | decide_active/
+broken_run_control-gate     := idle
+broken_message_control-gate := ingest control gate open outside a frame
+
+broken_file_park-count      := neutral_scheduler.sv
+broken_edit_park-count      := s/window_remaining <= load_count;/window_remaining <= load_count | COUNT_W'(16);/; s/window_remaining <= window_remaining - COUNT_W'(1);/window_remaining <= (window_remaining - COUNT_W'(1)) | COUNT_W'(16);/
+broken_run_park-count       := workload
+broken_message_park-count   := park window count
+
+.PHONY: bench-broken
+
+bench-broken: $(addprefix bench-broken-,$(BROKEN_CASES))
+
+bench-broken-%:
+	@rm -rf $(BENCH_BUILD)-broken-$*
+	@mkdir -p $(BENCH_BUILD)-broken-$*/rtl
+	@cp rtl/*.sv $(BENCH_BUILD)-broken-$*/rtl/
+	@sed -i "$(broken_edit_$*)" $(BENCH_BUILD)-broken-$*/rtl/$(broken_file_$*)
+	@! cmp -s rtl/$(broken_file_$*) $(BENCH_BUILD)-broken-$*/rtl/$(broken_file_$*) || { echo "$*: FAIL (no edit made)"; exit 1; }
+	@sed -i '/^ *assert property/d' $(BENCH_BUILD)-broken-$*/rtl/$(broken_file_$*)
+	@$(MAKE) --no-print-directory -f tb/bench.mk bench-run-$(broken_run_$*) BENCH_BUILD=$(BENCH_BUILD)-broken-$*/obj \
+	  BENCH_RTL="$(BENCH_BUILD)-broken-$*/rtl/punata_met_pkg.sv $(filter-out %/punata_met_pkg.sv,$(addprefix $(BENCH_BUILD)-broken-$*/,$(sort $(wildcard rtl/*.sv))))"
+	@log=$(BENCH_BUILD)-broken-$*/obj/$(broken_run_$*).log; \
+	if grep -q FAIL $(BENCH_BUILD)-broken-$*/obj/$(broken_run_$*).result && grep -q '$(broken_message_$*)' $$log; then \
+	  echo "$*: caught, $$(grep -m1 '$(broken_message_$*)' $$log)"; \
+	else echo "$*: FAIL (not caught by its check, log $$log)"; exit 1; fi
