@@ -93,8 +93,10 @@ set_false_path -hold -from [get_ports rst_n]
 
 # CLOCK CROSSINGS
 # clk and hclk are asynchronous, and every crossing passes a synchronizer or is a word held stable
-# under a synchronized handshake. Each path is bounded by one core cycle, independent of the trees,
-# and hold between the unrelated clocks is meaningless.
+# under a synchronized handshake. Each path is bounded by one core cycle, independent of the trees.
+# That is less than the two cycles of the receiving clock that a synchronized level takes to follow
+# a held word. Hold between the unrelated clocks is meaningless. The bounds reach only the
+# synchronizers' first stages and the registers that take the held words.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

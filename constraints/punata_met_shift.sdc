@@ -77,17 +77,24 @@ set_input_delay {*}$core_clock -min 0 $test_inputs
 set_input_delay {*}$bus_clock -max 0 -add_delay $test_inputs
 set_input_delay {*}$bus_clock -min 0 -add_delay $test_inputs
 
-# ASYNCHRONOUS RESET
-# rst_n is asynchronous and enters through the reset synchronizer (or the test_mode bypass), so it gets
-# a bound of one shift cycle instead of a budget, and no hold check.
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# RESET
+# test_mode takes the core reset straight from rst_n, so the tester drives it like a scan input, and
+# every endpoint that it reaches keeps its hold check. Its path to the bus side's reset synchronizer
+# is a crossing and falls under the bounds below.
+set_input_delay {*}$core_clock -max 2000 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+# The first stage of the reset synchronizer takes rst_n through the input buffer alone and misses
+# hold by about 30 ps, since the flow times rst_n as asynchronous. The flop takes its D pin only at a
+# capture edge, and the tester holds rst_n for a whole cycle on each side of it, so hold is left
+# out on this one path.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset_sync.stage1*/D}]
 
 # CLOCK CROSSINGS
 # clk and hclk are asynchronous, and every crossing passes a synchronizer or is a word held stable
-# under a synchronized handshake. Each path is bounded independent of the trees,
-# and hold between the unrelated clocks is meaningless. The bound is one shift cycle.
+# under a synchronized handshake. Each path is bounded by one shift cycle, independent of the trees.
+# That is less than the two cycles of the receiving clock that a synchronized level takes to follow
+# a held word. Hold between the unrelated clocks is meaningless. The bounds reach only the
+# synchronizers' first stages and the registers that take the held words.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

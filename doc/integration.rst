@@ -77,8 +77,12 @@ Port budgets
      - ``clk`` (chains 0 to 7), ``hclk`` (chain 8)
      - 2.0 ns
      - 2.0 ns
+   * - ``rst_n`` in test mode
+     - ``clk``
+     - 2.0 ns
+     -
 
-Minimum delays are 0. Every port is timed with a BUFx2_ASAP7_75t_R driver and a 5 fF load. ``rst_n`` is asynchronous and bounded by set_max_delay. ``scan_en`` and ``test_mode`` are static in functional use.
+Minimum delays are 0. Every port is timed with a BUFx2_ASAP7_75t_R driver and a 5 fF load. In functional use ``rst_n`` is asynchronous and bounded by set_max_delay, and ``scan_en`` and ``test_mode`` are static.
 
 Timing from the views
 ~~~~~~~~~~~~~~~~~~~~~
@@ -137,6 +141,8 @@ Full scan with nine chains, stitched by placement:
      - 156 flops
 
 ``scan_en`` selects shift, and ``test_mode`` takes the core reset straight from ``rst_n`` for capture. The scan flops of ASAP7 have only an inverted output, so every stage of a chain inverts the shifted data. ``make scan-check`` shifts patterns through every chain of the final netlist.
+
+In test mode the tester drives ``rst_n`` like a scan input, within the budget above, and every flop, clock-gate enable and SRAM pin that it reaches is timed for setup and hold. The tester must also keep ``rst_n`` at one value for a whole ``clk`` cycle on each side of every capture edge, so it changes ``rst_n`` only between two shift edges. We rely on this rule at one flop. ``rst_n`` reaches the first stage of the reset synchronizer through its input buffer alone, since in functional use that path needs no hold, and it misses hold there by 30.4 ps at SS against a tester edge at the mean arrival (run 13). The shift constraints leave that one hold check out. ``make scan-check`` applies one reset capture under the rule before the patterns, asserts the rule at every capture edge, and checks that the valid outputs are low after it.
 
 Power
 -----

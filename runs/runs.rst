@@ -24,6 +24,7 @@ Run                                     Stage reached    WNS, ps       TNS, ps  
 :doc:`09-leakage-recovery`              sign-off subset  +13.5         0           +13.0      0            not run    8,603 (+2,889) [#]_
 :doc:`10-rtl-freeze`                     sign-off         +14.6         0           +12.9      0            0          8,596 (+2,889)
 :doc:`12-trial-top`                     trial top        +4.9 [#]_     0           not run    0            0          no cells
+:doc:`13-exceptions`                    sign-off subset  +14.6         0           +12.9      not run      not run    not measured
 ======================================  ===============  ============  ==========  =========  ===========  =========  =====================
 
 .. [#] Only the eight paths from the core scan inputs, which the constraints now leave to shift mode.

@@ -6,8 +6,8 @@ punata_met,bench_window_to_ns,4610
 punata_met,cell_area_um2,8595.76
 punata_met,core_area_um2,17758
 punata_met,die_area_um2,18520.3
-punata_met,excepted_endpoints,9484
-punata_met,exceptions,18
+punata_met,excepted_endpoints,349
+punata_met,exceptions,17
 punata_met,hold_slack_ns,0.012892
 punata_met,latency_spread_cycles,0
 punata_met,max_delays_ns,10.941

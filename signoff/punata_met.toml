@@ -12,6 +12,13 @@ sdc = ["constraints/punata_met_func.sdc"]
 name = "shift"
 sdc = ["constraints/punata_met_shift.sdc"]
 
+# PORTS
+# In shift mode the tester drives rst_n like a scan input, with the scan ports' budget.
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
 # FILES
 [files]
 synth = "build/synth/punata_met.v"
@@ -92,7 +99,8 @@ reason = "held while the acknowledge is high and taken by the bus side on the sy
 
 # RESET
 # rst_n is asynchronous and reaches the core through the reset synchronizer. In scan, test_mode
-# takes the reset straight from the pin, which the tester holds while it shifts and captures.
+# takes the reset straight from the pin, which the tester drives like a scan input and holds steady
+# around each capture.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

@@ -119,6 +119,16 @@ module scan_shift_tb;
     if (errors <= 20) $error("chain %0d (%s): %s", chain, clock_name(chain), detail);
   endfunction
 
+  // TESTER PROTOCOL
+  // rst_n may change only in shift cycles, and stays the same for a whole clk cycle on each side of
+  // every capture edge. The shift constraints leave hold out on its path to the first stage of the
+  // reset synchronizer on the strength of this rule.
+  assert property (@(posedge clk) !scan_en |-> $stable(rst_n) ##1 $stable(rst_n))
+    else begin
+      errors++;
+      $error("rst_n changed within a clk cycle of a capture edge");
+    end
+
   // Every flop of every chain against the model, including the chains whose clock is stopped.
   task automatic check_flops(string when);
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -172,6 +182,36 @@ module scan_shift_tb;
     end
   endtask
 
+  // RESET CAPTURE
+  // One capture edge on clk with rst_n low, which test_mode takes straight to the core reset, so
+  // the valid outputs must then be low. +reset_at_capture lowers rst_n in the capture cycle instead
+  // of the shift cycle before it, against the protocol.
+  task automatic clock_cycle();
+    #(PERIOD / 2);
+    clk = 1'b1;
+    #(PERIOD / 2);
+    clk = 1'b0;
+  endtask
+
+  task automatic reset_capture();
+    bit late = $test$plusargs("reset_at_capture");
+    if (!late) rst_n = 1'b0;
+    clock_cycle();
+    if (late) rst_n = 1'b0;
+    scan_en = 1'b0;
+    clock_cycle();
+    scan_en = 1'b1;
+    if (met_valid !== 1'b0 || pu_neutral_valid !== 1'b0) begin
+      errors++;
+      $error("after the reset capture met_valid is %b and pu_neutral_valid %b, expected 0", met_valid,
+             pu_neutral_valid);
+    end
+    $display("reset capture: met_valid %b, pu_neutral_valid %b", met_valid, pu_neutral_valid);
+    clock_cycle();
+    rst_n = 1'b1;
+    clock_cycle();
+  endtask
+
   initial begin
     errors = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -179,6 +219,7 @@ module scan_shift_tb;
       for (int position = 0; position < LONGEST; position++) expected[chain][position] = 1'bx;
     end
     #(PERIOD);
+    reset_capture();
 
     // core chains on clk, then the bus chain on hclk
     for (int bus = 0; bus < 2; bus++) begin
