@@ -1,7 +1,8 @@
 # PROJECT CHECKS
-# Scan shift, four-state reset, power ratios and the bench at fewer own slots. Each target prints one
-# PASS or FAIL line and fails on anything but a pass, a missing input or tool included. Flow results
-# are never prerequisites here, so that a check does not start a layout run.
+# Scan shift, four-state reset, power ratios and the bench at fewer own slots, and two timing reports.
+# Each check prints one PASS or FAIL line and fails on anything but a pass, a missing input or tool
+# included, and a report fails on any input that it can't read. Flow results are never prerequisites
+# here, so that a check does not start a layout run.
 
 CHECKS         = $(BUILD)/checks
 CHECK_THREADS ?= 4
@@ -9,9 +10,9 @@ CHECK_TIMEOUT ?= 3600
 CHECK_NETLIST ?= $(BUILD)/$(DESIGN_NAME)_final.v
 
 .PHONY: checks scan-check four-state-check power-check bench-slots placed-netlist \
-	scan-check-broken four-state-check-broken power-check-broken \
+	scan-check-broken scan-reset-broken four-state-check-broken power-check-broken \
 	view-checks view-timing-check view-lef-check trial-top \
-	view-timing-check-broken view-lef-check-broken trial-top-broken
+	view-timing-check-broken view-lef-check-broken trial-top-broken exception-report worst-paths
 
 checks: scan-check four-state-check power-check bench-slots
 
@@ -91,6 +92,20 @@ scan-check-broken: $(CELL_MODELS)
 	python3 -B scripts/break_scan_chain.py $(CHECK_NETLIST) $(SCAN_REPORT) $(CHECKS)/scan-broken/netlist.v --chain 3
 	$(call scan_chains,$(CHECKS)/scan-broken/netlist.v,$(CHECKS)/scan-broken)
 	$(call expect_failure,$(POPPY) $(call scan_arguments,$(CHECKS)/scan-broken/netlist.v,$(CHECKS)/scan-broken),$(CHECKS)/scan-broken/scan.log,SCAN CHECK FAIL: [0-9]* mismatches)
+
+# The reset capture with rst_n lowered in the capture cycle, against the tester protocol, and on a
+# copy of the bench that leaves test_mode low for the capture.
+SCAN_RESET_BROKEN = $(CHECKS)/scan-reset-broken
+
+scan-reset-broken: $(CELL_MODELS)
+	$(call scan_chains,$(CHECK_NETLIST),$(SCAN_RESET_BROKEN))
+	$(call expect_failure,$(POPPY) $(call scan_arguments,$(CHECK_NETLIST),$(SCAN_RESET_BROKEN)) +reset_at_capture,\
+		$(SCAN_RESET_BROKEN)/protocol.log,rst_n changed within a clk cycle of a capture edge)
+	sed '/task automatic reset_capture/,/endtask/s/scan_en = 1.b0;/scan_en = 0; test_mode = 0;/' tests/scan_shift_tb.sv \
+		> $(SCAN_RESET_BROKEN)/scan_shift_tb.sv
+	! cmp -s tests/scan_shift_tb.sv $(SCAN_RESET_BROKEN)/scan_shift_tb.sv
+	$(call expect_failure,$(POPPY) $(subst tests/scan_shift_tb.sv,$(SCAN_RESET_BROKEN)/scan_shift_tb.sv,$(call scan_arguments,$(CHECK_NETLIST),$(SCAN_RESET_BROKEN))),\
+		$(SCAN_RESET_BROKEN)/bypass.log,after the reset capture met_valid)
 
 # FOUR-STATE RESET
 # From unknown registers through both resets, on the RTL and on the synthesized netlist.
@@ -188,6 +203,49 @@ power-check-broken:
 		--quarter $(POWER_DIR)/quarter.rpt --idle $(POWER_DIR)/idle.rpt --corner $(POWER_CORNER) \
 		--quarter-limit $(POWER_QUARTER_LIMIT) --idle-limit $(POWER_IDLE_LIMIT) \
 		--output $(POWER_DIR)/broken/table.txt --netlist no_total,$(POWER_DIR)/broken/no_total.log,no power row for Total)
+
+# TIMING REPORTS
+# The exceptions of each mode with the endpoints that each one covers, and the five worst setup paths
+# at SS and hold paths at FF of each mode. Both read the final database and its parasitics, with the
+# test inputs held as sign-off holds them, in one session for each mode and corner.
+TIMING_REPORTS = $(BUILD)/timing
+REPORT_DB     ?= $(RESULTS)/6_final.odb
+REPORT_SPEF   ?= $(RESULTS)/6_final.spef
+TIMING_MODES   = func shift
+
+define need_layout
+	$(call need_file,$(REPORT_DB),$(1))
+	$(call need_file,$(REPORT_SPEF),$(1))
+	@mkdir -p $(TIMING_REPORTS)
+endef
+
+# $(1) table file, $(2) line that closes each table, $(3) tables expected, $(4) name of the report
+define collect_tables
+	@cat $(1)
+	@test $$(grep -c '$(2)' $(1)) -eq $(3) || { echo "$(4) FAIL: $(1) does not hold $(3) tables"; exit 1; }
+endef
+
+exception-report:
+	$(call need_layout,EXCEPTION REPORT)
+	@for mode in $(TIMING_MODES); do \
+		echo "Exceptions of mode $$mode, log in $(TIMING_REPORTS)/exceptions_$$mode.log"; \
+		LAYOUT_DB=$(REPORT_DB) LAYOUT_SPEF=$(REPORT_SPEF) SIGNOFF_MODE=$$mode \
+		$(call run_layout_script,scripts/exception_endpoints.tcl,$(TIMING_REPORTS)/exceptions_$$mode.log); \
+	done
+	@sed -n '/^EXCEPTIONS IN MODE/,/^EXCEPTED ENDPOINTS/p' $(addprefix $(TIMING_REPORTS)/exceptions_,\
+		$(addsuffix .log,$(TIMING_MODES))) > $(TIMING_REPORTS)/exceptions.txt
+	$(call collect_tables,$(TIMING_REPORTS)/exceptions.txt,^EXCEPTED ENDPOINTS,2,EXCEPTION REPORT)
+
+worst-paths:
+	$(call need_layout,WORST PATHS)
+	@for mode in $(TIMING_MODES); do for corner in SS FF; do \
+		echo "Worst paths of mode $$mode at $$corner, log in $(TIMING_REPORTS)/paths_$${mode}_$$corner.log"; \
+		LAYOUT_DB=$(REPORT_DB) LAYOUT_SPEF=$(REPORT_SPEF) SIGNOFF_MODE=$$mode PATHS_CORNER=$$corner \
+		$(call run_layout_script,scripts/worst_paths.tcl,$(TIMING_REPORTS)/paths_$${mode}_$$corner.log); \
+	done; done
+	@for mode in $(TIMING_MODES); do for corner in SS FF; do \
+		sed -n '/^WORST /,$$p' $(TIMING_REPORTS)/paths_$${mode}_$$corner.log; done; done > $(TIMING_REPORTS)/worst_paths.txt
+	$(call collect_tables,$(TIMING_REPORTS)/worst_paths.txt,^WORST ,4,WORST PATHS)
 
 # FEWER OWN SLOTS
 # The bench against copies of the RTL with 6 and 7 own cluster slots. Both run to the end.
