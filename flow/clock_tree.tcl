@@ -74,9 +74,10 @@ proc clock_buffer {name x y input {master ""}} {
 
 # GATE CLONES
 # A gate whose registers spread over more than 100 um (half the perimeter of their box) gets a clone
-# in each further tile that holds at least eight of them, so that no gated branch has to cross the
-# die. The clones share the gate's enables. Each clone's clock pin runs in every cycle, so smaller
-# branches are left whole.
+# in each further tile that holds at least sixteen of them, so that no large gated branch has to
+# cross the die. The clones share the gate's enables. A clone costs about 2 uW in every cycle (its
+# clock pin, its share of the net above and its own internal power), about what the longer branch
+# to fewer than sixteen registers costs while its gate is open, so smaller branches are left whole.
 set ::clock_grid [list $west $south [expr {($east - $west) / $::env(CLOCK_TAPS_X)}] \
   [expr {($north - $south) / $::env(CLOCK_TAPS_Y)}] $dbu]
 proc tile_of {inst} {
@@ -125,7 +126,7 @@ foreach iterm [concat {*}[lmap net $leaf_clock_nets { $net getITerms }]] {
     }
   }
   dict for {tile loads} $by_tile {
-    if {$tile eq $home || [llength $loads] < 8} {
+    if {$tile eq $home || [llength $loads] < 16} {
       continue
     }
     set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$tile]
@@ -236,7 +237,9 @@ set hand_built [list $clock_net $trunk]
 
 # H-TREE
 # Each level halves the tiles, across the wider side first, and puts a buffer at the centre of
-# each new tile. The buffers of the last level are the taps.
+# each new tile. The buffers of the last level are the taps. A tap drives a few gates and buffers
+# inside its tile and runs in every cycle, so it is half the size of the buffers above it.
+set tap_master [$db findMaster BUFx6f_ASAP7_75t_SL]
 set columns $::env(CLOCK_TAPS_X)
 set rows $::env(CLOCK_TAPS_Y)
 set tiles [list [list $trunk [expr {($west + $east) / 2.0}] [expr {($south + $north) / 2.0}] \
@@ -255,7 +258,8 @@ while {[lindex $tiles 0 5] < $columns || [lindex $tiles 0 6] < $rows} {
       } else {
         set child [list $x [expr {$y + $side * $height / 4.0}] $width [expr {$height / 2.0}] $across [expr {2 * $up}]]
       }
-      set output [clock_buffer clock_h${level}_$index [lindex $child 0] [lindex $child 1] $net]
+      set master [expr {[lindex $child 4] == $columns && [lindex $child 5] == $rows ? $tap_master : ""}]
+      set output [clock_buffer clock_h${level}_$index [lindex $child 0] [lindex $child 1] $net $master]
       lappend hand_built $output
       lappend next [concat [list $output] $child]
       incr index
