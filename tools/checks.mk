@@ -180,14 +180,14 @@ power-check: $(CELL_MODELS)
 	$(call power_run,workload)
 	$(call power_run,quarter)
 	$(call power_run,idle)
+	@python3 scripts/power_breakdown.py --netlist $(POWER_DIR)/netlist.v --output $(POWER_DIR)/breakdown.txt \
+		$(foreach run,workload quarter idle,--workload $(run)=$(POWER_DIR)/$(run).instances.json) \
+		> $(POWER_DIR)/breakdown.log 2>&1 || { tail -5 $(POWER_DIR)/breakdown.log; echo "POWER CHECK FAIL: no breakdown"; exit 1; }
 	@python3 scripts/power_table.py --full $(POWER_DIR)/workload.rpt --quarter $(POWER_DIR)/quarter.rpt \
 		--idle $(POWER_DIR)/idle.rpt --corner $(POWER_CORNER) --quarter-limit $(POWER_QUARTER_LIMIT) \
 		--idle-limit $(POWER_IDLE_LIMIT) --output $(POWER_DIR)/power_table.txt \
 		--netlist $(POWER_NETLIST) --netlist-copy $(POWER_DIR)/netlist.v --spef "$(POWER_SPEF)" \
 		|| { echo "POWER CHECK FAIL: see $(POWER_DIR)/power_table.txt"; exit 1; }
-	@python3 scripts/power_breakdown.py --netlist $(POWER_DIR)/netlist.v --output $(POWER_DIR)/breakdown.txt \
-		$(foreach run,workload quarter idle,--workload $(run)=$(POWER_DIR)/$(run).instances.json) \
-		> $(POWER_DIR)/breakdown.log 2>&1 || { tail -5 $(POWER_DIR)/breakdown.log; echo "POWER CHECK FAIL: no breakdown"; exit 1; }
 
 # The table against the sustained run's report in place of the quarter and idle runs', and against
 # a report that lost its total row.
