@@ -124,14 +124,29 @@ $(BUILD)/$(DESIGN_NAME)_final.v: $(RESULTS)/6_final.odb
 # The block's views for chip integration, in build/handoff. They are made from the final database
 # alone, and if it is missing the target stops instead of starting a layout run.
 HANDOFF = $(BUILD)/handoff
-HANDOFF_SOURCES = $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
-HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef .v _func.sdc _shift.sdc \
-	$(foreach corner,SS TT FF,_$(corner).lib _$(corner).spef))
+HANDOFF_SOURCES = $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt
+HANDOFF_POWER_RUNS = workload quarter idle
+HANDOFF_POWER = $(foreach run,$(HANDOFF_POWER_RUNS),$(HANDOFF)/$(DESIGN_NAME)_power_$(run).rpt) \
+	$(HANDOFF)/$(DESIGN_NAME)_power_table.txt $(HANDOFF)/$(DESIGN_NAME)_power_breakdown.txt
 
-.PHONY: handoff
-handoff: $(HANDOFF_VIEWS)
+# The text views are committed under handoff/, and sign-off holds each equal to the one just built.
+# The netlist, GDS and SPEF are not committed, and the manifest names them by checksum.
+HANDOFF_COMMITTED = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.lef $(foreach corner,SS TT FF,_$(corner).lib) \
+	_func.sdc _shift.sdc _scan.txt) $(HANDOFF_POWER)
+HANDOFF_VIEWS = $(HANDOFF_COMMITTED) \
+	$(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .v $(foreach corner,SS TT FF,_$(corner).spef))
+HANDOFF_MANIFEST = $(HANDOFF)/$(DESIGN_NAME)_manifest.txt
+
+.PHONY: handoff handoff-commit
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_MANIFEST)
 	@for view in $^; do test -s $$view || { echo "Hand-off view $$view is missing or empty"; exit 1; }; done
 	@ls -l $^
+
+# The manifest is committed with the views but has no place in sign-off's comparison, because it
+# names the commit that it was built from, and that is never the commit that holds it.
+handoff-commit: handoff
+	@mkdir -p handoff
+	cp $(HANDOFF_COMMITTED) $(HANDOFF_MANIFEST) handoff/
 
 define check_view
 	@test -s $(1) || { echo "Hand-off view $(1) is missing or empty"; rm -f $(1); exit 1; }
@@ -159,6 +174,7 @@ $(HANDOFF)/$(DESIGN_NAME).lef: $(STAMPS)/handoff.sum flow/handoff_lef.tcl
 	@mkdir -p $(@D) $(BUILD)/logs
 	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_LEF=$@ \
 		$(call run_layout_script,flow/handoff_lef.tcl,$(BUILD)/logs/handoff_lef.log)
+	$(call drop_tool_header,$@)
 	$(call check_view,$@)
 
 # Timing views are written without the input driving cells, which write_timing_model would count
@@ -174,6 +190,7 @@ $(HANDOFF)/$(DESIGN_NAME)_%.lib $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(STAMPS)/hand
 	LAYOUT_DB=$(RESULTS)/6_final.odb HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) \
 		HANDOFF_SDC=$(BUILD)/$(DESIGN_NAME)_views.sdc \
 		$(call run_layout_script,flow/handoff.tcl,$(BUILD)/logs/handoff_$*.log)
+	$(call drop_tool_header,$(HANDOFF)/$(DESIGN_NAME)_$*.lib)
 	$(call check_view,$(HANDOFF)/$(DESIGN_NAME)_$*.lib)
 	$(call check_view,$(HANDOFF)/$(DESIGN_NAME)_$*.spef)
 
@@ -183,7 +200,64 @@ $(HANDOFF)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc $(HANDOFF)/$(D
 	@mkdir -p $(BUILD)/logs
 	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_SPEF=$(HANDOFF)/$(DESIGN_NAME)_SS.spef SIGNOFF_MODE=$* LAYOUT_SDC=$@ \
 		$(call run_layout_script,flow/handoff_sdc.tcl,$(BUILD)/logs/handoff_$*_sdc.log)
+	$(call drop_tool_header,$@)
 	$(call check_view,$@)
+
+# SCAN DESCRIPTION
+# The chains of the scan report, each link traced in the final database from scan_in to scan_out.
+$(HANDOFF)/$(DESIGN_NAME)_scan.txt: $(STAMPS)/handoff.sum constraints/$(DESIGN_NAME)_shift.sdc flow/handoff_scan.tcl
+	@mkdir -p $(@D) $(BUILD)/logs
+	LAYOUT_DB=$(RESULTS)/6_final.odb SCAN_REPORT=$(RESULTS)/scan_chains.txt SCAN_DESCRIPTION=$@ SIGNOFF_MODE=shift \
+		$(call run_layout_script,flow/handoff_scan.tcl,$(BUILD)/logs/handoff_scan.log)
+	$(call check_view,$@)
+
+# POWER REPORTS
+# Taken from the power check, which runs for about 20 minutes and is never started from here. Its
+# copies of the netlist and parasitics must equal the final ones, or its reports are of another layout.
+HANDOFF_POWER_INPUTS = $(addprefix $(BUILD)/power/,netlist.v parasitics.spef power_table.txt breakdown.txt \
+	$(foreach run,$(HANDOFF_POWER_RUNS),$(run).rpt $(run).vcd $(run).instances.json))
+
+$(STAMPS)/handoff_power.sum: FORCE
+	@for file in $(HANDOFF_POWER_INPUTS); do \
+		test -s $$file || { echo "$$file is missing, run make power-check first"; exit 1; }; done
+	@cmp -s $(BUILD)/power/netlist.v $(RESULTS)/6_final.v && cmp -s $(BUILD)/power/parasitics.spef $(RESULTS)/6_final.spef \
+		|| { echo "$(BUILD)/power is not of the final netlist and parasitics, run make power-check again"; exit 1; }
+	@mkdir -p $(@D)
+	@new=$@.$$$$; sha256sum $(HANDOFF_POWER_INPUTS) > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
+
+# Each run's power groups as the check reported them, and the instances that draw most, from the
+# check's instance table of the same run.
+HANDOFF_POWER_INSTANCES = 30
+
+$(HANDOFF)/$(DESIGN_NAME)_power_%.rpt: $(STAMPS)/handoff_power.sum scripts/power_instances.py
+	@mkdir -p $(@D)
+	@sed -n '/^Annotated/,$$p' $(BUILD)/power/$*.rpt | grep -v STA-1212 > $@.groups
+	@grep -q '^Total ' $@.groups || { rm -f $@.groups; echo "No power groups in $(BUILD)/power/$*.rpt"; exit 1; }
+	@python3 scripts/power_instances.py $(BUILD)/power/$*.instances.json --count $(HANDOFF_POWER_INSTANCES) > $@.instances \
+		|| { rm -f $@.groups $@.instances; exit 1; }
+	@{ echo "Power of bench run $* at $(POWER_CORNER), in W"; echo; cat $@.groups; echo; \
+		echo "The $(HANDOFF_POWER_INSTANCES) instances that draw most"; echo; cat $@.instances; } > $@
+	@rm -f $@.groups $@.instances
+	$(call check_view,$@)
+
+# The table gives the date of the simulated netlist and the folder of the parasitics, which would
+# set apart two equal runs.
+$(HANDOFF)/$(DESIGN_NAME)_power_table.txt: $(STAMPS)/handoff_power.sum
+	@mkdir -p $(@D)
+	sed -e 's/, written [0-9-]* [0-9:]*$$//' -e 's#$(CURDIR)/##' $(BUILD)/power/power_table.txt > $@
+	$(call check_view,$@)
+
+$(HANDOFF)/$(DESIGN_NAME)_power_breakdown.txt: $(STAMPS)/handoff_power.sum
+	@mkdir -p $(@D)
+	cp $(BUILD)/power/breakdown.txt $@
+	$(call check_view,$@)
+
+# MANIFEST
+# Made on every call, because the state of the work tree can change while the views do not.
+$(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py --design $(DESIGN_NAME) --output $@ --committed $(HANDOFF_COMMITTED) \
+		--uncommitted $(filter-out $(HANDOFF_COMMITTED),$(HANDOFF_VIEWS)) \
+		--inputs $(HANDOFF_SOURCES) $(RESULTS)/6_final.spef $(foreach run,$(HANDOFF_POWER_RUNS),$(BUILD)/power/$(run).vcd)
 
 # CHECKS
 # The floorplan and scan targets on the placed design, and what the flow through global placement
@@ -252,13 +326,18 @@ check-outline: $(FINAL_DB)
 	grep -E '^(Die|Synthesized|FLOORPLAN)' $(BUILD)/check_outline.log
 
 # SIGN-OFF
-# From a clean build to GDS, then the sign-off command, the targets above and the project checks.
-# All run to the end, and any failing fails the target.
+# From a clean build to GDS, then the power check and the hand-off views, so that sign-off compares
+# the committed views with fresh ones, then the sign-off command, the targets above, the other
+# project checks and the view checks. All run to the end, and any failing fails the target. A power
+# check that fails on a ratio still leaves the reports that the hand-off needs.
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory final
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full; status=$$?; \
-		$(MAKE) --no-print-directory -k targets checks || status=1; exit $$status
+	$(MAKE) --no-print-directory power-check; status=$$?; \
+	$(MAKE) --no-print-directory handoff || { rm -rf $(HANDOFF); status=1; }; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory -k targets scan-check four-state-check bench-slots view-checks || status=1; \
+	exit $$status
 
 # PICTURES
 # Drawn from the final DEF into build/images and copied to doc/, where the documents show them.
@@ -278,7 +357,7 @@ $(BUILD)/images/%.png: $(BUILD)/$(DESIGN_NAME)_final.def flow/draw_block.py
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/logs $(BUILD)/equivalence $(BUILD)/signoff/early \
-		$(BUILD)/$(DESIGN_NAME)_final.def $(BUILD)/$(DESIGN_NAME)_final.v
+		$(BUILD)/$(DESIGN_NAME)_final.def $(BUILD)/$(DESIGN_NAME)_final.v $(HANDOFF)
 
 FORCE:
 

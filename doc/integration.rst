@@ -6,25 +6,45 @@ punata-met is delivered as a hardened flat block on ASAP7 for the correlator chi
 Views
 -----
 
-``make handoff`` writes the views from the final layout into ``build/handoff/``:
+``make handoff`` writes the views from the final layout into ``build/handoff/``. ``make handoff-commit`` copies the text views into ``handoff/``, where they are committed, and sign-off holds each committed view equal to the one just built (Liberty figures within 1%). ``make signoff`` builds the views before sign-off runs.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - contents
+     - committed
    * - GDS
      - the merged layout, with the SRAMs as references to the kit's macro
+     - no
    * - LEF
      - the abstract, with signal pins on their layers, power pins on M9, and obstructions over the whole die on M1 to M9
+     - yes
    * - Liberty
      - timing views at the SS, TT and FF corners, each written in a session of its own from constraints without a driving cell on the ports
+     - yes
    * - netlist
      - the final Verilog netlist, with the scan ports
+     - no
    * - SPEF
      - parasitics extracted from the final layout for each corner
+     - no
    * - SDC
      - the constraints of the functional and shift modes
+     - yes
+   * - scan description
+     - every chain with its clock, scan ports, length and elements in shift order, and the shift and capture protocol
+     - yes
+   * - power reports
+     - the sustained, quarter-occupancy and idle runs at SS with their power groups and the 30 instances that draw most, and the ratio table
+     - yes
+   * - manifest
+     - the commit and any uncommitted changes, and the SHA-256 of every view and of the layout files they came from
+     - yes, but not compared by sign-off
+
+The power reports come from ``make power-check``, which runs for about 20 minutes and is never started by the hand-off. The hand-off stops when those results are missing or were made from another netlist or other parasitics than the final ones. The list of instances comes from a second analysis of each run's trace, whose power groups must equal the check's. A breakdown of the power check (``breakdown.txt``) is added to the reports when the check writes one.
+
+The manifest names the commit that the views were built from. That is never the commit that holds them, so sign-off does not compare it.
 
 ``make view-checks`` reads the views back against the layout they came from: the Liberty against flat timing of the final netlist and its SPEF, the LEF against the final DEF and GDS, and a trial top that places the block from its LEF, routes its pins to the top's edges and times them with the SS view. All three passed on the layout of commit 044d04e, as recorded in run 12 (Hand-off views against the layout, and a trial top).
 
@@ -140,7 +160,7 @@ Full scan with nine chains, stitched by placement:
      - ``hclk``
      - 156 flops
 
-``scan_en`` selects shift, and ``test_mode`` takes the core reset straight from ``rst_n`` for capture. The scan flops of ASAP7 have only an inverted output, so every stage of a chain inverts the shifted data. ``make scan-check`` shifts patterns through every chain of the final netlist.
+``scan_en`` selects shift, and ``test_mode`` takes the core reset straight from ``rst_n`` for capture. The scan flops of ASAP7 have only an inverted output, so every stage of a chain inverts the shifted data. ``make scan-check`` shifts patterns through every chain of the final netlist. The scan description among the views gives the protocol and the order of every chain.
 
 In test mode the tester drives ``rst_n`` like a scan input, within the budget above, and every flop, clock-gate enable and SRAM pin that it reaches is timed for setup and hold. The tester must also keep ``rst_n`` at one value for a whole ``clk`` cycle on each side of every capture edge, so it changes ``rst_n`` only between two shift edges. We rely on this rule at one flop. ``rst_n`` reaches the first stage of the reset synchronizer through its input buffer alone, since in functional use that path needs no hold, and it misses hold there by 30.4 ps at SS against a tester edge at the mean arrival (run 13). The shift constraints leave that one hold check out. ``make scan-check`` applies one reset capture under the rule before the patterns, asserts the rule at every capture edge, and checks that the valid outputs are low after it.
 
