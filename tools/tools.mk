@@ -25,6 +25,12 @@ define run_layout_script
 	$(LAYOUT) -no_init -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
+# laypnr puts its version on the first line of every file that it writes. The hand-off views go
+# without it, so that they name no tool and stay equal from one build of the tool to the next.
+define drop_tool_header
+	sed -i '1{/generated-by: laypnr/d}' $(1)
+endef
+
 # Constraints that match nothing show as timer warnings when the placed design reads them again.
 define check_constraint_log
 	! grep -E '\[WARNING STA-[0-9]+\].*(not found|does nothing)' $(1)
