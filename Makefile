@@ -352,7 +352,7 @@ doc/%.png: $(BUILD)/images/%.png
 
 $(BUILD)/images/%.png: $(BUILD)/$(DESIGN_NAME)_final.def flow/draw_block.py
 	@mkdir -p $(@D)
-	python3 flow/draw_block.py $* $< $@ --lef $(SYNTH_LEF) > $(@D)/$*.log 2>&1 || { cat $(@D)/$*.log; exit 1; }
+	python3 flow/draw_block.py $* $< $@ --lef $(LAYOUT_LEF) > $(@D)/$*.log 2>&1 || { cat $(@D)/$*.log; exit 1; }
 	@cat $(@D)/$*.log
 
 clean:

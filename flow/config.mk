@@ -14,20 +14,29 @@ export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASR* SDF
 export TIMING_LIBERTY = $(foreach vt,$(SYNTH_VTS),$(filter-out %FAKE.lib,\
 	$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+# The layout adds the SRAM flavour, the kit's highest threshold, which only leakage recovery uses.
+# The platform's threshold list can't name it, so its files are given here.
+export LAYOUT_VTS = $(SYNTH_VTS) SRAM
+export SRAM_FLAVOUR_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SRAM_[SF][SF]_nldm_*.lib*))
+export LAYOUT_LIBERTY = $(foreach vt,$(LAYOUT_VTS),$(filter-out %FAKE.lib,\
+	$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 export SYNTH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export LAYOUT_LEF = $(SYNTH_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/punata_met.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/punata_met_func.sdc
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SRAM_220121a.gds
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
 # CORNERS
 # The layout is timed at the slow and the fast corner. The SRAM has a typical view only, which
 # stands in at both.
 export CORNERS = WC BC
-export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach lib,$(SRAM_FLAVOUR_LIBS),$(if $(findstring _SS_,$(lib)),$(lib))) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach lib,$(SRAM_FLAVOUR_LIBS),$(if $(findstring _FF_,$(lib)),$(lib))) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/parasitics.tcl
 
 # FLOORPLAN
@@ -81,5 +90,6 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/leakage_recovery.tcl
 
 # LAYOUT CELLS
 # DFFHQx4 has no scan twin, and the small cells crowd the pins. The DC clock gates have 5.9 fF on
-# the clock pin against 2.2 fF for the others, and that pin toggles while the gate is closed.
-export LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASR* ICGx*DC_*
+# the clock pin against 2.2 fF for the others, and that pin toggles while the gate is closed. The
+# SRAM flavour is kept from repair, so that only leakage recovery places it, on cells with slack.
+export LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASR* ICGx*DC_* *_ASAP7_75t_SRAM

@@ -2,7 +2,7 @@ set corner $::env(HANDOFF_CORNER)
 
 # LIBRARIES AND LAYOUT
 # The other corners' views lie beside the slow ones under the same names.
-foreach library $::env(TIMING_LIBERTY) {
+foreach library $::env(LAYOUT_LIBERTY) {
   read_liberty [string map [list _SS_ _${corner}_] $library]
 }
 read_db $::env(LAYOUT_DB)

@@ -22,10 +22,10 @@ proc leakage {corner} {
 }
 
 proc flavour_counts {block} {
-  set counts {SL 0 L 0 R 0}
+  set counts {SL 0 L 0 R 0 SRAM 0}
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {![regexp {^(TAPCELL|FILLER|DECAP)} $name] && [regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavour]} {
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} $name] && [regexp {_ASAP7_75t_(SL|L|R|SRAM)$} $name -> flavour]} {
       dict incr counts $flavour
     }
   }
@@ -73,10 +73,11 @@ proc fitting_master {db from to} {
 # Clock buffers and inverters, clock gates, SRAMs, physical cells and dont_touch cells stay as
 # they are.
 set db [ord::get_db]
-set candidates {SL {} L {}}
+set candidates {SL {} L {} R {}}
+set next_flavour {SL L L R R SRAM}
 set targets {}
 foreach cell [get_cells *] {
-  if {![regexp {^(.+_ASAP7_75t_)(SL|L)$} [get_property $cell ref_name] master stem flavour]} {
+  if {![regexp {^(.+_ASAP7_75t_)(SL|L|R)$} [get_property $cell ref_name] master stem flavour]} {
     continue
   }
   if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]
@@ -103,10 +104,10 @@ foreach cell [get_cells *] {
   if {$clocked} {
     continue
   }
-  if {![dict exists $targets $master]} {
-    dict set targets $master [fitting_master $db $master [expr {$flavour eq "SL" ? "${stem}L" : "${stem}R"}]]
-    if {$flavour eq "SL" && ![dict exists $targets ${stem}L] && [$db findMaster ${stem}L] ne "NULL"} {
-      dict set targets ${stem}L [fitting_master $db ${stem}L ${stem}R]
+  for {set from $flavour} {[dict exists $next_flavour $from]} {set from $to} {
+    set to [dict get $next_flavour $from]
+    if {![dict exists $targets $stem$from] && [$db findMaster $stem$from] ne "NULL"} {
+      dict set targets $stem$from [fitting_master $db $stem$from $stem$to]
     }
   }
   if {[dict get $targets $master] ne "NULL"} {
@@ -177,11 +178,12 @@ proc swap_halves {swaps limits slow_corner fast_corner} {
 # SLVT to LVT goes first, because it saves about six times as much leakage a cell as LVT to RVT.
 # Each round takes the cells with at least its slack above the setup limit, in batches from the
 # most slack down. A cell whose swap was tried and undone is not tried again in that step. Cells
-# that reach LVT go on to the second step.
+# that reach LVT go on to the second step, and those that reach RVT to the third, the SRAM flavour,
+# which leaks about a sixth of RVT.
 set rounds {300 150 80 50 30 20 12 6}
 set batch_size 500
 set swapped {}
-foreach {from to} {SL L L R} {
+foreach {from to} {SL L L R R SRAM} {
   set pool [dict get $candidates $from]
   set done 0
   foreach round $rounds {
@@ -219,8 +221,8 @@ foreach {from to} {SL L L R} {
         if {![dict exists $tried $inst]} {
           lappend rest [list $inst $pins]
         }
-      } elseif {$from eq "SL" && [dict exists $targets $master] && [dict get $targets $master] ne "NULL"} {
-        dict lappend candidates L [list $inst $pins]
+      } elseif {[dict exists $candidates $to] && [dict exists $targets $master] && [dict get $targets $master] ne "NULL"} {
+        dict lappend candidates $to [list $inst $pins]
       }
     }
     set pool $rest

@@ -3,7 +3,7 @@ import pathlib
 import re
 import sys
 
-FLAVOURS = ("L", "SL")
+FLAVOURS = ("L", "SL", "SRAM")
 
 
 def blocks(text, keyword):

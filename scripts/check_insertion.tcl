@@ -2,7 +2,7 @@ set limit 350.0
 set corner $::env(CLOCK_CORNER)
 
 # The fast corner's views lie beside the slow ones under the same names.
-foreach library $::env(TIMING_LIBERTY) {
+foreach library $::env(LAYOUT_LIBERTY) {
   read_liberty [expr {$corner eq "FF" ? [string map {_SS_ _FF_} $library] : $library}]
 }
 read_db $::env(LAYOUT_DB)

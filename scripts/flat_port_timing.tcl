@@ -2,10 +2,10 @@ set corner $::env(VIEW_CORNER)
 source $::env(PROJECT_DIR)/scripts/port_slack.tcl
 
 # NETLIST AND PARASITICS
-foreach lef $::env(SYNTH_LEF) {
+foreach lef $::env(LAYOUT_LEF) {
   read_lef $lef
 }
-foreach library $::env(TIMING_LIBERTY) {
+foreach library $::env(LAYOUT_LIBERTY) {
   read_liberty [string map [list _SS_ _${corner}_] $library]
 }
 read_verilog $::env(VIEW_NETLIST)

@@ -1,7 +1,7 @@
 set corner $::env(PATHS_CORNER)
 
 # The other corners' views lie beside the slow ones under the same names.
-foreach library $::env(TIMING_LIBERTY) {
+foreach library $::env(LAYOUT_LIBERTY) {
   read_liberty [string map [list _SS_ _${corner}_] $library]
 }
 read_db $::env(LAYOUT_DB)
