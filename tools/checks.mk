@@ -140,7 +140,7 @@ POWER_CORNER       ?= SS
 POWER_PERIOD_NS    ?= 0.941
 POWER_IDLE_LIMIT    = 15
 POWER_QUARTER_LIMIT = 45
-POWER_LIBERTY       = $(foreach vt,$(SYNTH_VTS),$(filter-out %FAKE.lib,\
+POWER_LIBERTY       = $(foreach vt,$(LAYOUT_VTS),$(filter-out %FAKE.lib,\
 	$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(POWER_CORNER)_nldm_*.lib*)))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 POWER_BENCH         = tb/punata_met_model.sv tb/punata_met_stimulus.sv tb/tb_punata_met.sv
@@ -158,7 +158,7 @@ define power_run
 		--log $(POWER_DIR)/$(1).log; status=$$?; rm -f $(POWER_DIR)/$(1).full.vcd; \
 		[ $$status -eq 0 ] || { echo "POWER CHECK FAIL: no window in the trace of $(1)"; exit 1; }
 	@echo "Power of $(1), report in $(POWER_DIR)/$(1).rpt"
-	@DESIGN_NAME=$(DESIGN_NAME) POWER_LEF="$(SYNTH_LEF)" POWER_LIBERTY="$(POWER_LIBERTY)" \
+	@DESIGN_NAME=$(DESIGN_NAME) POWER_LEF="$(LAYOUT_LEF)" POWER_LIBERTY="$(POWER_LIBERTY)" \
 	POWER_NETLIST=$(POWER_DIR)/netlist.v POWER_SDC=$(SDC_FILE) POWER_SPEF="$(if $(POWER_SPEF),$(POWER_DIR)/parasitics.spef)" \
 	POWER_SCOPE=tb_punata_met/dut POWER_VCD=$(POWER_DIR)/$(1).vcd POWER_INSTANCES=$(POWER_DIR)/$(1).instances.json \
 	timeout $(CHECK_TIMEOUT) openroad -no_init -exit -threads $(CHECK_THREADS) scripts/power_report.tcl \
@@ -321,7 +321,7 @@ view_files = $(VIEWS)/$(DESIGN_NAME).v $(VIEW_SDC) $(VIEW_LEF) \
 
 # The top with the block's Liberty at one corner. $(1) corner
 define view_port_timing
-	@VIEW_LEF=$(VIEW_LEF) VIEW_LIBERTY=$(VIEW_LIBERTY_DIR)/$(DESIGN_NAME)_$(1).lib TECH_LEF=$(firstword $(SYNTH_LEF)) \
+	@VIEW_LEF=$(VIEW_LEF) VIEW_LIBERTY=$(VIEW_LIBERTY_DIR)/$(DESIGN_NAME)_$(1).lib TECH_LEF=$(firstword $(LAYOUT_LEF)) \
 	TOP_NETLIST=$(TOP_DIR)/$(DESIGN_NAME)_top.v TOP_NAME=$(DESIGN_NAME)_top TOP_SDC=$(TOP_DIR)/$(DESIGN_NAME)_top.sdc \
 	VIEW_REFERENCE=$(VIEW_TIMING)/reference_$(1).tcl VIEW_SLACKS=$(VIEW_TIMING)/liberty_$(1).txt \
 	$(VIEW_LAYOUT) scripts/view_port_timing.tcl > $(VIEW_TIMING)/liberty_$(1).log 2>&1 \
