@@ -263,12 +263,16 @@ $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
 # The floorplan and scan targets on the placed design, and what the flow through global placement
 # must never leave: unconstrained endpoints, constraints that match nothing, illegal SRAMs and
 # unconnected supplies.
-check-floorplan: $(RESULTS)/3_3_place_gp.odb
+# This check and the targets below read the flow's results and never remake them. The stamps hold
+# absolute paths, so in a copy of the project a prerequisite would start the layout again.
+check-floorplan:
+	$(call need_file,$(RESULTS)/1_synth.odb,FLOORPLAN CHECK)
+	$(call need_file,$(RESULTS)/3_3_place_gp.odb,FLOORPLAN CHECK)
 	LAYOUT_DB=$(RESULTS)/1_synth.odb AREA_FILE=$(BUILD)/synth_area.txt \
 		$(call run_layout_script,scripts/design_area.tcl,$(BUILD)/synth_area.log)
-	LAYOUT_DB=$< SYNTH_AREA_FILE=$(BUILD)/synth_area.txt \
+	LAYOUT_DB=$(RESULTS)/3_3_place_gp.odb SYNTH_AREA_FILE=$(BUILD)/synth_area.txt \
 		$(call run_layout_script,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
-	grep -q '^FLOORPLAN CHECK PASSED' $(BUILD)/check_floorplan.log
+	grep '^FLOORPLAN CHECK PASSED' $(BUILD)/check_floorplan.log
 
 ci-flow: $(RESULTS)/3_3_place_gp.odb
 	LAYOUT_DB=$< $(call run_layout_script,scripts/check_placed.tcl,$(BUILD)/check_placed.log)
@@ -305,23 +309,30 @@ FINAL_DB = $(RESULTS)/6_final.odb
 
 targets: check-vt check-gating check-insertion check-outline
 
-check-vt: $(FINAL_DB)
-	LAYOUT_DB=$< $(call run_layout_script,scripts/check_vt_share.tcl,$(BUILD)/check_vt_share.log)
+check-vt:
+	$(call need_file,$(FINAL_DB),VT CHECK)
+	LAYOUT_DB=$(FINAL_DB) $(call run_layout_script,scripts/check_vt_share.tcl,$(BUILD)/check_vt_share.log)
 	tail -n 1 $(BUILD)/check_vt_share.log
 
-check-gating: $(FINAL_DB)
-	LAYOUT_DB=$< $(call run_layout_script,scripts/check_clock_gating.tcl,$(BUILD)/check_clock_gating.log)
+check-gating:
+	$(call need_file,$(FINAL_DB),GATING CHECK)
+	LAYOUT_DB=$(FINAL_DB) $(call run_layout_script,scripts/check_clock_gating.tcl,$(BUILD)/check_clock_gating.log)
 	tail -n 1 $(BUILD)/check_clock_gating.log
 
-check-insertion: $(FINAL_DB)
-	LAYOUT_DB=$< CLOCK_CORNER=FF $(call run_layout_script,scripts/check_insertion.tcl,$(BUILD)/clock_fast.log)
-	LAYOUT_DB=$< CLOCK_CORNER=SS $(call run_layout_script,scripts/check_insertion.tcl,$(BUILD)/check_insertion.log)
+check-insertion:
+	$(call need_file,$(FINAL_DB),INSERTION CHECK)
+	LAYOUT_DB=$(FINAL_DB) CLOCK_CORNER=FF \
+		$(call run_layout_script,scripts/check_insertion.tcl,$(BUILD)/clock_fast.log)
+	LAYOUT_DB=$(FINAL_DB) CLOCK_CORNER=SS \
+		$(call run_layout_script,scripts/check_insertion.tcl,$(BUILD)/check_insertion.log)
 	tail -n 2 $(BUILD)/clock_fast.log $(BUILD)/check_insertion.log
 
-check-outline: $(FINAL_DB)
+check-outline:
+	$(call need_file,$(RESULTS)/1_synth.odb,FLOORPLAN CHECK)
+	$(call need_file,$(FINAL_DB),FLOORPLAN CHECK)
 	LAYOUT_DB=$(RESULTS)/1_synth.odb AREA_FILE=$(BUILD)/synth_area.txt \
 		$(call run_layout_script,scripts/design_area.tcl,$(BUILD)/synth_area.log)
-	LAYOUT_DB=$< SYNTH_AREA_FILE=$(BUILD)/synth_area.txt \
+	LAYOUT_DB=$(FINAL_DB) SYNTH_AREA_FILE=$(BUILD)/synth_area.txt \
 		$(call run_layout_script,scripts/check_floorplan.tcl,$(BUILD)/check_outline.log)
 	grep -E '^(Die|Synthesized|FLOORPLAN)' $(BUILD)/check_outline.log
 
@@ -338,6 +349,18 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k targets scan-check four-state-check bench-slots view-checks || status=1; \
 	exit $$status
+
+# TEST FAULTS
+# A layout script of tests/faults, which damages a database of the build in place. Sign-off runs it
+# in its own copy of the project. Run in a working build, it spoils that build's layout.
+FAULT_DB ?= $(FINAL_DB)
+
+.PHONY: fault-layout
+fault-layout:
+	$(call need_file,$(FAULT_SCRIPT),FAULT)
+	$(call need_file,$(FAULT_DB),FAULT)
+	LAYOUT_DB=$(FAULT_DB) $(call run_layout_script,$(FAULT_SCRIPT),$(BUILD)/fault_layout.log)
+	tail -n 1 $(BUILD)/fault_layout.log
 
 # PICTURES
 # Drawn from the final DEF into build/images and copied to doc/, where the documents show them.

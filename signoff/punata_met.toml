@@ -112,3 +112,94 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer, and the tester holds rst_n steady around each capture"
+
+# FAULTS
+# Each of the project's own checks against a bad input in a copy of the project. The layout scripts
+# of tests/faults rewrite the copy's database in place.
+[[fault]]
+name = "moved_die_area"
+patch = "tests/faults/moved_die_area.patch"
+command = "make check-outline"
+says = "FAIL: DIE_AREA is 0 0 175.000 109.375, not the frozen 0 0 172.141 107.588"
+needs = ["build/orfs/results/asap7/punata_met/base/1_synth.odb", "build/orfs/results/asap7/punata_met/base/6_final.odb"]
+
+[[fault]]
+name = "shifted_sram"
+build = "make fault-layout FAULT_SCRIPT=tests/faults/shifted_sram.tcl FAULT_DB=build/orfs/results/asap7/punata_met/base/3_3_place_gp.odb"
+command = "make check-floorplan"
+says = "FAIL: bank 4 does not mirror bank 0"
+needs = ["build/orfs/results/asap7/punata_met/base/1_synth.odb", "build/orfs/results/asap7/punata_met/base/3_3_place_gp.odb"]
+
+[[fault]]
+name = "slvt_logic"
+build = "make fault-layout FAULT_SCRIPT=tests/faults/slvt_logic.tcl"
+command = "make check-vt"
+says = "VT CHECK FAILED"
+needs = ["build/orfs/results/asap7/punata_met/base/6_final.odb"]
+
+[[fault]]
+name = "bypassed_gates"
+build = "make fault-layout FAULT_SCRIPT=tests/faults/bypassed_gates.tcl"
+command = "make check-gating"
+says = "GATING CHECK FAILED"
+needs = ["build/orfs/results/asap7/punata_met/base/6_final.odb"]
+
+[[fault]]
+name = "trunk_delay"
+build = "make fault-layout FAULT_SCRIPT=tests/faults/trunk_delay.tcl"
+command = "make check-insertion"
+says = "INSERTION CHECK FAILED"
+needs = ["build/orfs/results/asap7/punata_met/base/6_final.odb"]
+
+# The bypassed flop lies on chain 8, the bus clock's, where scan-check-broken takes chain 3.
+[[fault]]
+name = "bypassed_scan_flop"
+build = "python3 -B scripts/break_scan_chain.py build/punata_met_final.v build/orfs/results/asap7/punata_met/base/scan_chains.txt build/punata_met_final.v --chain 8"
+command = "make scan-check"
+says = "SCAN CHECK FAIL"
+needs = ["build/punata_met_final.v", "build/orfs/results/asap7/punata_met/base/scan_chains.txt"]
+
+[[fault]]
+name = "neutral_valid_reset"
+patch = "tests/faults/neutral_valid_reset.patch"
+command = "make four-state-check"
+says = "FOUR-STATE CHECK FAIL"
+needs = ["build/synth/punata_met.v"]
+
+[[fault]]
+name = "power_lost_total"
+patch = "tests/faults/power_lost_total.patch"
+command = "make power-check"
+says = "no power row for Total"
+release = true
+needs = ["build/punata_met_final.v", "build/orfs/results/asap7/punata_met/base/6_final.spef"]
+
+# HAND-OFF VIEWS
+# Each fault damages one view in the copied build, and that view's own check must report it.
+[[fault]]
+name = "optimistic_liberty_arc"
+build = "python3 tests/faults/shift_liberty_arc.py build/handoff/punata_met_SS.lib build/handoff/punata_met_SS.lib --pin 'in_clu1_data[32]' --type setup_rising --delta -20"
+command = "make view-timing-check"
+says = "VIEW TIMING CHECK FAIL: SS in_clu1_data[32] setup against clk"
+needs = ["build/handoff/punata_met.v", "build/handoff/punata_met.lef", "build/handoff/punata_met_SS.lib", "build/handoff/punata_met_FF.lib", "build/handoff/punata_met_SS.spef", "build/handoff/punata_met_FF.spef", "build/punata_met_views.sdc"]
+
+[[fault]]
+name = "shifted_lef_pin"
+build = "python3 tests/faults/damage_lef.py build/handoff/punata_met.lef build/handoff/punata_met.lef --shift-pin 'met_x[3]' 0 0.064"
+command = "make view-lef-check"
+says = "VIEW LEF CHECK FAIL: met_x[3] has shapes"
+needs = ["build/handoff/punata_met.lef", "build/handoff/punata_met.gds", "build/punata_met_final.def"]
+
+[[fault]]
+name = "uncovered_lef_layer"
+build = "python3 tests/faults/damage_lef.py build/handoff/punata_met.lef build/handoff/punata_met.lef --halve-obstruction M3"
+command = "make view-lef-check"
+says = "shapes on M3 lie outside the obstructions"
+needs = ["build/handoff/punata_met.lef", "build/handoff/punata_met.gds", "build/punata_met_final.def"]
+
+[[fault]]
+name = "unreachable_lef_pin"
+build = "python3 tests/faults/damage_lef.py build/handoff/punata_met.lef build/handoff/punata_met.lef --shift-pin 'met_x[3]' -10 0"
+command = "make trial-top"
+says = "TRIAL TOP FAIL"
+needs = ["build/handoff/punata_met.v", "build/handoff/punata_met.lef", "build/handoff/punata_met_SS.lib", "build/handoff/punata_met_SS.spef", "build/punata_met_views.sdc"]
