@@ -5,6 +5,8 @@ The plan was reviewed before design work against the requirements and the plan a
 
 The plan was changed once since, when the power runs called for gating the port data registers (R11). The change was reviewed in the same way, against the requirements, the plan and the change alone, and rows R13 to R15 are its findings.
 
+The plan was changed a second time for the unit gates, a second gating level ahead of the leaf gates of most units, with a clock gate on each SRAM. That change was reviewed in the same way, and rows R16 to R21 are its findings.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -89,3 +91,33 @@ The plan was changed once since, when the power runs called for gating the port 
      - medium
      - The power ratios stay in ``signoff/pending`` with the measured figures, and leakage is recovered on the routed layout by moving cells with slack to spare to a higher threshold voltage.
      - ``make power-check``: 22.9% at idle and 46.4% at quarter occupancy on the layout of run 08, 20.9% and 45.0% after leakage recovery (runs/10). Idle stays in ``signoff/pending``
+   * - R16
+     - Quarter occupancy is 2.9 uW inside its limit (6.622 against 0.45 x 14.722 = 6.6249 mW). If quarter and full load rise by the same amount, the ratio passes 45% above 5.3 uW, and the eleven busy flops alone add about 11 uW.
+     - high
+     - Each busy signal is built from the next values of its own leaf enables, so that a unit closes in the empty cycles of a block. Leaf gates that are open through most of every event stay on the tap. The SRAM gates stay, because the SRAM clock buffers are standard cells (0.108 mW at idle) and count in the ratios.
+     - ``make -f tb/bench.mk bench-duty``: each busy signal is high exactly when a leaf gate below it is enabled, bar one cycle per event in the residuals. At quarter load the ingest, link arrays and projections are open 49 to 69% of cycles, the residuals 12.5% and the scheduler 99%. At about 2.5 uW per leaf gate held still (0.658 mW of group buffers over 363 gate pins, 0.72 uW per closed gate), that is about 0.24 mW less at quarter and 0.02 mW less at full load, or about 43.4%, before the unit gates' own power. Routed power runs not done
+   * - R17
+     - Units whose leaf gates open outside their processing window. (a) The preload set captures region 0 of the next event during ingest, and a closed link array loses it: after idle frames, a cluster of 20 GeV at frame cycle 0 and a matching track of 10 GeV become a neutral of 20 GeV. (b) A charged projection is closed when the close clears its banks, and event N + 2 adds onto event N.
+     - medium
+     - The link array's busy takes the ingest's next cluster write to region 0, and each projection's busy the next bank clear, which comes for every event, empty or not.
+     - ``make -f tb/bench.mk bench-unit-broken``: without the region 0 write the workload run fails on the first preload gate, and without the clear the idle run fails on the first bank clear, both on the unit gate check. Bench, all twelve runs, with the check: pass
+   * - R18
+     - The next value of a register behind a gate taken from its D pin. The gate keeps the register while it is closed, so a held qualifier (the link threshold of the event) predicts the wrong value and the unit gate stays shut while a leaf enable is high.
+     - medium
+     - A register behind a gate enters the busy signal with its D input while its gate is open and with its own value while it is closed. Qualifiers held for the event are left out.
+     - ``make -f tb/bench.mk bench-unit-broken``: with the residual's held flag replaced by its D input, the links run fails on the unit gate check. Config run (CTRL, WINDOW, THRESHOLD and LINK_MIN_PT written while frames flow) and lanes run, with the check: pass
+   * - R19
+     - With most gates two levels deep, the ninth decile of branch arrivals moves 40 to 55 ps later. The one-level branches, the ungated ones among them, then get delay buffers that run in every cycle, or the west port registers clock that much ahead of the ingest and cost hold.
+     - medium
+     - A unit gate clone stands in place of a group buffer, so a branch below two gate levels has one stage between the tap and its leaf gate, as a branch below one level does. The branch balance below the leaf gates evens out the rest, where its delay buffers run only while their gate is open.
+     - Not run: the clock tree with unit gates is not built yet. It needs the arrival of each branch class at SS and FF, the port-register skew and hold at FF
+   * - R20
+     - In scan, a loaded state with a busy flop at 0 and a valid register at 1 enables a leaf gate under a closed unit gate. An assertion on the enable pins fires in shift, and in capture the registers under that leaf gate do not capture.
+     - low
+     - The check counts a gate as open when either of its enables is high, so shift opens both levels. Capture patterns must load the busy flops (specification, Clocks, modes and scan).
+     - The check runs in every RTL testbench run. Not run: no capture patterns are made here, and the scan shift run on a layout with unit gates
+   * - R21
+     - The first frame after idle. A word at frame cycle 0 is in its port register one cycle after its pin, and no register announces it, so a busy signal built from registered frame state opens one cycle late and the word is lost.
+     - low
+     - The ingest's busy flop takes the lane's west valid pins and ``in_start``, within the west input budget.
+     - ``make -f tb/bench.mk bench-unit-broken``: without ``in_start`` the idle run fails on the first frame's occupancy clear, though every output is right. Synthesis: no path from a west pin among the twelve worst. Sign-off timing on a layout not run

@@ -166,15 +166,56 @@ Clocks, modes and scan
 - Full scan with synchronous resets. Nine chains, eight on ``clk`` and one on ``hclk``, so that no chain mixes clocks. Flops are swapped for scan flops after the floorplan, and chains are stitched by location after global placement. No chain ends on a synchronizer's first stage.
 - Every crossing goes through a synchronizer wrapper. Crossing paths are bounded by set_max_delay with a false path for hold.
 - Clock gates are a wrapper around the kit's integrated clock gate, with the test enable on ``scan_en``. ``test_mode`` takes the core reset straight from ``rst_n`` for scan capture.
+- Gating has two levels in most units (Unit gates, below). ``scan_en`` opens both levels in shift. In capture a unit gate passes the clock only if its busy flop was loaded with 1, and test patterns must allow for that.
+- Each SRAM's clock pin runs behind a clock gate in the SRAM wrapper, enabled by the bank's chip enable or the reset, with the test enable on ``scan_en``. A bank that is neither read nor written in a cycle gets no edge, and its read data hold.
 - Every ``clk`` port register (west inputs, north pileup, east MET) is a flop with nothing between it and its pin. The valid and start registers are ungated. The data registers behind them load through a clock gate: the west data by their own valid pin, the tag by ``in_start``, the weight when a neutral falls due (from the scheduler's delay line, so that no north pin reaches a gate), the neutral word when a word is due or was sent in the cycle before, and the MET word when a new word is ready. Each of these enables is forced on in reset, as every other. Sign-off holds port registers within 30 ps of their mean clock arrival, and the tree balances gated and ungated branches to one arrival (below), so a gate stage does not open that window. The pileup ports keep only 329 ps (941 - 612) inside the block, and the gates add nothing to those paths.
 
+Unit gates
+  In the units of the table below, the leaf gates take their clock from one gate of the unit, ``u_unit_gate`` (the layout flow finds the unit gates by this name), enabled by ``unit_busy | rst`` with the test enable on ``scan_en``. ``unit_busy`` is a flop of the unit on the ungated clock, reset to 0. Its D input is high whenever a leaf gate below the unit gate can be enabled in the next cycle, and it is the OR of the next values of the leaf enables or of the registers that form them. For an ungated register that is its D input. A register behind a gate keeps its value while the gate is closed, so it enters with its D input while the gate is open and with its own value while it is closed. Qualifiers held for the whole event (thresholds, lane enables, filled bits, the residual's pair roles) are left out, which only widens the set. The testbench checks at every clock edge that no leaf gate below a unit gate is enabled while the unit gate's enable is low.
+
+  A leaf gate stays on the tap, with one gating level as before, when it loads a port register, so that the port registers keep a single gate stage and nothing is added to the north ports' 329 ps. It also stays on the tap when it is open through most of every event, whether the event holds data or not, because it would then hold its unit gate open at idle. Ungated registers stay ungated, the busy flops among them. Frame control, control and the crossings have no unit gate, since their few gates are busy in every frame.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - unit
+       - leaf gates below the unit gate
+       - leaf gates on the tap
+       - busy one cycle ahead of
+     * - ingest, one per lane
+       - 25: track, cluster decision, crossing, 4 hold words, cluster write, counts, 16 occupancy
+       - west track and cluster data, control (open in every frame cycle)
+       - a word on the lane's west valid pins or ``in_start``, a framing error or dropped cluster, an accepted cluster, a copy accepted here or sent by the other lane, the write turn of a held copy
+     * - link array, one per lane
+       - 80: sequencer (2), slot sets (37), broadcast, distance, winner (2), region index, region clusters (12), accumulators (24)
+       - none
+       - a process or region start, a cluster write to region 0, a track or cluster read, a track in the broadcast or distance stage, a link, a region's last track, a region start or result while a slot holds a sum
+     * - residual, one per lane
+       - 4: index, capture, held and pending words
+       - none
+       - a region result, and the cycle after it while a cluster, a credit or a held capture is live
+     * - projection, three
+       - 6: four stages and two banks
+       - none (the charged operand registers in front of the unit keep their gates on the tap)
+       - an operand in this or the next cycle, stages 1 to 3, a bank clear at the close of every event
+     * - neutral scheduler
+       - 36: event fields (2), window, live flags, 24 park words, 7 delay-line stages, due word
+       - front and back timers and window count (open through most of every event), neutral word, weight
+       - a process start, a hand-over, a window load, a load with a live word, live words above the head, a due head, a neutral in the delay line
+     * - MET close
+       - 2: request and sum
+       - MET word
+       - a close request in this or the next cycle
+
+  A word at frame cycle 0 is in the port register one cycle after its pin, and no register announces it earlier, so the ingest's busy flop takes the lane's west valid pins and ``in_start``. It is the only busy flop fed from pins, and these paths are timed within the west input budget. The link array's preload set captures region 0 of the next event during ingest, so the ingest also passes the next cycle's cluster write to region 0 to the link array.
+
 Clock tree
-  ``clk`` enters at the middle of the south edge and runs up a trunk to the core centre, where an H-tree feeds 16 tap points. Each tap drives one buffer for every group of up to ten clock gates of its tile and one buffer for the tile's ungated flops, and nothing else, so that the clock stops at a closed gate one buffer below the tap. A gate whose registers spread over more than 100 um is cloned into each further tile that holds eight or more of them. The tree builder fills in below each gate and below the ungated buffers, and each branch that comes out early is then brought to the ninth decile of the branch arrivals by delay buffers right below its gate, where they run only while the gate is open. The trunk, H-tree, group and ungated buffers, which run in every cycle, are SLVT. The gates, the trees below them and the first delay buffer of each branch are LVT and the further delay buffers RVT, because they leak in every cycle but switch only while their gate is open. Flops are LVT before leakage recovery, the clock wire is estimated on M5, and the SRAM clock pins are balanced on the register tree. The insertion budget is about 140 ps of trunk and H-tree, 40 ps of group buffer, 30 ps of clock gate and 70 ps of branch, 280 ps in all against the limit of 350 ps.
+  ``clk`` enters at the middle of the south edge and runs up a trunk to the core centre, where an H-tree feeds 16 tap points. At each tap tile, every unit with leaf gates in the tile gets a clone of its unit gate, and the clones of a unit share its enable net. A clone drives up to ten of the unit's leaf gates in the tile, and more than ten take a second clone. The tap drives these clones, one buffer for every group of up to ten leaf gates that stay on the tap, the SRAM gates and one buffer for the tile's ungated flops, and nothing else, so that the clock stops at a closed gate one stage below the tap. A leaf gate whose registers spread over more than 100 um is cloned into each further tile that holds sixteen or more of them, since a clone costs about 2 uW in every cycle, about what the longer branch to fewer registers costs while its gate is open. The tree builder fills in below each gate and below the ungated buffers, and each branch that comes out early is then brought to the ninth decile of the branch arrivals by delay buffers right below its gate, where they run only while the gate is open. Unit gates and their clones are ICGx2 LVT. A clone stands where a group buffer would, so a branch below two gate levels has one stage between the tap and its leaf gate, as a branch below one level does, and the branch balance below the gates evens out the rest. The trunk, H-tree, group and ungated buffers, which run in every cycle, are SLVT, and the taps, which drive only their tile, are BUFx6f against BUFx12f above them. The gates, the trees below them and the first delay buffer of each branch are LVT and the further delay buffers RVT, because they leak in every cycle but switch only while their gate is open. Flops are LVT before leakage recovery, the clock wire is estimated on M5, and the SRAM clock pins are gated branches balanced like the others. The insertion budget is about 140 ps of trunk and H-tree, 40 ps of group buffer, 30 ps of clock gate and 70 ps of branch, 280 ps in all. The insertion delay of the built tree is given under Power, with the run that measured it.
 
 .. image:: clock_tree.png
    :width: 800
 
-The picture shows the clock tree of the frozen design's final layout (run 10), drawn by ``make images`` from its DEF with the wires as routed. The trunk runs from the ``clk`` pin to the H-tree, whose 16 taps feed 52 group buffers and through them the 363 clock gates of ``clk``, clones included. The 14 buffers of the ungated flops hang on the taps as well. The trees that the builder grows below the gates and below the ungated buffers are left out.
+The picture shows the clock tree of the frozen design's final layout (run 10), before the unit gates, drawn by ``make images`` from its DEF with the wires as routed. The trunk runs from the ``clk`` pin to the H-tree, whose 16 taps feed 52 group buffers and through them the 363 clock gates of ``clk``, clones included. The 14 buffers of the ungated flops hang on the taps as well. The trees that the builder grows below the gates and below the ungated buffers are left out.
 
 Floorplan
 ---------
@@ -193,6 +234,49 @@ Power
 
 - Three workloads give the power figures, all at the sustained period of 128 cycles per event: full occupancy, quarter occupancy (4 tracks and 2 clusters per region) and idle (empty frames). Standard-cell power at idle must be at most 15% of full load, and at quarter occupancy at most 45%. The SRAMs are left out of these ratios and counted at 1.5 mW each for IR drop.
 - At least 85% of the flops sit behind clock gates. Gating is fine-grained and driven by valid signals, and multiplier and distance inputs come from enabled registers, so an idle frame stops the datapath clocks and its operands.
+- The unit gates stop a unit's leaf gates and the clock nets that feed them in every cycle in which none of its leaf gates is enabled, and the SRAM gates stop a bank's clock pin when it is not accessed. The table gives the share of cycles in which each of these gates is open, over the activity window of the testbench's sustained, quarter and idle runs (``make -f tb/bench.mk bench-duty``). In these runs each busy signal is high exactly when some leaf gate below it is enabled, except for one cycle per event in the residuals, where the pair roles are left out.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - gate
+       - full load
+       - quarter
+       - idle
+     * - ingest, lanes 0 and 1
+       - 100%
+       - 62.0%, 60.1%
+       - 0.8%
+     * - link array, each lane
+       - 100%
+       - 63.3%
+       - 7.0%
+     * - residual, each lane
+       - 12.5%
+       - 12.5%
+       - 6.2%
+     * - charged projection, each lane
+       - 100%
+       - 49.2%
+       - 0.8%
+     * - neutral projection
+       - 100%
+       - 69.1%
+       - 0.8%
+     * - neutral scheduler
+       - 100%
+       - 99.0%
+       - 7.8%
+     * - MET close
+       - 1.6%
+       - 1.6%
+       - 1.6%
+     * - SRAM, track and cluster banks
+       - 100%, 68.4 to 68.9%
+       - 23.2 to 25.0%
+       - 0%
+
+  At idle the unit gates open only in the cycles that every event needs: 1 of 128 for the ingest and projections, 2 for the MET close, 8 for the residuals, 9 for the link arrays and 10 for the scheduler. At full load almost every unit is busy in every cycle, so the unit gates save little there.
 - At most 28% of the cells are SLVT, kept for the clock tree and for paths that need it after placement.
 - Leakage is recovered on the routed layout. Logic cells and flops with setup slack to spare move from SLVT to LVT and from LVT to RVT, in batches from the most slack down, as long as the flow's timer keeps 10 ps of setup slack at the slow corner and 5 ps of hold at the fast one. The flavours share footprint and pins, so the wiring stays as it is. Clock cells, gates and SRAMs are left alone.
 - The grid feeds every rail from M9 block pins through M8, M7, M6 and M5 straps to the M1 and M2 rails. The static drop must stay within 2% per rail.
@@ -216,4 +300,4 @@ Size
    * - neutral scheduler, MET close, control and crossings
      - 5,000
 
-That is about 39,500 cells. The clock tree, hold and repair buffers bring it to about 51,000 placed. Synthesis of the frozen RTL gave 43,081 cells, and the routed layout holds 57,242. Of these, 10,349 are hold buffers, 7,712 of them in front of scan inputs. OWN_SLOTS (6 to 8, planned 8) moves the link array and residual size most. It is set at the first synthesis to come nearest 50,000 placed cells, and the event period stays 128 cycles across its range.
+That is about 39,500 cells. The clock tree, hold and repair buffers bring it to about 51,000 placed. Synthesis of the frozen RTL gave 43,081 cells, and the routed layout holds 57,242. Of these, 10,349 are hold buffers, 7,712 of them in front of scan inputs. With the unit and SRAM gates, ``make synth`` gives 44,004 cells and an area of 9,360.9 um2, against 43,089 cells and 9,288.3 um2 for the frozen RTL with the same script (0.8% more area). OWN_SLOTS (6 to 8, planned 8) moves the link array and residual size most. It is set at the first synthesis to come nearest 50,000 placed cells, and the event period stays 128 cycles across its range.

@@ -22,6 +22,7 @@ module frame_control
 
   // PROCESSING
   output logic        process_start,
+  output logic        process_start_next,
   output logic        process_parity,
   output config_t     process_config,
   output logic [11:0] process_tag,
@@ -130,6 +131,8 @@ module frame_control
       process_start <= frame_end;
     end
   end
+
+  assign process_start_next = frame_end;
 
   logic process_clk;
 

@@ -10,6 +10,7 @@ module ingest
   input  logic                   scan_en,
 
   // WEST PORT
+  input  logic                   in_start,
   input  logic                   trk_valid,
   input  logic [63:0]            trk_data,
   input  logic                   clu_valid,
@@ -23,8 +24,10 @@ module ingest
 
   // COPIES BETWEEN LANES
   output logic                   copy_valid_out,
+  output logic                   copy_valid_next,
   output logic [63:0]            copy_word_out,
   input  logic                   copy_valid_in,
+  input  logic                   copy_valid_in_next,
   input  logic [63:0]            copy_word_in,
 
   // BANK WRITES
@@ -36,6 +39,7 @@ module ingest
   output logic                   cluster_write_parity,
   output logic [6:0]             cluster_write_addr,
   output logic [63:0]            cluster_write_data,
+  output logic                   preload_write_next,
 
   // OCCUPANCY OF THE LAST FINISHED FRAME OF EACH PARITY
   output logic [1:0][7:0][4:0]   track_count,
@@ -63,17 +67,31 @@ module ingest
   localparam logic [2:0] TOP_SLOT = 3'(OWN_SLOTS - 1);
   localparam logic       LANE_BIT = 1'(LANE);
 
+  // UNIT GATE
+  logic unit_busy;
+  logic unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_busy | rst),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // CONTROL CLOCK
   logic lane_enabled;
   logic decide_active;
+  logic control_enable;
   logic control_clk;
 
   assign lane_enabled = ingest_config.lane_enable[LANE];
+  assign control_enable = (ingest_valid & lane_enabled) | decide_active | rst;
 
-  // A lane that the frame's set disables keeps even its control registers still.
+  // A lane that the frame's set disables keeps even its control registers still. The gate stays on
+  // the tap, because it is open in every cycle of every frame, empty or not.
   clock_gate u_control_gate (
     .clk         (clk),
-    .enable      ((ingest_valid & lane_enabled) | decide_active | rst),
+    .enable      (control_enable),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
@@ -149,7 +167,7 @@ module ingest
   assign track_accept = port_track_valid & lane_enabled & ingest_valid;
 
   clock_gate u_track_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (track_accept | rst),
     .test_enable (scan_en),
     .gated_clk   (track_clk)
@@ -204,7 +222,7 @@ module ingest
   assign cluster_accept = port_cluster_valid & lane_enabled & ingest_valid & ~block_cycle[3];
 
   clock_gate u_decide_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (cluster_accept | rst),
     .test_enable (scan_en),
     .gated_clk   (decide_clk)
@@ -301,7 +319,7 @@ module ingest
   assign crossing_accept = copy_valid_in & decide_active;
 
   clock_gate u_crossing_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (crossing_accept | rst),
     .test_enable (scan_en),
     .gated_clk   (crossing_clk)
@@ -322,7 +340,7 @@ module ingest
     logic [38:0] bank_word;
 
     clock_gate u_hold_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (hold_load[word] | rst),
       .test_enable (scan_en),
       .gated_clk   (hold_clk)
@@ -382,7 +400,7 @@ module ingest
   assign cluster_data_next = store ? {3'b000, decide_data} : hold_data[copy_index];
 
   clock_gate u_write_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (cluster_load | rst),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
@@ -435,7 +453,7 @@ module ingest
   assign count_enable = (|framing_next) | (|dropped) | (|framing_count) | (|dropped_count) | rst;
 
   clock_gate u_count_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (count_enable),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
@@ -468,7 +486,7 @@ module ingest
                             & (cluster_address_next[6:4] == 3'(region));
 
       clock_gate u_occupancy_gate (
-        .clk         (clk),
+        .clk         (unit_clk),
         .enable      (occupancy_clear | track_update | cluster_update | rst),
         .test_enable (scan_en),
         .gated_clk   (occupancy_clk)
@@ -518,9 +536,40 @@ module ingest
   assign cluster_write_addr = cluster_address;
   assign cluster_write_data = {25'd0, cluster_data};
   assign copy_valid_out = copy_valid & ~rst;
+  assign copy_valid_next = copied | (~control_enable & copy_valid);
   assign copy_word_out = {15'd0, copy_out};
   assign count_framing = framing_count & {2{~rst}};
   assign count_dropped = dropped_count & {2{~rst}};
+
+  // UNIT BUSY
+  // A register behind a gate enters with its own value only while that gate is closed, since it then
+  // keeps it. The preload set of the link array takes the writes to region 0, so the link array opens
+  // its unit gate for them a cycle ahead.
+  assign preload_write_next = (cluster_load & (cluster_address_next[6:4] == 3'd0))
+                            | (~control_enable & cluster_write_valid & (cluster_address[6:4] == 3'd0));
+
+  // A word at frame cycle 0 reaches the gates one cycle after its pin, so the west pins of the lane
+  // and in_start are the only early sign of it. A held copy opens the unit only for its write turn.
+  logic       copy_turn_next;
+  logic [1:0] copy_index_next;
+  logic       busy_next;
+
+  assign copy_turn_next = ingest_valid & ingest_cycle[3] & (ingest_cycle[2:0] >= 3'd2) & (ingest_cycle[2:0] <= 3'd5);
+  assign copy_index_next = ingest_cycle[1:0] - 2'd2;
+
+  assign busy_next = in_start | trk_valid | clu_valid
+                   | track_framing | cluster_framing | (|dropped)
+                   | cluster_accept | crossing_accept | copy_valid_in_next
+                   | (copy_turn_next & (hold_valid[copy_index_next] | hold_load[copy_index_next]))
+                   | (~control_enable & (decide_cluster | crossing_valid));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unit_busy <= 1'b0;
+    end else begin
+      unit_busy <= busy_next;
+    end
+  end
 
   // FIELDS NOT USED HERE
   logic unused_inputs;

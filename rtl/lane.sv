@@ -10,6 +10,7 @@ module lane
   input  logic                              scan_en,
 
   // WEST PORT
+  input  logic                              in_start,
   input  logic                              trk_valid,
   input  logic [63:0]                       trk_data,
   input  logic                              clu_valid,
@@ -23,12 +24,15 @@ module lane
 
   // COPIES BETWEEN LANES
   output logic                              copy_valid_out,
+  output logic                              copy_valid_next,
   output logic [63:0]                       copy_word_out,
   input  logic                              copy_valid_in,
+  input  logic                              copy_valid_in_next,
   input  logic [63:0]                       copy_word_in,
 
   // PROCESSING
   input  logic                              process_start,
+  input  logic                              process_start_next,
   input  logic                              process_parity,
   input  config_t                           process_config,
 
@@ -48,6 +52,7 @@ module lane
 
   // REGION RESULTS
   output logic                              region_done,
+  output logic                              region_done_next,
   output logic [2:0]                        region_index,
   output logic [OWN_SLOTS-1:0]              own_valid,
   output logic [OWN_SLOTS-1:0][15:0]        own_et,
@@ -72,6 +77,7 @@ module lane
   logic                  cluster_write_parity;
   logic [6:0]            cluster_write_addr;
   logic [63:0]           cluster_write_data;
+  logic                  preload_write_next;
   logic [1:0][7:0][4:0]  track_count;
   logic [1:0][7:0][11:0] cluster_filled;
 
@@ -82,6 +88,7 @@ module lane
     .clk                  (clk),
     .rst                  (rst),
     .scan_en              (scan_en),
+    .in_start             (in_start),
     .trk_valid            (trk_valid),
     .trk_data             (trk_data),
     .clu_valid            (clu_valid),
@@ -91,8 +98,10 @@ module lane
     .ingest_parity        (ingest_parity),
     .ingest_config        (ingest_config),
     .copy_valid_out       (copy_valid_out),
+    .copy_valid_next      (copy_valid_next),
     .copy_word_out        (copy_word_out),
     .copy_valid_in        (copy_valid_in),
+    .copy_valid_in_next   (copy_valid_in_next),
     .copy_word_in         (copy_word_in),
     .track_write          (track_write),
     .track_write_parity   (track_write_parity),
@@ -102,6 +111,7 @@ module lane
     .cluster_write_parity (cluster_write_parity),
     .cluster_write_addr   (cluster_write_addr),
     .cluster_write_data   (cluster_write_data),
+    .preload_write_next   (preload_write_next),
     .track_count          (track_count),
     .cluster_filled       (cluster_filled),
     .count_framing        (count_framing),
@@ -125,6 +135,7 @@ module lane
     .rst                  (rst),
     .scan_en              (scan_en),
     .process_start        (process_start),
+    .process_start_next   (process_start_next),
     .process_parity       (process_parity),
     .process_config       (process_config),
     .track_count          (track_count),
@@ -133,6 +144,7 @@ module lane
     .cluster_write_parity (cluster_write_parity),
     .cluster_write_addr   (cluster_write_addr),
     .cluster_write_data   (cluster_write_data),
+    .preload_write_next   (preload_write_next),
     .track_read           (track_read),
     .track_read_addr      (track_read_addr),
     .cluster_read         (cluster_read),
@@ -146,6 +158,7 @@ module lane
     .track_phi            (track_phi),
     .track_weight         (track_weight),
     .region_done          (region_done),
+    .region_done_next     (region_done_next),
     .region_index         (region_index),
     .own_valid            (own_valid),
     .own_et               (own_et),

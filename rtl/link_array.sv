@@ -12,6 +12,7 @@ module link_array
 
   // EVENT START
   input  logic                              process_start,
+  input  logic                              process_start_next,
   input  logic                              process_parity,
   input  config_t                           process_config,
 
@@ -22,6 +23,7 @@ module link_array
   input  logic                              cluster_write_parity,
   input  logic [6:0]                        cluster_write_addr,
   input  logic [63:0]                       cluster_write_data,
+  input  logic                              preload_write_next,
 
   // BANK READS, BY FRAME PARITY
   output logic                              track_read,
@@ -41,6 +43,7 @@ module link_array
 
   // REGION RESULTS
   output logic                              region_done,
+  output logic                              region_done_next,
   output logic [2:0]                        region_index,
   output logic [OWN_SLOTS-1:0]              own_valid,
   output logic [OWN_SLOTS-1:0][15:0]        own_et,
@@ -52,6 +55,17 @@ module link_array
   output logic [COPY_SLOTS-1:0][2:0]        copy_word
 );
 
+  // UNIT GATE
+  logic unit_busy;
+  logic unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_busy | rst),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // SEQUENCER
   logic [SLOTS-1:0] start_filled;
   logic [SLOTS-1:0] bank_load;
@@ -60,6 +74,7 @@ module link_array
   logic             data_track;
   logic             data_parity;
   logic             data_first;
+  logic             data_first_next;
   logic             data_last;
   logic [2:0]       data_region;
   logic [8:0]       window_eta;
@@ -71,6 +86,7 @@ module link_array
     .OWN_SLOTS (OWN_SLOTS)
   ) u_sequencer (
     .clk               (clk),
+    .unit_clk          (unit_clk),
     .rst               (rst),
     .scan_en           (scan_en),
     .process_start     (process_start),
@@ -90,6 +106,7 @@ module link_array
     .data_track        (data_track),
     .data_parity       (data_parity),
     .data_first        (data_first),
+    .data_first_next   (data_first_next),
     .data_last         (data_last),
     .data_region       (data_region),
     .window_eta        (window_eta),
@@ -108,6 +125,7 @@ module link_array
     .OWN_SLOTS (OWN_SLOTS)
   ) u_slot_set (
     .clk                  (clk),
+    .unit_clk             (unit_clk),
     .rst                  (rst),
     .scan_en              (scan_en),
     .cluster_write        (cluster_write),
@@ -145,7 +163,7 @@ module link_array
   assign track_word = track_bank_data[data_parity];
 
   clock_gate u_broadcast_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (data_track | rst),
     .test_enable (scan_en),
     .gated_clk   (broadcast_clk)
@@ -210,7 +228,7 @@ module link_array
   logic                   distance_last;
 
   clock_gate u_distance_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (broadcast_valid | rst),
     .test_enable (scan_en),
     .gated_clk   (distance_clk)
@@ -254,7 +272,7 @@ module link_array
   );
 
   clock_gate u_winner_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (distance_link | winner_link | rst),
     .test_enable (scan_en),
     .gated_clk   (winner_clk)
@@ -269,7 +287,7 @@ module link_array
   end
 
   clock_gate u_winner_pt_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (distance_link | rst),
     .test_enable (scan_en),
     .gated_clk   (winner_pt_clk)
@@ -293,19 +311,22 @@ module link_array
 
   // ACCUMULATE
   // sum_last marks the cycle in which the accumulators hold the region's final sums.
-  logic                  sum_last;
+  logic                   sum_last;
   logic [SLOTS-1:0][20:0] slot_sum;
+  logic [SLOTS-1:0]       slot_live;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_accumulator
     slot_accumulator u_accumulator (
-      .clk     (clk),
-      .rst     (rst),
-      .scan_en (scan_en),
-      .link    (winner_slots[s]),
-      .first   (winner_first),
-      .pt      (winner_pt),
-      .capture (sum_last),
-      .sum     (slot_sum[s])
+      .clk      (clk),
+      .unit_clk (unit_clk),
+      .rst      (rst),
+      .scan_en  (scan_en),
+      .link     (winner_slots[s]),
+      .first    (winner_first),
+      .pt       (winner_pt),
+      .capture  (sum_last),
+      .sum      (slot_sum[s]),
+      .live     (slot_live[s])
     );
   end
 
@@ -318,6 +339,8 @@ module link_array
       region_done <= sum_last;
     end
   end
+
+  assign region_done_next = sum_last;
 
   for (genvar s = 0; s < OWN_SLOTS; s++) begin : g_own_sum
     assign own_sum[s] = slot_sum[s];
@@ -333,7 +356,7 @@ module link_array
   logic index_clk;
 
   clock_gate u_index_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (broadcast_last | rst),
     .test_enable (scan_en),
     .gated_clk   (index_clk)
@@ -355,7 +378,7 @@ module link_array
     logic [9:0]  phi;
 
     clock_gate u_cluster_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      ((broadcast_last & (active_filled[s] | valid)) | rst),
       .test_enable (scan_en),
       .gated_clk   (cluster_clk)
@@ -387,7 +410,7 @@ module link_array
     logic [2:0] home;
 
     clock_gate u_cluster_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      ((broadcast_last & (active_filled[OWN_SLOTS + c] | valid)) | rst),
       .test_enable (scan_en),
       .gated_clk   (cluster_clk)
@@ -407,6 +430,28 @@ module link_array
 
     assign copy_valid[c] = valid;
     assign copy_word[c] = home;
+  end
+
+  // UNIT BUSY
+  // The winner register enters with its own value only while its gate is closed, since it then keeps
+  // it. The accumulators open at a region change or a result only when a slot holds a sum, which a
+  // link of the cycle before can start. Thresholds and filled bits behind gates are left out.
+  logic slots_live;
+  logic busy_next;
+
+  assign slots_live = (|slot_live) | (|winner_slots);
+
+  assign busy_next = process_start_next | data_first_next | preload_write_next
+                   | cluster_read | track_read | data_track | data_last
+                   | broadcast_valid | distance_link | ((|winner_slots) & ~winner_link)
+                   | ((distance_first | winner_last) & slots_live);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unit_busy <= 1'b0;
+    end else begin
+      unit_busy <= busy_next;
+    end
   end
 
   // INVARIANTS

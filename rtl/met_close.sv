@@ -6,6 +6,7 @@ module met_close (
 
   // EVENT CLOSE
   input  logic                  close_request,
+  input  logic                  close_request_next,
   input  logic                  close_parity,
   input  logic [11:0]           close_tag,
 
@@ -24,6 +25,17 @@ module met_close (
   output logic [11:0]           met_tag
 );
 
+  // UNIT GATE
+  logic unit_busy;
+  logic unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_busy | rst),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // REQUEST
   logic        request_clk;
   logic        request_valid;
@@ -31,7 +43,7 @@ module met_close (
   logic [11:0] request_tag;
 
   clock_gate u_request_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (close_request | rst),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
@@ -65,7 +77,7 @@ module met_close (
   logic [31:0] neutral_sum;
 
   clock_gate u_sum_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (request_valid | rst),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
@@ -90,7 +102,8 @@ module met_close (
   end
 
   // EAST PORT
-  // The word registers load only with a new word and hold it behind their gate.
+  // The word registers load only with a new word and hold it behind their gate, which stays on the
+  // tap like every port register's.
   logic met_clk;
 
   clock_gate u_met_gate (
@@ -119,6 +132,19 @@ module met_close (
       met_y <= charged_y + neutral_y;
       met_sum <= charged_sum + neutral_sum;
       met_tag <= sum_tag;
+    end
+  end
+
+  // UNIT BUSY
+  logic busy_next;
+
+  assign busy_next = close_request_next | close_request;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unit_busy <= 1'b0;
+    end else begin
+      unit_busy <= busy_next;
     end
   end
 

@@ -10,6 +10,7 @@ module neutral_met
 
   // EVENT START
   input  logic                                   process_start,
+  input  logic                                   process_start_next,
   input  logic                                   process_parity,
   input  config_t                                process_config,
   input  logic [11:0]                            process_tag,
@@ -23,6 +24,7 @@ module neutral_met
 
   // REGION RESULTS OF BOTH LANES
   input  logic [1:0]                             region_done,
+  input  logic [1:0]                             region_done_next,
   input  logic [1:0][2:0]                        region_index,
   input  logic [1:0][OWN_SLOTS-1:0]              own_valid,
   input  logic [1:0][OWN_SLOTS-1:0][15:0]        own_et,
@@ -64,22 +66,23 @@ module neutral_met
       .LANE      (lane),
       .OWN_SLOTS (OWN_SLOTS)
     ) u_residual (
-      .clk            (clk),
-      .rst            (rst),
-      .scan_en        (scan_en),
-      .region_done    (region_done[lane]),
-      .region_index   (region_index[lane]),
-      .own_valid      (own_valid[lane]),
-      .own_et         (own_et[lane]),
-      .own_eta        (own_eta[lane]),
-      .own_phi        (own_phi[lane]),
-      .own_sum        (own_sum[lane]),
-      .credit_valid   (copy_valid[1-lane]),
-      .credit_sum     (copy_sum[1-lane]),
-      .credit_word    (copy_word[1-lane]),
-      .early_word     (early_word[lane]),
-      .late_own_word  (late_own_word[lane]),
-      .late_held_word (late_held_word[lane])
+      .clk              (clk),
+      .rst              (rst),
+      .scan_en          (scan_en),
+      .region_done      (region_done[lane]),
+      .region_done_next (region_done_next[lane]),
+      .region_index     (region_index[lane]),
+      .own_valid        (own_valid[lane]),
+      .own_et           (own_et[lane]),
+      .own_eta          (own_eta[lane]),
+      .own_phi          (own_phi[lane]),
+      .own_sum          (own_sum[lane]),
+      .credit_valid     (copy_valid[1-lane]),
+      .credit_sum       (copy_sum[1-lane]),
+      .credit_word      (copy_word[1-lane]),
+      .early_word       (early_word[lane]),
+      .late_own_word    (late_own_word[lane]),
+      .late_held_word   (late_held_word[lane])
     );
   end
 
@@ -87,11 +90,13 @@ module neutral_met
 
   // NEUTRAL SCHEDULER
   logic        neutral_valid;
+  logic        neutral_valid_next;
   logic        neutral_parity;
   logic [15:0] neutral_pt;
   logic [8:0]  neutral_weight;
   logic [7:0]  neutral_index;
   logic        close_request;
+  logic        close_request_next;
   logic        close_parity;
   logic [11:0] close_tag;
 
@@ -102,6 +107,7 @@ module neutral_met
     .rst                     (rst),
     .scan_en                 (scan_en),
     .process_start           (process_start),
+    .process_start_next      (process_start_next),
     .process_parity          (process_parity),
     .process_threshold       (process_config.neutral_threshold),
     .process_tag             (process_tag),
@@ -113,11 +119,13 @@ module neutral_met
     .pu_weight_valid         (pu_weight_valid),
     .pu_weight               (pu_weight),
     .neutral_valid           (neutral_valid),
+    .neutral_valid_next      (neutral_valid_next),
     .neutral_parity          (neutral_parity),
     .neutral_pt              (neutral_pt),
     .neutral_weight          (neutral_weight),
     .neutral_index           (neutral_index),
     .close_request           (close_request),
+    .close_request_next      (close_request_next),
     .close_parity            (close_parity),
     .close_tag               (close_tag),
     .count_weight_missing    (count_weight_missing),
@@ -131,7 +139,8 @@ module neutral_met
   logic                  bank_clear;
   logic                  bank_clear_parity;
 
-  // Tracks are registered here, so that the multipliers see them only when valid.
+  // Tracks are registered here, so that the multipliers see them only when valid. Their gates are
+  // outside the projection units and stay on the tap.
   for (genvar lane = 0; lane < 2; lane++) begin : g_charged
     logic        operand_clk;
     logic        operand_valid;
@@ -163,56 +172,61 @@ module neutral_met
     end
 
     projection u_projection (
-      .clk        (clk),
-      .rst        (rst),
-      .scan_en    (scan_en),
-      .in_valid   (operand_valid),
-      .in_bank    (operand_bank),
-      .in_pt      (operand_pt),
-      .in_weight  (operand_weight),
-      .in_index   (operand_index),
-      .clear      (bank_clear),
-      .clear_bank (bank_clear_parity),
-      .bank_x     (bank_x[lane]),
-      .bank_y     (bank_y[lane]),
-      .bank_sum   (bank_sum[lane])
+      .clk           (clk),
+      .rst           (rst),
+      .scan_en       (scan_en),
+      .in_valid      (operand_valid),
+      .in_valid_next (track_valid[lane]),
+      .in_bank       (operand_bank),
+      .in_pt         (operand_pt),
+      .in_weight     (operand_weight),
+      .in_index      (operand_index),
+      .clear         (bank_clear),
+      .clear_next    (close_request),
+      .clear_bank    (bank_clear_parity),
+      .bank_x        (bank_x[lane]),
+      .bank_y        (bank_y[lane]),
+      .bank_sum      (bank_sum[lane])
     );
   end
 
   projection u_neutral_projection (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .in_valid   (neutral_valid),
-    .in_bank    (neutral_parity),
-    .in_pt      (neutral_pt),
-    .in_weight  (neutral_weight),
-    .in_index   (neutral_index),
-    .clear      (bank_clear),
-    .clear_bank (bank_clear_parity),
-    .bank_x     (bank_x[2]),
-    .bank_y     (bank_y[2]),
-    .bank_sum   (bank_sum[2])
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .in_valid      (neutral_valid),
+    .in_valid_next (neutral_valid_next),
+    .in_bank       (neutral_parity),
+    .in_pt         (neutral_pt),
+    .in_weight     (neutral_weight),
+    .in_index      (neutral_index),
+    .clear         (bank_clear),
+    .clear_next    (close_request),
+    .clear_bank    (bank_clear_parity),
+    .bank_x        (bank_x[2]),
+    .bank_y        (bank_y[2]),
+    .bank_sum      (bank_sum[2])
   );
 
   // MET CLOSE
   met_close u_met_close (
-    .clk               (clk),
-    .rst               (rst),
-    .scan_en           (scan_en),
-    .close_request     (close_request),
-    .close_parity      (close_parity),
-    .close_tag         (close_tag),
-    .bank_x            (bank_x),
-    .bank_y            (bank_y),
-    .bank_sum          (bank_sum),
-    .bank_clear        (bank_clear),
-    .bank_clear_parity (bank_clear_parity),
-    .met_valid         (met_valid),
-    .met_x             (met_x),
-    .met_y             (met_y),
-    .met_sum           (met_sum),
-    .met_tag           (met_tag)
+    .clk                (clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .close_request      (close_request),
+    .close_request_next (close_request_next),
+    .close_parity       (close_parity),
+    .close_tag          (close_tag),
+    .bank_x             (bank_x),
+    .bank_y             (bank_y),
+    .bank_sum           (bank_sum),
+    .bank_clear         (bank_clear),
+    .bank_clear_parity  (bank_clear_parity),
+    .met_valid          (met_valid),
+    .met_x              (met_x),
+    .met_y              (met_y),
+    .met_sum            (met_sum),
+    .met_tag            (met_tag)
   );
 
 endmodule

@@ -10,6 +10,7 @@ module neutral_scheduler
 
   // EVENT START
   input  logic                                          process_start,
+  input  logic                                          process_start_next,
   input  logic                                          process_parity,
   input  logic [15:0]                                   process_threshold,
   input  logic [11:0]                                   process_tag,
@@ -27,6 +28,7 @@ module neutral_scheduler
 
   // WEIGHTED NEUTRALS
   output logic                                          neutral_valid,
+  output logic                                          neutral_valid_next,
   output logic                                          neutral_parity,
   output logic [15:0]                                   neutral_pt,
   output logic [8:0]                                    neutral_weight,
@@ -34,6 +36,7 @@ module neutral_scheduler
 
   // EVENT CLOSE
   output logic                                          close_request,
+  output logic                                          close_request_next,
   output logic                                          close_parity,
   output logic [11:0]                                   close_tag,
 
@@ -58,6 +61,19 @@ module neutral_scheduler
   localparam logic [8:0] LAST_LOAD_CYCLE = 9'd264;
   localparam logic [8:0] CLOSE_CYCLE = 9'd300;
 
+  // UNIT GATE
+  // The timers and the window count stay on the tap, because they run through most of every event,
+  // empty or not, and would hold the unit gate open with them.
+  logic unit_busy;
+  logic unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_busy | rst),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // FRONT EVENT STAGE
   // An event sits here from its process_start to frame cycle 256 and then in the back stage until
   // its close request. Events start at least 128 cycles apart, so neither stage ever holds two.
@@ -69,6 +85,7 @@ module neutral_scheduler
   logic [15:0] front_threshold;
   logic [11:0] front_tag;
   logic        handover;
+  logic        handover_next;
 
   clock_gate u_front_timer_gate (
     .clk         (clk),
@@ -78,13 +95,14 @@ module neutral_scheduler
   );
 
   clock_gate u_front_field_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (process_start | rst),
     .test_enable (scan_en),
     .gated_clk   (front_field_clk)
   );
 
   assign handover = front_valid && front_cycle == HANDOVER_CYCLE;
+  assign handover_next = front_valid && front_cycle == HANDOVER_CYCLE - 9'd1;
 
   always_ff @(posedge front_timer_clk) begin
     if (rst) begin
@@ -123,13 +141,14 @@ module neutral_scheduler
   );
 
   clock_gate u_back_field_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (handover | rst),
     .test_enable (scan_en),
     .gated_clk   (back_field_clk)
   );
 
   assign close_request = back_valid && back_cycle == CLOSE_CYCLE;
+  assign close_request_next = back_valid && back_cycle == CLOSE_CYCLE - 9'd1;
   assign close_parity = back_parity;
   assign close_tag = back_tag;
 
@@ -161,7 +180,15 @@ module neutral_scheduler
   logic load_first;
   logic load_middle;
   logic load_last;
+  logic load_first_next;
+  logic load_middle_next;
+  logic load_last_next;
   logic window_load;
+  logic window_load_next;
+
+  assign load_first_next = front_valid && front_cycle == FIRST_LOAD_CYCLE - 9'd1;
+  assign load_middle_next = front_valid && front_cycle[3:0] == 4'd7 && front_cycle >= MIDDLE_LOAD_CYCLE - 9'd1 && front_cycle <= LAST_LOAD_CYCLE - 9'd17;
+  assign load_last_next = back_valid && back_cycle == LAST_LOAD_CYCLE - 9'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -169,13 +196,14 @@ module neutral_scheduler
       load_middle <= 1'b0;
       load_last <= 1'b0;
     end else begin
-      load_first <= front_valid && front_cycle == FIRST_LOAD_CYCLE - 9'd1;
-      load_middle <= front_valid && front_cycle[3:0] == 4'd7 && front_cycle >= MIDDLE_LOAD_CYCLE - 9'd1 && front_cycle <= LAST_LOAD_CYCLE - 9'd17;
-      load_last <= back_valid && back_cycle == LAST_LOAD_CYCLE - 9'd1;
+      load_first <= load_first_next;
+      load_middle <= load_middle_next;
+      load_last <= load_last_next;
     end
   end
 
   assign window_load = load_first | load_middle | load_last;
+  assign window_load_next = load_first_next | load_middle_next | load_last_next;
 
   // WINDOW CONTENTS
   // Window k holds the early words of pair k, then the late words of regions 2k-1 and 2k. The last
@@ -192,7 +220,7 @@ module neutral_scheduler
   logic [15:0] window_threshold;
 
   clock_gate u_window_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (window_load | rst),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
@@ -249,7 +277,7 @@ module neutral_scheduler
   end
 
   clock_gate u_live_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (window_load | (|park_live) | rst),
     .test_enable (scan_en),
     .gated_clk   (live_clk)
@@ -280,7 +308,7 @@ module neutral_scheduler
     end
 
     clock_gate u_park_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (window_load | shift_in | rst),
       .test_enable (scan_en),
       .gated_clk   (park_clk)
@@ -373,7 +401,7 @@ module neutral_scheduler
     end
 
     clock_gate u_stage_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (entry_valid | rst),
       .test_enable (scan_en),
       .gated_clk   (stage_clk)
@@ -423,7 +451,7 @@ module neutral_scheduler
   logic        weight_in_reset;   // the weight pins were sampled during reset
 
   clock_gate u_due_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (line_valid[WEIGHT_DELAY] | rst),
     .test_enable (scan_en),
     .gated_clk   (due_clk)
@@ -451,10 +479,28 @@ module neutral_scheduler
   // is masked by its own valid alone, which keeps the multiplier quiet while the pins change and
   // keeps the due flag off its path.
   assign neutral_valid = due && weight_port_valid;
+  assign neutral_valid_next = line_valid[WEIGHT_DELAY];
   assign neutral_parity = due_parity;
   assign neutral_pt = due_pt;
   assign neutral_weight = weight_port_valid ? weight_port : 9'd0;
   assign neutral_index = due_index;
+
+  // UNIT BUSY
+  // A word register opens at a window load and while live words shift down, and the delay line while
+  // it holds a neutral. The event's threshold is left out.
+  logic busy_next;
+
+  assign busy_next = process_start_next | handover_next | window_load_next
+                   | (window_load & (|load_live)) | (|park_live[LAST_WORDS-1:1])
+                   | head_due | (|line_valid[WEIGHT_DELAY-1:0]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unit_busy <= 1'b0;
+    end else begin
+      unit_busy <= busy_next;
+    end
+  end
 
   // COUNTER INCREMENTS
   always_ff @(posedge clk) begin

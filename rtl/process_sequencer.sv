@@ -7,6 +7,7 @@ module process_sequencer
   localparam int SLOTS = OWN_SLOTS + COPY_SLOTS
 ) (
   input  logic                         clk,
+  input  logic                         unit_clk,   // below the link array's unit gate
   input  logic                         rst,
   input  logic                         scan_en,
 
@@ -34,6 +35,7 @@ module process_sequencer
   output logic                         data_track,
   output logic                         data_parity,
   output logic                         data_first,
+  output logic                         data_first_next,
   output logic                         data_last,
   output logic [2:0]                   data_region,
 
@@ -66,7 +68,7 @@ module process_sequencer
   end
 
   clock_gate u_event_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (process_start | rst),
     .test_enable (scan_en),
     .gated_clk   (event_clk)
@@ -153,6 +155,8 @@ module process_sequencer
   assign cluster_read_addr = {next_region, word};
 
   // DATA STAGE FLAGS
+  assign data_first_next = running & (index == 4'd0);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       data_track <= 1'b0;
@@ -164,7 +168,7 @@ module process_sequencer
     end else begin
       data_track <= track_read;
       data_parity <= event_parity;
-      data_first <= running & (index == 4'd0);
+      data_first <= data_first_next;
       data_last <= running & (index == 4'd15);
       data_region <= region;
       bank_load <= slot_read;
@@ -189,7 +193,7 @@ module process_sequencer
   assign settings_load = data_first & (data_region == 3'd0);
 
   clock_gate u_settings_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (settings_load | rst),
     .test_enable (scan_en),
     .gated_clk   (settings_clk)

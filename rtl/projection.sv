@@ -6,6 +6,7 @@ module projection (
 
   // OPERANDS, FROM REGISTERS
   input  logic             in_valid,
+  input  logic             in_valid_next,
   input  logic             in_bank,
   input  logic [15:0]      in_pt,
   input  logic [8:0]       in_weight,
@@ -13,6 +14,7 @@ module projection (
 
   // CLEAR AT CLOSE
   input  logic             clear,
+  input  logic             clear_next,
   input  logic             clear_bank,
 
   // BANKS
@@ -20,6 +22,17 @@ module projection (
   output logic [1:0][31:0] bank_y,
   output logic [1:0][31:0] bank_sum
 );
+
+  // UNIT GATE
+  logic unit_busy;
+  logic unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_busy | rst),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
 
   // VALIDS
   logic [4:1] stage_valid;
@@ -42,7 +55,7 @@ module projection (
   logic [7:0]  first_index;
 
   clock_gate u_first_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_valid | rst),
     .test_enable (scan_en),
     .gated_clk   (first_clk)
@@ -69,7 +82,7 @@ module projection (
   logic [1:0][11:0]   second_trig_high;
 
   clock_gate u_second_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (stage_valid[1] | rst),
     .test_enable (scan_en),
     .gated_clk   (second_clk)
@@ -100,7 +113,7 @@ module projection (
   logic [1:0][20:0]        third_high;
 
   clock_gate u_third_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (stage_valid[2] | rst),
     .test_enable (scan_en),
     .gated_clk   (third_clk)
@@ -130,7 +143,7 @@ module projection (
   logic [1:0][17:0] fourth_projection;   // x, y
 
   clock_gate u_fourth_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (stage_valid[3] | rst),
     .test_enable (scan_en),
     .gated_clk   (fourth_clk)
@@ -165,7 +178,7 @@ module projection (
     assign bank_clear = clear && clear_bank == 1'(bank);
 
     clock_gate u_bank_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (bank_add | bank_clear | rst),
       .test_enable (scan_en),
       .gated_clk   (bank_clk)
@@ -190,6 +203,20 @@ module projection (
     // The close comes after the last add of an event and before the first add of the next event
     // with the same parity.
     assert property (@(posedge clk) disable iff (rst !== 1'b0) !(bank_add && bank_clear));
+  end
+
+  // UNIT BUSY
+  // Every event is closed, empty or not, so its clear opens the unit once.
+  logic busy_next;
+
+  assign busy_next = in_valid_next | in_valid | (|stage_valid[3:1]) | clear_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unit_busy <= 1'b0;
+    end else begin
+      unit_busy <= busy_next;
+    end
   end
 
 endmodule

@@ -105,27 +105,29 @@ module punata_met
   logic        ingest_parity;
   config_t     ingest_config;
   logic        process_start;
+  logic        process_start_next;
   logic        process_parity;
   config_t     process_config;
   logic [11:0] process_tag;
 
   frame_control u_frame_control (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .in_start       (in_start),
-    .in_tag         (in_tag),
-    .config_loaded  (config_loaded),
-    .core_config    (core_config),
-    .ingest_valid   (ingest_valid),
-    .ingest_cycle   (ingest_cycle),
-    .ingest_parity  (ingest_parity),
-    .ingest_config  (ingest_config),
-    .process_start  (process_start),
-    .process_parity (process_parity),
-    .process_config (process_config),
-    .process_tag    (process_tag),
-    .count_overrun  (count_overrun)
+    .clk                (clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .in_start           (in_start),
+    .in_tag             (in_tag),
+    .config_loaded      (config_loaded),
+    .core_config        (core_config),
+    .ingest_valid       (ingest_valid),
+    .ingest_cycle       (ingest_cycle),
+    .ingest_parity      (ingest_parity),
+    .ingest_config      (ingest_config),
+    .process_start      (process_start),
+    .process_start_next (process_start_next),
+    .process_parity     (process_parity),
+    .process_config     (process_config),
+    .process_tag        (process_tag),
+    .count_overrun      (count_overrun)
   );
 
   // SRAM BANKS
@@ -136,12 +138,14 @@ module punata_met
   logic [7:0][63:0] bank_rdata;
 
   sram_banks u_sram_banks (
-    .clk   (clk),
-    .ce    (bank_ce),
-    .we    (bank_we),
-    .addr  (bank_addr),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata)
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .ce      (bank_ce),
+    .we      (bank_we),
+    .addr    (bank_addr),
+    .wdata   (bank_wdata),
+    .rdata   (bank_rdata)
   );
 
   // LANES
@@ -150,6 +154,7 @@ module punata_met
   logic [1:0]        west_clu_valid;
   logic [1:0][63:0]  west_clu_data;
   logic [1:0]        copy_valid_out;
+  logic [1:0]        copy_valid_next;
   logic [1:0][63:0]  copy_word_out;
 
   logic [1:0]        track_valid;
@@ -159,6 +164,7 @@ module punata_met
   logic [1:0][8:0]   track_weight;
 
   logic [1:0]                        region_done;
+  logic [1:0]                        region_done_next;
   logic [1:0][2:0]                   region_index;
   logic [1:0][OWN_SLOTS-1:0]         own_valid;
   logic [1:0][OWN_SLOTS-1:0][15:0]   own_et;
@@ -179,46 +185,51 @@ module punata_met
       .LANE      (index),
       .OWN_SLOTS (OWN_SLOTS)
     ) u_lane (
-      .clk            (clk),
-      .rst            (rst),
-      .scan_en        (scan_en),
-      .trk_valid      (west_trk_valid[index]),
-      .trk_data       (west_trk_data[index]),
-      .clu_valid      (west_clu_valid[index]),
-      .clu_data       (west_clu_data[index]),
-      .ingest_valid   (ingest_valid),
-      .ingest_cycle   (ingest_cycle),
-      .ingest_parity  (ingest_parity),
-      .ingest_config  (ingest_config),
-      .copy_valid_out (copy_valid_out[index]),
-      .copy_word_out  (copy_word_out[index]),
-      .copy_valid_in  (copy_valid_out[1-index]),
-      .copy_word_in   (copy_word_out[1-index]),
-      .process_start  (process_start),
-      .process_parity (process_parity),
-      .process_config (process_config),
-      .bank_ce        (bank_ce[4*index +: 4]),
-      .bank_we        (bank_we[4*index +: 4]),
-      .bank_addr      (bank_addr[4*index +: 4]),
-      .bank_wdata     (bank_wdata[4*index +: 4]),
-      .bank_rdata     (bank_rdata[4*index +: 4]),
-      .track_valid    (track_valid[index]),
-      .track_parity   (track_parity[index]),
-      .track_pt       (track_pt[index]),
-      .track_phi      (track_phi[index]),
-      .track_weight   (track_weight[index]),
-      .region_done    (region_done[index]),
-      .region_index   (region_index[index]),
-      .own_valid      (own_valid[index]),
-      .own_et         (own_et[index]),
-      .own_eta        (own_eta[index]),
-      .own_phi        (own_phi[index]),
-      .own_sum        (own_sum[index]),
-      .copy_valid     (copy_valid[index]),
-      .copy_sum       (copy_sum[index]),
-      .copy_word      (copy_word[index]),
-      .count_framing  (count_framing[index]),
-      .count_dropped  (count_dropped[index])
+      .clk                (clk),
+      .rst                (rst),
+      .scan_en            (scan_en),
+      .in_start           (in_start),
+      .trk_valid          (west_trk_valid[index]),
+      .trk_data           (west_trk_data[index]),
+      .clu_valid          (west_clu_valid[index]),
+      .clu_data           (west_clu_data[index]),
+      .ingest_valid       (ingest_valid),
+      .ingest_cycle       (ingest_cycle),
+      .ingest_parity      (ingest_parity),
+      .ingest_config      (ingest_config),
+      .copy_valid_out     (copy_valid_out[index]),
+      .copy_valid_next    (copy_valid_next[index]),
+      .copy_word_out      (copy_word_out[index]),
+      .copy_valid_in      (copy_valid_out[1-index]),
+      .copy_valid_in_next (copy_valid_next[1-index]),
+      .copy_word_in       (copy_word_out[1-index]),
+      .process_start      (process_start),
+      .process_start_next (process_start_next),
+      .process_parity     (process_parity),
+      .process_config     (process_config),
+      .bank_ce            (bank_ce[4*index +: 4]),
+      .bank_we            (bank_we[4*index +: 4]),
+      .bank_addr          (bank_addr[4*index +: 4]),
+      .bank_wdata         (bank_wdata[4*index +: 4]),
+      .bank_rdata         (bank_rdata[4*index +: 4]),
+      .track_valid        (track_valid[index]),
+      .track_parity       (track_parity[index]),
+      .track_pt           (track_pt[index]),
+      .track_phi          (track_phi[index]),
+      .track_weight       (track_weight[index]),
+      .region_done        (region_done[index]),
+      .region_done_next   (region_done_next[index]),
+      .region_index       (region_index[index]),
+      .own_valid          (own_valid[index]),
+      .own_et             (own_et[index]),
+      .own_eta            (own_eta[index]),
+      .own_phi            (own_phi[index]),
+      .own_sum            (own_sum[index]),
+      .copy_valid         (copy_valid[index]),
+      .copy_sum           (copy_sum[index]),
+      .copy_word          (copy_word[index]),
+      .count_framing      (count_framing[index]),
+      .count_dropped      (count_dropped[index])
     );
   end
 
@@ -230,6 +241,7 @@ module punata_met
     .rst                     (rst),
     .scan_en                 (scan_en),
     .process_start           (process_start),
+    .process_start_next      (process_start_next),
     .process_parity          (process_parity),
     .process_config          (process_config),
     .process_tag             (process_tag),
@@ -239,6 +251,7 @@ module punata_met
     .track_phi               (track_phi),
     .track_weight            (track_weight),
     .region_done             (region_done),
+    .region_done_next        (region_done_next),
     .region_index            (region_index),
     .own_valid               (own_valid),
     .own_et                  (own_et),

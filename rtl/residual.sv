@@ -11,6 +11,7 @@ module residual
 
   // REGION RESULTS OF THIS LANE
   input  logic                               region_done,
+  input  logic                               region_done_next,
   input  logic [2:0]                         region_index,
   input  logic [OWN_SLOTS-1:0]               own_valid,
   input  logic [OWN_SLOTS-1:0][15:0]         own_et,
@@ -38,6 +39,17 @@ module residual
   localparam int SAME_PAIR_FIRST = (LANE == 0) ? 0 : 2;
   localparam int OTHER_PAIR_FIRST = (LANE == 0) ? 2 : 0;
 
+  // UNIT GATE
+  logic unit_busy;
+  logic unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_busy | rst),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // CAPTURE
   // The capture is clocked only when a slot or a credit is valid, or when the last capture had one
   // and must be cleared. A skipped capture leaves every residual at zero, so the stale positions
@@ -51,14 +63,14 @@ module residual
   assign capture_enable = region_done & ((|own_valid) | (|credit_valid) | captured_live);
 
   clock_gate u_index_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (region_done | rst),
     .test_enable (scan_en),
     .gated_clk   (index_clk)
   );
 
   clock_gate u_capture_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (capture_enable | rst),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
@@ -186,7 +198,7 @@ module residual
   logic held_live;
 
   clock_gate u_held_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      ((complete & hold_own & (captured_live | held_live)) | rst),
     .test_enable (scan_en),
     .gated_clk   (held_clk)
@@ -213,7 +225,7 @@ module residual
   logic pending_live;
 
   clock_gate u_pending_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      ((complete & store_pending & (captured_live | pending_live)) | rst),
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
@@ -234,6 +246,23 @@ module residual
       pending_live <= 1'b1;
     end else begin
       pending_live <= captured_live;
+    end
+  end
+
+  // UNIT BUSY
+  // The held and pending gates open in the cycle after a region result, and only while a capture can
+  // be live.
+  logic busy_next;
+
+  assign busy_next = region_done_next
+                   | (region_done & ((|own_valid) | (|credit_valid)))
+                   | (region_done & (captured_live | held_live | pending_live));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unit_busy <= 1'b0;
+    end else begin
+      unit_busy <= busy_next;
     end
   end
 

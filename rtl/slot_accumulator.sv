@@ -1,13 +1,15 @@
 // Linked pT sum of one slot over a region, and the region result that it hands over.
 module slot_accumulator (
   input  logic        clk,
+  input  logic        unit_clk,   // below the link array's unit gate
   input  logic        rst,
   input  logic        scan_en,
   input  logic        link,
   input  logic        first,
   input  logic [15:0] pt,
   input  logic        capture,
-  output logic [20:0] sum
+  output logic [20:0] sum,
+  output logic        live
 );
 
   // ACCUMULATOR
@@ -20,7 +22,7 @@ module slot_accumulator (
   logic        total_clk;
 
   clock_gate u_total_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (link | (first & holding) | rst),
     .test_enable (scan_en),
     .gated_clk   (total_clk)
@@ -44,7 +46,7 @@ module slot_accumulator (
   logic sum_clk;
 
   clock_gate u_sum_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      ((capture & (holding | reported)) | rst),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
@@ -59,6 +61,9 @@ module slot_accumulator (
       reported <= holding;
     end
   end
+
+  // The link array keeps its unit gate shut at a region change while no slot holds a sum.
+  assign live = holding | reported;
 
   // INVARIANTS
   assert property (@(posedge clk) disable iff (rst !== 1'b0) holding | (total == '0));

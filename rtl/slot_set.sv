@@ -6,6 +6,7 @@ module slot_set
   localparam int SLOTS = OWN_SLOTS + COPY_SLOTS
 ) (
   input  logic                          clk,
+  input  logic                          unit_clk,   // below the link array's unit gate
   input  logic                          rst,
   input  logic                          scan_en,
 
@@ -41,7 +42,7 @@ module slot_set
   logic             filled_clk;
 
   clock_gate u_filled_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (process_start | active_load | rst),
     .test_enable (scan_en),
     .gated_clk   (filled_clk)
@@ -100,7 +101,7 @@ module slot_set
     assign preload_hit = region_zero_write & (cluster_write_addr[3:0] == WORD);
 
     clock_gate u_preload_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (preload_hit | rst),
       .test_enable (scan_en),
       .gated_clk   (preload_clk)
@@ -114,7 +115,7 @@ module slot_set
     assign start_field = (start_bypass & preload_hit) ? write_field : preload;
 
     clock_gate u_shadow_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (bank_load[s] | (process_start & start_filled[s]) | rst),
       .test_enable (scan_en),
       .gated_clk   (shadow_clk)
@@ -127,7 +128,7 @@ module slot_set
     // ACTIVE
     // An empty slot that stays empty keeps its clock off at the region change.
     clock_gate u_active_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      ((active_load & (shadow_filled[s] | filled)) | rst),
       .test_enable (scan_en),
       .gated_clk   (active_clk)

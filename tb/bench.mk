@@ -3,9 +3,11 @@ BENCH_BUILD  ?= build/bench
 BENCH_CELLS  ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,\
   asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 BENCH_RTL    ?= rtl/punata_met_pkg.sv $(filter-out rtl/punata_met_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-# The bound checks of internal signals run only here and in the simulator's four-state runs. The
-# sign-off bench must not reach inside the design, and its gate and mutant runs see a flat netlist.
-BENCH_TB     := tb/punata_met_model.sv tb/punata_met_stimulus.sv tb/tb_punata_met.sv tb/punata_met_checks.sv
+# The bound checks of internal signals and the unit gate checks run only here and in the
+# simulator's four-state runs. The sign-off bench must not reach inside the design, and its gate
+# and mutant runs see a flat netlist.
+BENCH_TB     := tb/punata_met_model.sv tb/punata_met_stimulus.sv tb/tb_punata_met.sv tb/punata_met_checks.sv \
+  tb/unit_gate_check.sv tb/unit_gate_binds.sv
 BENCH_FILES   = $(BENCH_RTL) tests/models/fakeram7_128x64.sv $(BENCH_CELLS) $(BENCH_TB)
 BENCH_PERIOD ?= 0.941
 BENCH_FLAGS  ?=
@@ -95,3 +97,64 @@ bench-broken-%:
 	if grep -q FAIL $(BENCH_BUILD)-broken-$*/obj/$(broken_run_$*).result && grep -q '$(broken_message_$*)' $$log; then \
 	  echo "$*: caught, $$(grep -m1 '$(broken_message_$*)' $$log)"; \
 	else echo "$*: FAIL (not caught by its check, log $$log)"; exit 1; fi
+
+# BROKEN UNIT ENABLES
+# The bench against copies of the RTL with one term taken out of a unit's busy signal, or a gated
+# register's D taken for its Q. A case passes only when its run fails on the unit gate check's own
+# message, since three of the four leave every port as it was.
+UNIT_CASES := frame-start preload clear held-live
+
+unit_file_frame-start := ingest.sv
+unit_edit_frame-start := s/busy_next = in_start | /busy_next = /
+unit_run_frame-start  := idle
+
+unit_file_preload     := link_array.sv
+unit_edit_preload     := s/data_first_next | preload_write_next/data_first_next/
+unit_run_preload      := workload
+
+unit_file_clear       := projection.sv
+unit_edit_clear       := s/ | clear_next;/;/
+unit_run_clear        := idle
+
+unit_file_held-live   := residual.sv
+unit_edit_held-live   := s/(captured_live | held_live | pending_live)/(captured_live | captured_live | pending_live)/
+unit_run_held-live    := links
+
+UNIT_MESSAGE := while its unit gate is closed
+
+.PHONY: bench-unit-broken bench-duty
+
+bench-unit-broken: $(addprefix bench-unit-broken-,$(UNIT_CASES))
+
+bench-unit-broken-%:
+	@rm -rf $(BENCH_BUILD)-unit-$*
+	@mkdir -p $(BENCH_BUILD)-unit-$*/rtl
+	@cp rtl/*.sv $(BENCH_BUILD)-unit-$*/rtl/
+	@sed -i -e '$(unit_edit_$*)' $(BENCH_BUILD)-unit-$*/rtl/$(unit_file_$*)
+	@! cmp -s rtl/$(unit_file_$*) $(BENCH_BUILD)-unit-$*/rtl/$(unit_file_$*) || { echo "$*: FAIL (no edit made)"; exit 1; }
+	@$(MAKE) --no-print-directory -f tb/bench.mk bench-run-$(unit_run_$*) BENCH_BUILD=$(BENCH_BUILD)-unit-$*/obj \
+	  BENCH_RTL="$(BENCH_BUILD)-unit-$*/rtl/punata_met_pkg.sv $(filter-out %/punata_met_pkg.sv,$(addprefix $(BENCH_BUILD)-unit-$*/,$(sort $(wildcard rtl/*.sv))))"
+	@log=$(BENCH_BUILD)-unit-$*/obj/$(unit_run_$*).log; \
+	if grep -q FAIL $(BENCH_BUILD)-unit-$*/obj/$(unit_run_$*).result && grep -q '$(UNIT_MESSAGE)' $$log; then \
+	  echo "$*: caught, $$(grep -m1 -o '[^ .]*_gate\.u_unit_probe enabled at [0-9.]* ns' $$log)"; \
+	else echo "$*: FAIL (not caught by the unit gate check, log $$log)"; exit 1; fi
+
+# OPEN CYCLES OF THE UNIT GATES
+# A second pass of the sustained, quarter and idle runs prints how many cycles of the activity window
+# found each unit gate and each SRAM gate open.
+DUTY_RUNS := workload quarter idle
+
+bench-duty: $(addprefix bench-duty-,$(DUTY_RUNS))
+
+bench-duty-%: bench-run-%
+	@grep -q pass $(BENCH_BUILD)/$*.result || { echo "$*: FAIL (the run itself fails)"; exit 1; }
+	@from=$$(sed -n 's/^FIGURE window_from_ns //p' $(BENCH_BUILD)/$*.log); \
+	to=$$(sed -n 's/^FIGURE window_to_ns //p' $(BENCH_BUILD)/$*.log); \
+	[ -n "$$from" ] && [ -n "$$to" ] || { echo "$*: FAIL (no activity window in $(BENCH_BUILD)/$*.log)"; exit 1; }; \
+	$(BENCH_BUILD)/V$(BENCH_TOP) $(bench_args_$*) +period_ns=$(BENCH_PERIOD) +unit_duty \
+	  +unit_duty_from_ns=$$from +unit_duty_to_ns=$$to > $(BENCH_BUILD)/$*.duty.log 2>&1; \
+	grep -q '^BENCH PASS' $(BENCH_BUILD)/$*.duty.log || { echo "$*: FAIL (log $(BENCH_BUILD)/$*.duty.log)"; exit 1; }; \
+	sed -n 's/^- unit gate tb_punata_met\.dut\.\(.*\)\.u_[a-z]*_duty\(\[[0-9]\]\)\{0,1\} open in \(.*\)$$/$* \1\2 \3/p' \
+	  $(BENCH_BUILD)/$*.duty.log | sort > $(BENCH_BUILD)/$*.duty; \
+	[ -s $(BENCH_BUILD)/$*.duty ] || { echo "$*: FAIL (no duty lines)"; exit 1; }; \
+	cat $(BENCH_BUILD)/$*.duty
