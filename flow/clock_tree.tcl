@@ -30,9 +30,11 @@ foreach inst [$block getInsts] {
 }
 
 # UNIT GATES
-# A unit gate stops the clock of a whole unit ahead of its leaf gates and drives up to ten of them
-# in a tile, so it gets the next size.
-set unit_master [$db findMaster ICGx2_ASAP7_75t_L]
+# A unit gate stops the clock of a whole unit ahead of its leaf gates and stands where a group buffer
+# would, so it has to be about as fast. ICGx2 LVT took 58 ps on average and up to 90 ps with ten
+# gate pins, against 28 ps for a group buffer, and held the whole tree back. ICGx5 SLVT with at most
+# eight gate pins takes about 40 ps, and its clock pin costs no more than the smaller gate's.
+set unit_master [$db findMaster ICGx5_ASAP7_75t_SL]
 set ::unit_gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_unit_gate* [$inst getName]]} {
@@ -170,8 +172,8 @@ proc sink_centre {iterms} {
   list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
 }
 
-proc gate_groups {iterms} {
-  if {[llength $iterms] <= 10} {
+proc gate_groups {iterms {most 10}} {
+  if {[llength $iterms] <= $most} {
     return [list $iterms]
   }
   set points [lmap iterm $iterms { list $iterm [[[$iterm getInst] getBBox] xCenter] [[[$iterm getInst] getBBox] yCenter] }]
@@ -180,12 +182,12 @@ proc gate_groups {iterms} {
   set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set sorted [lmap point [lsort -integer -index $across $points] { lindex $point 0 }]
   set half [expr {[llength $sorted] / 2}]
-  concat [gate_groups [lrange $sorted 0 $half-1]] [gate_groups [lrange $sorted $half end]]
+  concat [gate_groups [lrange $sorted 0 $half-1] $most] [gate_groups [lrange $sorted $half end] $most]
 }
 
 # UNIT GATE CLONES
 # The leaf gates of a unit hang on a clone of its unit gate in their own tile, in groups of at most
-# ten, so that the clock of an idle unit stops one gate below the tap. The clones share the unit
+# eight, so that the clock of an idle unit stops one gate below the tap. The clones share the unit
 # gate's enables, and the unit gate itself serves the first group.
 set unit_clones {}
 foreach unit $::unit_gates {
@@ -199,7 +201,7 @@ foreach unit $::unit_gates {
   set first 1
   dict for {tile loads} $by_tile {
     set index 0
-    foreach group [gate_groups $loads] {
+    foreach group [gate_groups $loads 8] {
       lassign [sink_centre $group] x y
       if {$first} {
         set clone $unit
