@@ -23,7 +23,7 @@ define run_stage
 endef
 
 .PHONY: ci all synth floorplan global-place place cts global-route route final ci-flow check-floorplan equivalence early \
-	report-placed images targets check-vt check-gating check-insertion check-outline signoff clean FORCE
+	report-placed report-scan images targets check-vt check-gating check-insertion check-outline signoff clean FORCE
 all: final
 
 # CONTENT CHECKSUMS
@@ -42,13 +42,13 @@ $(STAMPS)/floorplan.sum: $(SYNTH_DIR)/$(DESIGN_NAME).v $(SDC_FILE) flow/config.m
 		flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl FORCE
 	$(call checksum,DIE_AREA CORE_AREA LAYOUT_DONT_USE)
 
-$(STAMPS)/global-place.sum: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pins.tcl flow/port_buffers.tcl FORCE
-	$(call checksum,PLACE_DENSITY SCAN_CHAINS)
+$(STAMPS)/global-place.sum: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/clock_grid.tcl flow/pins.tcl flow/port_buffers.tcl FORCE
+	$(call checksum,PLACE_DENSITY SCAN_CHAINS CLOCK_TAPS_X CLOCK_TAPS_Y)
 
-$(STAMPS)/place.sum: $(RESULTS)/3_3_place_gp.odb FORCE
-	$(call checksum,PLACE_DENSITY)
+$(STAMPS)/place.sum: $(RESULTS)/3_3_place_gp.odb flow/scan_stitch.tcl flow/clock_grid.tcl FORCE
+	$(call checksum,PLACE_DENSITY SCAN_CHAINS CLOCK_TAPS_X CLOCK_TAPS_Y)
 
-$(STAMPS)/cts.sum: $(RESULTS)/3_place.odb $(SDC_FILE) flow/clock_tree.tcl flow/clock_tree_repair.tcl \
+$(STAMPS)/cts.sum: $(RESULTS)/3_place.odb $(SDC_FILE) flow/clock_tree.tcl flow/clock_grid.tcl flow/clock_tree_repair.tcl \
 		flow/parasitics.tcl FORCE
 	$(call checksum,CORNERS CTS_ARGS CLOCK_TAPS_X CLOCK_TAPS_Y SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN)
 
@@ -301,6 +301,13 @@ early: $(EARLY_DB)
 report-placed: $(RESULTS)/3_place.odb
 	LAYOUT_DB=$< $(call run_layout_script,scripts/report_placed.tcl,$(BUILD)/report_placed.txt)
 	sed -n '/^SLACK/,/^ENDPOINTS/p' $(BUILD)/report_placed.txt
+
+# Hold slack and hold buffers of the scan links at FF on the final layout, by where the two ends of
+# each link hang on the clock tree. Every link is listed in build/scan_links.tsv.
+report-scan: $(RESULTS)/6_final.odb
+	LAYOUT_DB=$< LAYOUT_SPEF=$(RESULTS)/6_final.spef CLOCK_CORNER=FF SCAN_REPORT=$(RESULTS)/scan_chains.txt \
+		LINK_TABLE=$(BUILD)/scan_links.tsv $(call run_layout_script,scripts/report_scan_links.tcl,$(BUILD)/report_scan_links.log)
+	sed -n '/^class/,$$p' $(BUILD)/report_scan_links.log
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 # SLVT share, clock gating and core clock insertion on the final layout, and its outline and

@@ -145,7 +145,7 @@ Resets and start-up
 Scan
 ----
 
-Full scan with nine chains, stitched by placement:
+Full scan with nine chains, stitched by placement in the order of the clock tree:
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +160,7 @@ Full scan with nine chains, stitched by placement:
      - ``hclk``
      - 156 flops
 
-``scan_en`` selects shift, and ``test_mode`` takes the core reset straight from ``rst_n`` for capture. The scan flops of ASAP7 have only an inverted output, so every stage of a chain inverts the shifted data. ``make scan-check`` shifts patterns through every chain of the final netlist. The scan description among the views gives the protocol and the order of every chain.
+``scan_en`` selects shift, and ``test_mode`` takes the core reset straight from ``rst_n`` for capture. The scan flops of ASAP7 have only an inverted output, so every stage of a chain inverts the shifted data. Where a chain passes from one clock branch to another, a lockup latch (``scan_lockup_*``, open while the clock is low) holds the bit for half a cycle. The latches add no shift cycle and do not invert, so the lengths above are the shift counts. ``make scan-check`` shifts patterns through every chain of the final netlist and checks each flop and latch. The scan description among the views gives the protocol and the order of every chain.
 
 In test mode the tester drives ``rst_n`` like a scan input, within the budget above, and every flop, clock-gate enable and SRAM pin that it reaches is timed for setup and hold. The tester must also keep ``rst_n`` at one value for a whole ``clk`` cycle on each side of every capture edge, so it changes ``rst_n`` only between two shift edges. We rely on this rule at one flop. ``rst_n`` reaches the first stage of the reset synchronizer through its input buffer alone, since in functional use that path needs no hold, and it misses hold there by 30.4 ps at SS against a tester edge at the mean arrival (run 13). The shift constraints leave that one hold check out. ``make scan-check`` applies one reset capture under the rule before the patterns, asserts the rule at every capture edge, and checks that the valid outputs are low after it.
 

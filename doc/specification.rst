@@ -163,7 +163,10 @@ Clocks, modes and scan
      - 4 ns, asynchronous to ``clk``
      - 10 ns
 
-- Full scan with synchronous resets. Nine chains, eight on ``clk`` and one on ``hclk``, so that no chain mixes clocks. Flops are swapped for scan flops after the floorplan, and chains are stitched by location after global placement. No chain ends on a synchronizer's first stage.
+- Full scan with synchronous resets. Nine chains, eight on ``clk`` and one on ``hclk``, so that no chain mixes clocks. Flops are swapped for scan flops after the floorplan. No chain ends on a synchronizer's first stage.
+- Chains follow the clock tree. A shift link within one leaf keeps about 23 ps of hold slack at FF before repair (37 ps clock-to-QN, less 6 ps of SI hold time and 8 ps of uncertainty), enough for the flow's 15 ps margin. Between tap tiles the capture clock arrives 17 ps after the launch clock on average (27 ps at the ninth decile, derates included), and almost every such link needs hold buffers.
+- Each flop is given the branch that will clock it: its gate, the gate's clone in its tile, or its tile's ungated buffer. The ``clk`` branches are cut into eight chains of equal length from west to east. A chain goes up its western branches and down its eastern ones, so that it starts and ends near the scan pins, and takes the flops of a branch in halves across the longer side, as the tree builder splits its sinks. Where it passes to another branch, a lockup latch (DLLx1, open while the clock is low), clocked with the launching flop and placed beside it, moves the skew between the branches onto a half-cycle path. The latch takes no shift cycle.
+- The chains are stitched after the first placement, so that the pins and the placement follow them, and again on the global placement that the tree is built on.
 - Every crossing goes through a synchronizer wrapper. Crossing paths are bounded by set_max_delay with a false path for hold.
 - Clock gates are a wrapper around the kit's integrated clock gate, with the test enable on ``scan_en``. ``test_mode`` takes the core reset straight from ``rst_n`` for scan capture.
 - Gating has two levels in most units (Unit gates, below). ``scan_en`` opens both levels in shift. In capture a unit gate passes the clock only if its busy flop was loaded with 1, and test patterns must allow for that.
@@ -300,4 +303,4 @@ Size
    * - neutral scheduler, MET close, control and crossings
      - 5,000
 
-That is about 39,500 cells. The clock tree, hold and repair buffers bring it to about 51,000 placed. Synthesis of the frozen RTL gave 43,081 cells, and the routed layout holds 57,242. Of these, 10,349 are hold buffers, 7,712 of them in front of scan inputs. With the unit and SRAM gates, ``make synth`` gives 44,004 cells and an area of 9,360.9 um2, against 43,089 cells and 9,288.3 um2 for the frozen RTL with the same script (0.8% more area). OWN_SLOTS (6 to 8, planned 8) moves the link array and residual size most. It is set at the first synthesis to come nearest 50,000 placed cells, and the event period stays 128 cycles across its range.
+That is about 39,500 cells. The clock tree, hold and repair buffers bring it to about 51,000 placed. Synthesis of the frozen RTL gave 43,081 cells. With the unit and SRAM gates, ``make synth`` gives 44,004 cells and an area of 9,360.9 um2, against 43,089 cells and 9,288.3 um2 for the frozen RTL with the same script (0.8% more area). Ordering the scan chains by clock branch with lockup latches took the hold buffers of the frozen RTL's layout from 10,349 to 4,468 and its placed cells from 57,242 to 51,696 (run 14). OWN_SLOTS (6 to 8, planned 8) moves the link array and residual size most. It is set at the first synthesis to come nearest 50,000 placed cells, and the event period stays 128 cycles across its range.

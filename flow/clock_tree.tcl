@@ -43,18 +43,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# CELL AREA
-# The taps cover the rows east of the SRAM groups.
-set core [$block getCoreArea]
-set west [expr {[$core xMin] / double($dbu)}]
-set east [expr {[$core xMax] / double($dbu)}]
-set south [expr {[$core yMin] / double($dbu)}]
-set north [expr {[$core yMax] / double($dbu)}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set west [expr {max($west, [[$inst getBBox] xMax] / double($dbu))}]
-  }
-}
+source $::env(PROJECT_DIR)/flow/clock_grid.tcl
 
 # A clock buffer at a place, driven by a net, driving a new net of the given name.
 set ::clock_buffer_master [$db findMaster BUFx12f_ASAP7_75t_SL]
@@ -80,15 +69,6 @@ proc clock_buffer {name x y input {master ""}} {
 # cross the die. The clones share the gate's enables. A clone costs about 2 uW in every cycle (its
 # clock pin, its share of the net above and its own internal power), about what the longer branch
 # to fewer than sixteen registers costs while its gate is open, so smaller branches are left whole.
-set ::clock_grid [list $west $south [expr {($east - $west) / $::env(CLOCK_TAPS_X)}] \
-  [expr {($north - $south) / $::env(CLOCK_TAPS_Y)}] $dbu]
-proc tile_of {inst} {
-  lassign $::clock_grid west south tile_width tile_height dbu
-  set box [$inst getBBox]
-  set column [expr {min($::env(CLOCK_TAPS_X) - 1, max(0, int(([$box xCenter] / double($dbu) - $west) / $tile_width)))}]
-  set row [expr {min($::env(CLOCK_TAPS_Y) - 1, max(0, int(([$box yCenter] / double($dbu) - $south) / $tile_height)))}]
-  return ${column}_$row
-}
 
 set clock_net [[$block findBTerm clk] getNet]
 set leaf_clock_nets [list $clock_net]

@@ -25,6 +25,7 @@ Run                                     Stage reached    WNS, ps       TNS, ps  
 :doc:`10-rtl-freeze`                     sign-off         +14.6         0           +12.9      0            0          8,596 (+2,889)
 :doc:`12-trial-top`                     trial top        +4.9 [#]_     0           not run    0            0          no cells
 :doc:`13-exceptions`                    sign-off subset  +14.6         0           +12.9      not run      not run    not measured
+:doc:`14-scan-order`                    sign-off subset  +13.1         0           +13.5      0            not run    8,175 (+2,889)
 ======================================  ===============  ============  ==========  =========  ===========  =========  =====================
 
 .. [#] Only the eight paths from the core scan inputs, which the constraints now leave to shift mode.

@@ -184,7 +184,8 @@ foreach bterm [$block getBTerms] {
 
 # SCAN CHAINS
 # Each chain runs from scan_in[k] through SI and QN to scan_out[k], on one clock, and every scan
-# flop lies on exactly one chain.
+# flop lies on exactly one chain. Lockup latches pass the chain on from D to Q, and must open while
+# their clock is low.
 proc clock_root {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -250,17 +251,34 @@ for {set chain 0} {$chain < 9} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set clocks {}
   set length 0
+  set latches 0
   set last NULL
   set ends {}
   while {$net ne "NULL"} {
     set next NULL
+    set latch NULL
     set ends {}
     foreach load [loads_through_buffers $net] {
-      if {[string match *ITerm* $load] && [[$load getMTerm] getName] eq "SI"} {
-        set next [$load getInst]
-      } elseif {[string match *BTerm* $load]} {
+      if {[string match *BTerm* $load]} {
         lappend ends [$load getName]
+      } elseif {[[$load getMTerm] getName] eq "SI"} {
+        set next [$load getInst]
+      } elseif {[[$load getMTerm] getName] eq "D" && [regexp {^D[HL]Lx} [[[$load getInst] getMaster] getName]]} {
+        set latch [$load getInst]
       }
+    }
+    if {$next eq "NULL" && $latch ne "NULL"} {
+      if {![string match DLLx* [[$latch getMaster] getName]]} {
+        fail "chain $chain passes [$latch getName], which is open while its clock is high"
+      }
+      lappend clocks [clock_root [[$latch findITerm CLK] getNet]]
+      set net [[$latch findITerm Q] getNet]
+      incr latches
+      if {$latches > $scan_flops} {
+        fail "chain $chain loops"
+        break
+      }
+      continue
     }
     if {$next eq "NULL"} {
       break
@@ -300,7 +318,7 @@ for {set chain 0} {$chain < 9} {incr chain} {
       }
     }
   }
-  puts "Chain $chain: $length flops on $clocks"
+  puts "Chain $chain: $length flops and $latches lockup latches on $clocks"
   incr chained $length
 }
 if {$chained != $scan_flops} {

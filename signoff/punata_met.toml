@@ -36,7 +36,12 @@ model = ["tests/models/fakeram7_128x64.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the flops after the floorplan, and the chains are stitched after the first placement"
+reason = "scan flops replace the flops after the floorplan, and the chains are stitched after the first placement and again before placement repair"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another, open while the launching flop's clock is low and feeding scan inputs only"
 
 # POWER
 [power]

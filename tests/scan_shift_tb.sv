@@ -130,13 +130,24 @@ module scan_shift_tb;
     end
 
   // Every flop of every chain against the model, including the chains whose clock is stopped.
-  task automatic check_flops(string when);
+  // Right after a shift edge a lockup latch is closed and still holds what the flop after it took,
+  // while the latches of the stopped clock are open and pass the flop before them.
+  task automatic check_flops(string when, bit bus);
+    logic latched;
     for (int chain = 0; chain < CHAINS; chain++) begin
       for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
         if (expected[chain][position] !== 1'bx && chain_qn[chain][position] !== expected[chain][position]) begin
           report(chain, $sformatf("%s: flop %0d of %0d holds %b, expected %b", when, position,
                                   CHAIN_LENGTH[chain], chain_qn[chain][position], expected[chain][position]));
         end
+      end
+    end
+    for (int latch = 0; latch < LOCKUPS; latch++) begin
+      if ((LOCKUP_CHAIN[latch] == BUS_CHAIN) == bus) latched = ~expected[LOCKUP_CHAIN[latch]][LOCKUP_NEXT[latch]];
+      else latched = expected[LOCKUP_CHAIN[latch]][LOCKUP_NEXT[latch] - 1];
+      if (latched !== 1'bx && lockup_q[latch] !== latched) begin
+        report(LOCKUP_CHAIN[latch], $sformatf("%s: lockup latch before flop %0d holds %b, expected %b", when,
+                                              LOCKUP_NEXT[latch], lockup_q[latch], latched));
       end
     end
   endtask
@@ -175,7 +186,7 @@ module scan_shift_tb;
       end
       #1;
       if (shift == LONGEST - 1 || shift == SHIFTS - 1 || (pattern == WALKING && shift % 64 == 0))
-        check_flops($sformatf("%s pattern, shift %0d", pattern.name(), shift));
+        check_flops($sformatf("%s pattern, shift %0d", pattern.name(), shift), bus);
       #(PERIOD / 2 - 1);
       clk  = 1'b0;
       hclk = 1'b0;
@@ -228,12 +239,16 @@ module scan_shift_tb;
       run_pattern(RANDOM, bit'(bus));
     end
 
-    // A flop left unknown after the loads is a break in its chain.
+    // A flop or latch left unknown after the loads is a break in its chain.
     for (int chain = 0; chain < CHAINS; chain++) begin
       for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
         if (chain_qn[chain][position] === 1'bx || chain_qn[chain][position] === 1'bz)
           report(chain, $sformatf("flop %0d is unknown after every load", position));
       end
+    end
+    for (int latch = 0; latch < LOCKUPS; latch++) begin
+      if (lockup_q[latch] === 1'bx || lockup_q[latch] === 1'bz)
+        report(LOCKUP_CHAIN[latch], $sformatf("lockup latch before flop %0d is unknown after every load", LOCKUP_NEXT[latch]));
     end
 
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -242,7 +257,7 @@ module scan_shift_tb;
       if (measured[chain] != CHAIN_LENGTH[chain])
         report(chain, $sformatf("measured length %0d, report %0d", measured[chain], CHAIN_LENGTH[chain]));
     end
-    if (errors == 0) $display("SCAN CHECK PASS: %0d chains shifted and every flop checked", CHAINS);
+    if (errors == 0) $display("SCAN CHECK PASS: %0d chains shifted and every flop and %0d lockup latches checked", CHAINS, LOCKUPS);
     else $display("SCAN CHECK FAIL: %0d mismatches", errors);
     $finish;
   end
