@@ -29,3 +29,10 @@ proc tile_of {inst} {
   set box [$inst getBBox]
   tile_at [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]
 }
+
+# GATE CLONES
+# A leaf gate whose registers spread over more than this half perimeter gets a clone in each
+# further tile that holds at least this many of them. The clock tree makes the clones, and the scan
+# chains need to know them beforehand.
+set ::clone_spread 100.0 ;# um
+set ::clone_least 16

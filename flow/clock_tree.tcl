@@ -96,7 +96,7 @@ foreach iterm [concat {*}[lmap net $leaf_clock_nets { $net getITerms }]] {
     continue
   }
   set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  if {$spread <= 100.0} {
+  if {$spread <= $::clone_spread} {
     continue
   }
   set home ""
@@ -108,7 +108,7 @@ foreach iterm [concat {*}[lmap net $leaf_clock_nets { $net getITerms }]] {
     }
   }
   dict for {tile loads} $by_tile {
-    if {$tile eq $home || [llength $loads] < 16} {
+    if {$tile eq $home || [llength $loads] < $::clone_least} {
       continue
     }
     set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$tile]

@@ -82,9 +82,7 @@ foreach inst [$block getInsts] {
 
 # CLOCK BRANCHES
 # The branch that will clock each flop once the tree stands: its gate, or the gate's clone in its
-# tile, or the ungated buffer of its tile. Clones follow the rule of the clock tree, which gives a
-# gate whose registers spread over more than 100 um a clone in each further tile holding at least
-# eight of them.
+# tile, or the ungated buffer of its tile. Clones follow the rule of the clock tree.
 set gate_tiles {}
 set gate_boxes {}
 foreach entry $core_flops {
@@ -114,7 +112,7 @@ dict for {gate tiles} $gate_tiles {
       set most $count
     }
   }
-  dict set home_tiles $gate [list $home [expr {$x_max - $x_min + $y_max - $y_min > 100.0}]]
+  dict set home_tiles $gate [list $home [expr {$x_max - $x_min + $y_max - $y_min > $::clone_spread}]]
 }
 
 proc core_branch {entry gate_tiles home_tiles} {
@@ -123,7 +121,7 @@ proc core_branch {entry gate_tiles home_tiles} {
     return ungated/$tile
   }
   lassign [dict get $home_tiles $gate] home cloned
-  if {$cloned && [dict get $gate_tiles $gate $tile] >= 8} {
+  if {$cloned && [dict get $gate_tiles $gate $tile] >= $::clone_least} {
     return $gate/$tile
   }
   return $gate/$home
