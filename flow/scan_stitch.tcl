@@ -43,6 +43,10 @@ proc clock_gate {inst} {
 # A flop that loads a port or a flop of the other clock straight, such as a synchronizer's first
 # stage, must not end a chain, or its output would reach a scan port.
 proc first_stage {inst} {
+  # The wrappers' first stages, whose input can come from the other clock through a buffer.
+  if {[regexp {(synchronizer|reset_sync)\.stage1} [$inst getName]]} {
+    return 1
+  }
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL" || [llength [$net getBTerms]]} {
     return 1
@@ -206,111 +210,6 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [route_chain $bus_entries]
 
-# SECOND STITCHING
-# The chains are stitched after the first placement, so that the pins and the global placement follow
-# them, and again on the global placement, whose places the clock tree will see. The second time the
-# old chains come apart, and each chain's ends stay with the buffers of its ports.
-proc buffer_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-proc driving_buffer {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)x} [[[$iterm getInst] getMaster] getName]]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-set stitched 0
-foreach entry [concat $core_entries $bus_entries] {
-  if {[[[lindex $entry 0] findITerm SI] getNet] ne "NULL"} {
-    set stitched 1
-  }
-}
-set heads {}
-set tails {}
-if {$stitched} {
-  for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-    set tail [$block findBTerm "scan_out\[$chain\]"]
-    for {set buffer [driving_buffer [$tail getNet]]} {$buffer ne "NULL"} {set buffer [driving_buffer [$tail getNet]]} {
-      set tail [$buffer findITerm A]
-    }
-    lappend tails $tail
-  }
-
-  set names {}
-  foreach entry [concat $core_entries $bus_entries] {
-    set input [[lindex $entry 0] findITerm SI]
-    lappend names [[$input getNet] getName]
-    $input disconnect
-  }
-  set latches 0
-  foreach inst [$block getInsts] {
-    if {[string match scan_lockup_* [$inst getName]]} {
-      lappend names [[[$inst findITerm D] getNet] getName] [[[$inst findITerm Q] getNet] getName]
-      odb::dbInst_destroy $inst
-      incr latches
-    }
-  }
-
-  # The placement may have buffered the old links, with buffers or pairs of inverters. Those that now
-  # drive nothing, or hang on a latch's output, go with them, up to the buffers of the ports.
-  set buffers 0
-  set names [lsort -unique $names]
-  while {[llength $names]} {
-    set names [lassign $names name]
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} {
-      continue
-    }
-    set driver NULL
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        lappend loads [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      foreach load $loads {
-        if {[regexp {^(BUF|INV)x} [[$load getMaster] getName]]} {
-          lappend names [[[$load findITerm Y] getNet] getName]
-          odb::dbInst_destroy $load
-          incr buffers
-        }
-      }
-    } elseif {![llength $loads] && [regexp {^(BUF|INV)x} [[$driver getMaster] getName]]} {
-      set input [[$driver findITerm A] getNet]
-      if {$input eq "NULL" || [llength [$input getBTerms]]} {
-        continue
-      }
-      lappend names [$input getName]
-      odb::dbInst_destroy $driver
-      incr buffers
-    }
-    if {![llength [$net getITerms]]} {
-      odb::dbNet_destroy $net
-    }
-  }
-  puts "Old chains taken apart: $latches lockup latches and $buffers buffers"
-
-  for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    for {set buffer [buffer_of $net]} {$buffer ne "NULL"} {set buffer [buffer_of $net]} {
-      set net [[$buffer findITerm Y] getNet]
-    }
-    lappend heads $net
-  }
-}
-
 # STITCHING
 # Each flop's QN feeds the next flop's SI; ASAP7's scan flops have only QN, so each stage inverts.
 # Where the chain passes to another branch, a latch that is transparent while the clock is low
@@ -323,9 +222,7 @@ set latches 0
 foreach order $chains {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set net [$scan_in getNet]
-  if {$stitched} {
-    set net [lindex $heads $chain]
-  } elseif {$net eq "NULL"} {
+  if {$net eq "NULL"} {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $net
   }
@@ -333,7 +230,9 @@ foreach order $chains {
   set chain_latches 0
   foreach entry $order {
     set inst [lindex $entry 0]
-    if {$previous ne "" && [lindex $previous 5] ne [lindex $entry 5]} {
+    # A synchronizer's first stage must feed its second stage and no other flop or latch, so no
+    # latch follows it, and that link keeps a plain hold check.
+    if {$previous ne "" && [lindex $previous 5] ne [lindex $entry 5] && ![first_stage [lindex $previous 0]]} {
       set launch [lindex $previous 0]
       set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_$chain_latches]
       $latch setLocation {*}[$launch getLocation]
@@ -357,20 +256,14 @@ foreach order $chains {
   }
 
   # The scan output was tied low in the RTL; the tie goes once it drives nothing.
-  if {$stitched} {
-    set tail [lindex $tails $chain]
-    $tail disconnect
-    $tail connect $net
-  } else {
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set tied [$scan_out getNet]
-    $scan_out disconnect
-    $scan_out connect $net
-    if {$tied ne "NULL" && ![llength [$tied getBTerms]] && [llength [$tied getITerms]] == 1} {
-      set tie [[lindex [$tied getITerms] 0] getInst]
-      odb::dbInst_destroy $tie
-      odb::dbNet_destroy $tied
-    }
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $net
+  if {$tied ne "NULL" && ![llength [$tied getBTerms]] && [llength [$tied getITerms]] == 1} {
+    set tie [[lindex [$tied getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tied
   }
   puts "Scan chain $chain: [llength $order] flops, $chain_latches lockup latches"
   incr latches $chain_latches
