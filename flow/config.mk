@@ -55,7 +55,6 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/port_buffers.tcl
-export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export IO_PLACER_H = M6
 export IO_PLACER_V = M5
@@ -70,8 +69,10 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_CONSTRAINTS = $(SDC_FILE)
+# Eight taps, four across and two up. With sixteen, the taps and the unit gate clones that each tile
+# needs ran in every cycle for 0.19 mW more at idle (run 15).
 export CLOCK_TAPS_X = 4
-export CLOCK_TAPS_Y = 4
+export CLOCK_TAPS_Y = 2
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
 	-max_skew 20
 
