@@ -83,7 +83,7 @@ def read_net(statement, design, connection, routed_nets):
     name = head.split()[1].replace("\\", "")
     pins = [(instance.replace("\\", ""), pin) for instance, pin in connection.findall(head)]
     design["nets"][name] = (pins, "+ USE CLOCK" in statement)
-    if not routed_nets(name) or "ROUTED" not in rest:
+    if not routed_nets(name, pins) or "ROUTED" not in rest:
         return
     dbu = design["dbu"]
     for piece in rest.split("ROUTED", 1)[1].split("NEW"):
@@ -331,12 +331,14 @@ def draw_placement(design, outputs, path, width):
 CLOCK_LAYERS = [
     ("text", 0x000000),
     ("gate", 0x1f5fa8),
+    ("unit gate", 0xe7298a),
     ("group buffer", 0x2a8a3a),
     ("ungated buffer", 0x7b3294),
     ("tap", 0x000000),
     ("tree buffer", 0xe66101),
     ("trunk buffer", 0xd7191c),
     ("gate net", 0x86b6e6),
+    ("unit net", 0xf4a6cf),
     ("ungated net", 0xc9a3dc),
     ("tap net", 0x98d48e),
     ("tree net", 0xf5a35b),
@@ -356,8 +358,14 @@ def draw_clock_tree(design, path, width):
     if not levels:
         sys.exit(f"No H-tree nets in {design['file']}")
     last = max(levels)
+    unit_gates = {name for name, (master, _) in instances.items()
+                  if master.startswith("ICG") and "u_unit_gate" in name}
+    unit_nets = {name for name, (pins, _) in nets.items()
+                 if any(instance in unit_gates and pin == "GCLK" for instance, pin in pins)}
 
     def net_style(name):
+        if name in unit_nets:
+            return "unit net", 0.3
         if name in ("clk", "clock_trunk"):
             return "trunk net", 0.9
         if name.startswith(f"clock_h{last}_"):
@@ -385,10 +393,12 @@ def draw_clock_tree(design, path, width):
 
     gates = set()
     for name, (pins, _) in nets.items():
-        if name.startswith("clock_gates_"):
+        if name.startswith("clock_gates_") or name in unit_nets:
             gates.update(instance for instance, pin in pins if pin == "CLK")
     for name in gates:
         marker("gate", name, 1.0)
+    for name in unit_gates:
+        marker("unit gate", name, 1.8)
     buffers = collections.Counter()
     for name in instances:
         if name == "clock_trunk_buffer":
@@ -411,13 +421,14 @@ def draw_clock_tree(design, path, width):
         (["trunk buffer", "trunk net"], "trunk"),
         (["tree buffer", "tree net"], "H-tree"),
         (["tap", "tap net"], "taps"),
+        (["unit gate", "unit net"], "unit gates"),
         (["group buffer", "gate net"], "gate group buffers"),
         (["gate"], "clock gates"),
         (["ungated buffer", "ungated net"], "ungated buffers"),
     ]
     entries = [([layer[style] for style in styles], label) for styles, label in entries]
     picture.ports(layer["trunk buffer"], layer["text"], design["pins"], die, [(r"clk$", "clk")])
-    picture.legend(entries, layer["text"], die.left, die.bottom - 7.0, die.width() / 3, 2)
+    picture.legend(entries, layer["text"], die.left, die.bottom - 7.0, die.width() / 4, 2)
     picture.save(path, db.DBox(die.left - 2, die.bottom - 17, die.right + 2, die.top + 2), width)
     print(f"{len(gates)} clock gates, " + ", ".join(f"{count} {name}" for name, count in buffers.items()))
 
@@ -468,14 +479,19 @@ def main():
     if not sizes:
         sys.exit(f"No macros in {' '.join(arguments.lef)}")
     if arguments.view == "placement":
-        design = read_def(arguments.def_file, sizes, lambda name: False)
+        design = read_def(arguments.def_file, sizes, lambda name, pins: False)
         draw_placement(design, outputs, arguments.image, arguments.width)
     elif arguments.view == "clock_tree":
         routed = re.compile(r"(clk|clock_trunk|clock_h\d+_\d+|clock_gates_.*|clock_ungated_.*)$")
-        design = read_def(arguments.def_file, sizes, routed.match)
+
+        # The nets below the unit gates keep the names that synthesis gave them.
+        def clock_net(name, pins):
+            return routed.match(name) or any("u_unit_gate" in instance and pin == "GCLK" for instance, pin in pins)
+
+        design = read_def(arguments.def_file, sizes, clock_net)
         draw_clock_tree(design, arguments.image, arguments.width)
     else:
-        design = read_def(arguments.def_file, sizes, lambda name: False)
+        design = read_def(arguments.def_file, sizes, lambda name, pins: False)
         draw_layout(design, arguments.lef, arguments.image, arguments.width)
 
 
