@@ -344,6 +344,9 @@ check-outline:
 	grep -E '^(Die|Synthesized|FLOORPLAN)' $(BUILD)/check_outline.log
 
 # SIGN-OFF
+# SIGNOFF_ARGUMENTS=--record makes the run the one of record, which renews runs/signoff.csv.
+SIGNOFF_ARGUMENTS ?=
+
 # From a clean build to GDS, then the power check and the hand-off views, so that sign-off compares
 # the committed views with fresh ones, then the sign-off command, the targets above, the other
 # project checks and the view checks. All run to the end, and any failing fails the target. A power
@@ -353,7 +356,7 @@ signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory power-check; status=$$?; \
 	$(MAKE) --no-print-directory handoff || { rm -rf $(HANDOFF); status=1; }; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGUMENTS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k targets scan-check four-state-check bench-slots view-checks || status=1; \
 	exit $$status
 

@@ -95,7 +95,7 @@ The plan was changed a second time for the unit gates, a second gating level ahe
      - Quarter occupancy is 2.9 uW inside its limit (6.622 against 0.45 x 14.722 = 6.6249 mW). If quarter and full load rise by the same amount, the ratio passes 45% above 5.3 uW, and the eleven busy flops alone add about 11 uW.
      - high
      - Each busy signal is built from the next values of its own leaf enables, so that a unit closes in the empty cycles of a block. Leaf gates that are open through most of every event stay on the tap. The SRAM gates stay, because the SRAM clock buffers are standard cells (0.108 mW at idle) and count in the ratios.
-     - ``make -f tb/bench.mk bench-duty``: each busy signal is high exactly when a leaf gate below it is enabled, bar one cycle per event in the residuals. At quarter load the ingest, link arrays and projections are open 49 to 69% of cycles, the residuals 12.5% and the scheduler 99%. At about 2.5 uW per leaf gate held still (0.658 mW of group buffers over 363 gate pins, 0.72 uW per closed gate), that is about 0.24 mW less at quarter and 0.02 mW less at full load, or about 43.4%, before the unit gates' own power. Routed power runs not done
+     - ``make -f tb/bench.mk bench-duty``: each busy signal is high exactly when a leaf gate below it is enabled, bar one cycle per event in the residuals. At quarter load the ingest, link arrays and projections are open 49 to 69% of cycles, the residuals 12.5% and the scheduler 99%. At about 2.5 uW per leaf gate held still (0.658 mW of group buffers over 363 gate pins, 0.72 uW per closed gate), that is about 0.24 mW less at quarter and 0.02 mW less at full load, or about 43.4%, before the unit gates' own power.. Routed, with the other power steps of run 15 (commit 8112981): quarter 42.7% and idle 15.5% of full load (``make power-check``)
    * - R17
      - Units whose leaf gates open outside their processing window. (a) The preload set captures region 0 of the next event during ingest, and a closed link array loses it: after idle frames, a cluster of 20 GeV at frame cycle 0 and a matching track of 10 GeV become a neutral of 20 GeV. (b) A charged projection is closed when the close clears its banks, and event N + 2 adds onto event N.
      - medium
@@ -110,14 +110,14 @@ The plan was changed a second time for the unit gates, a second gating level ahe
      - With most gates two levels deep, the ninth decile of branch arrivals moves 40 to 55 ps later. The one-level branches, the ungated ones among them, then get delay buffers that run in every cycle, or the west port registers clock that much ahead of the ingest and cost hold.
      - medium
      - A unit gate clone stands in place of a group buffer, so a branch below two gate levels has one stage between the tap and its leaf gate, as a branch below one level does. The branch balance below the leaf gates evens out the rest, where its delay buffers run only while their gate is open.
-     - Not run: the clock tree with unit gates is not built yet. It needs the arrival of each branch class at SS and FF, the port-register skew and hold at FF
+     - Run 15: with ICGx2 LVT unit gates the balance target moved to 341 ps with 781 delay buffers, so the unit gates became ICGx5 SLVT with at most eight leaf gates, which gave 269.5 ps with 440 (run 10: 253.9 ps, 489). Sign-off subset on commit 8112981: port registers 29.5 ps from their mean at SS (limit 47.05), hold +11.8 ps at FF, insertion 299.1 ps at SS
    * - R20
      - In scan, a loaded state with a busy flop at 0 and a valid register at 1 enables a leaf gate under a closed unit gate. An assertion on the enable pins fires in shift, and in capture the registers under that leaf gate do not capture.
      - low
      - The check counts a gate as open when either of its enables is high, so shift opens both levels. Capture patterns must load the busy flops (specification, Clocks, modes and scan).
-     - The check runs in every RTL testbench run. Not run: no capture patterns are made here, and the scan shift run on a layout with unit gates
+     - The check runs in every RTL testbench run. ``make scan-check`` on the final layout with unit gates (commit ffb7932): 9 chains shifted, every flop and 324 lockup latches checked. Not run: no capture patterns are made here
    * - R21
      - The first frame after idle. A word at frame cycle 0 is in its port register one cycle after its pin, and no register announces it, so a busy signal built from registered frame state opens one cycle late and the word is lost.
      - low
      - The ingest's busy flop takes the lane's west valid pins and ``in_start``, within the west input budget.
-     - ``make -f tb/bench.mk bench-unit-broken``: without ``in_start`` the idle run fails on the first frame's occupancy clear, though every output is right. Synthesis: no path from a west pin among the twelve worst. Sign-off timing on a layout not run
+     - ``make -f tb/bench.mk bench-unit-broken``: without ``in_start`` the idle run fails on the first frame's occupancy clear, though every output is right. Synthesis: no path from a west pin among the twelve worst. Sign-off slack on the layout of commit 8112981 (run 15): pass, with the west inputs inside their budget

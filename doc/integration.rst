@@ -42,7 +42,7 @@ Views
      - the commit and any uncommitted changes, and the SHA-256 of every view and of the layout files they came from
      - yes, but not compared by sign-off
 
-The power reports come from ``make power-check``, which runs for about 20 minutes and is never started by the hand-off. The hand-off stops when those results are missing or were made from another netlist or other parasitics than the final ones. The list of instances comes from a second analysis of each run's trace, whose power groups must equal the check's. A breakdown of the power check (``breakdown.txt``) is added to the reports when the check writes one.
+The power reports come from ``make power-check``, which runs for about 20 minutes and is never started by the hand-off. The hand-off stops when those results are missing or were made from another netlist or other parasitics than the final ones. The power groups and the thirty instances that draw most come from the check's own reports and instance tables, and the breakdown by unit and clock-tree level (``punata_met_power_breakdown.txt``) from the same tables.
 
 The manifest names the commit that the views were built from. That is never the commit that holds them, so sign-off does not compare it.
 
@@ -58,7 +58,7 @@ Outline and pins
 .. image:: layout.png
    :width: 800
 
-The picture is the routed layout of the frozen design (run 10), drawn by ``make images`` from the final DEF. It shows the signal wires on M2 to M7, the eight SRAMs framed at the west end and the signal pins on the edges, and leaves out the power grid.
+The picture is the final routed layout (run 15), drawn by ``make images`` from the final DEF. It shows the signal wires on M2 to M7, the eight SRAMs framed at the west end and the signal pins on the edges, and leaves out the power grid.
 
 Clocks
 ------

@@ -218,7 +218,7 @@ Clock tree
 .. image:: clock_tree.png
    :width: 800
 
-The picture shows the clock tree of the frozen design's final layout (run 10), before the unit gates, drawn by ``make images`` from its DEF with the wires as routed. The trunk runs from the ``clk`` pin to the H-tree, whose 16 taps feed 52 group buffers and through them the 363 clock gates of ``clk``, clones included. The 14 buffers of the ungated flops hang on the taps as well. The trees that the builder grows below the gates and below the ungated buffers are left out.
+The picture shows the clock tree of the final layout (run 15), drawn by ``make images`` from its DEF with the wires as routed. The trunk runs from the ``clk`` pin to the H-tree, whose eight taps feed 59 unit gates and their clones, 7 group buffers for the gates that stay on the taps, and 8 buffers for the ungated flops. Below them hang the 318 clock gates of ``clk`` that the picture marks. The trees that the builder grows below the gates and below the ungated buffers are left out.
 
 Floorplan
 ---------
@@ -280,6 +280,7 @@ Power
        - 0%
 
   At idle the unit gates open only in the cycles that every event needs: 1 of 128 for the ingest and projections, 2 for the MET close, 8 for the residuals, 9 for the link arrays and 10 for the scheduler. At full load almost every unit is busy in every cycle, so the unit gates save little there.
+- The built tree of the final layout (run 15) reaches its last register 283.3 ps after the ``clk`` pin at SS, and the port registers at 238.1 ps on average (225.3 to 248.7 ps).
 - At most 28% of the cells are SLVT, kept for the clock tree and for paths that need it after placement.
 - Leakage is recovered on the routed layout. Logic cells and flops with setup slack to spare move from SLVT to LVT, from LVT to RVT and from RVT to the kit's SRAM flavour, its highest threshold, in batches from the most slack down, as long as the flow's timer keeps 10 ps of setup slack at the slow corner and 5 ps of hold at the fast one. The flavours share footprint and pins, so the wiring stays as it is. Clock cells, gates and SRAMs are left alone.
 - The grid feeds every rail from M9 block pins through M8, M7, M6 and M5 straps to the M1 and M2 rails. The static drop must stay within 2% per rail.
@@ -303,4 +304,4 @@ Size
    * - neutral scheduler, MET close, control and crossings
      - 5,000
 
-That is about 39,500 cells. The clock tree, hold and repair buffers bring it to about 51,000 placed. Synthesis of the frozen RTL gave 43,081 cells. With the unit and SRAM gates, ``make synth`` gives 44,004 cells and an area of 9,360.9 um2, against 43,089 cells and 9,288.3 um2 for the frozen RTL with the same script (0.8% more area). Ordering the scan chains by clock branch with lockup latches took the hold buffers of the frozen RTL's layout from 10,349 to 4,468 and its placed cells from 57,242 to 51,696 (run 14). OWN_SLOTS (6 to 8, planned 8) moves the link array and residual size most. It is set at the first synthesis to come nearest 50,000 placed cells, and the event period stays 128 cycles across its range.
+That is about 39,500 cells. The clock tree, hold and repair buffers bring it to about 51,000 placed. Synthesis of the frozen RTL gave 43,081 cells. With the unit and SRAM gates, ``make synth`` gives 44,004 cells and an area of 9,360.9 um2, against 43,089 cells and 9,288.3 um2 for the frozen RTL with the same script (0.8% more area). Ordering the scan chains by clock branch with lockup latches took the hold buffers of the frozen RTL's layout from 10,349 to 4,468 and its placed cells from 57,242 to 51,696 (run 14). The final layout, with the unit gates and eight clock taps, holds 53,342 cells, 5,104 of them hold buffers and 324 lockup latches (run 15). OWN_SLOTS (6 to 8, planned 8) moves the link array and residual size most. It is set at the first synthesis to come nearest 50,000 placed cells, and the event period stays 128 cycles across its range.

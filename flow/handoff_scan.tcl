@@ -7,7 +7,8 @@ set block [ord::get_db_block]
 
 # CHAIN REPORT
 # The report lists each element as the chain number and the database name, in shift order from
-# scan_in. The names keep their escapes there, so the lines are split on white space, not as lists.
+# scan_in, with a third word "lockup" for a lockup latch. The names keep their escapes there, so the
+# lines are split on white space, not as lists.
 set chains [dict create]
 set report [open $::env(SCAN_REPORT)]
 set number 0
@@ -17,8 +18,8 @@ while {[gets $report line] >= 0} {
   if {![llength $fields]} {
     continue
   }
-  lassign $fields chain name
-  if {[llength $fields] != 2 || ![string is digit -strict $chain]} {
+  lassign $fields chain name kind
+  if {[llength $fields] ni {2 3} || ([llength $fields] == 3 && $kind ne "lockup") || ![string is digit -strict $chain]} {
     error "$::env(SCAN_REPORT):$number: cannot read '$line'"
   }
   set inst [$block findInst $name]

@@ -118,6 +118,57 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer, and the tester holds rst_n steady around each capture"
 
+# HAND-OFF VIEWS
+# The committed copies under handoff/ against the views that make handoff has just built. The
+# manifest is left out, because it names the commit that it was built from.
+[[rebuilt]]
+committed = "handoff/punata_met.lef"
+built = "build/handoff/punata_met.lef"
+
+[[rebuilt]]
+committed = "handoff/punata_met_SS.lib"
+built = "build/handoff/punata_met_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/punata_met_TT.lib"
+built = "build/handoff/punata_met_TT.lib"
+
+[[rebuilt]]
+committed = "handoff/punata_met_FF.lib"
+built = "build/handoff/punata_met_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/punata_met_func.sdc"
+built = "build/handoff/punata_met_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/punata_met_shift.sdc"
+built = "build/handoff/punata_met_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/punata_met_scan.txt"
+built = "build/handoff/punata_met_scan.txt"
+
+[[rebuilt]]
+committed = "handoff/punata_met_power_workload.rpt"
+built = "build/handoff/punata_met_power_workload.rpt"
+
+[[rebuilt]]
+committed = "handoff/punata_met_power_quarter.rpt"
+built = "build/handoff/punata_met_power_quarter.rpt"
+
+[[rebuilt]]
+committed = "handoff/punata_met_power_idle.rpt"
+built = "build/handoff/punata_met_power_idle.rpt"
+
+[[rebuilt]]
+committed = "handoff/punata_met_power_table.txt"
+built = "build/handoff/punata_met_power_table.txt"
+
+[[rebuilt]]
+committed = "handoff/punata_met_power_breakdown.txt"
+built = "build/handoff/punata_met_power_breakdown.txt"
+
 # FAULTS
 # Each of the project's own checks against a bad input in a copy of the project. The layout scripts
 # of tests/faults rewrite the copy's database in place.
