@@ -93,5 +93,6 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/leakage_recovery.tcl
 # LAYOUT CELLS
 # DFFHQx4 has no scan twin, and the small cells crowd the pins. The DC clock gates have 5.9 fF on
 # the clock pin against 2.2 fF for the others, and that pin toggles while the gate is closed. The
-# SRAM flavour is kept from repair, so that only leakage recovery places it, on cells with slack.
+# SRAM flavour is kept from the repair of the later stages. The floorplan stage's repair does not
+# read this list, and with that flavour loaded it placed about 5,000 cells of it, INVxp33 among them.
 export LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASR* ICGx*DC_* *_ASAP7_75t_SRAM

@@ -6,7 +6,7 @@ proc fail {text} {
   puts "FAIL: $text"
 }
 
-foreach library $::env(TIMING_LIBERTY) {
+foreach library $::env(LAYOUT_LIBERTY) {
   read_liberty $library
 }
 read_db $::env(LAYOUT_DB)

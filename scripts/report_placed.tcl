@@ -1,4 +1,4 @@
-foreach library $::env(TIMING_LIBERTY) {
+foreach library $::env(LAYOUT_LIBERTY) {
   read_liberty $library
 }
 read_db $::env(LAYOUT_DB)
