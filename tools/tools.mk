@@ -55,7 +55,7 @@ define run_equivalence
 		"  - ['inputs/candidate.v', 'inputs/reference.v.boxes']" \
 		"verilog_design1_top: '$(DESIGN_NAME)'" \
 		"verilog_design2_top: '$(DESIGN_NAME)'" \
-		"liberty_files: [$(subst $(space),$(comma) ,$(strip $(TIMING_LIBERTY)))]" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(strip $(LAYOUT_LIBERTY)))]" \
 		"mode: replace" \
 		"golden_x: free" \
 		"coarse_cells: true" \
