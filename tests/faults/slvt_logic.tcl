@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$inst isDoNotTouch] || ![regexp {^(.+_ASAP7_75t_)(L|R)$} [$master getName] -> stem]
+  if {[$inst isDoNotTouch] || ![regexp {^(.+_ASAP7_75t_)(L|R|SRAM)$} [$master getName] -> stem]
       || [regexp {^(TAPCELL|FILLER|DECAP|DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
     continue
   }
