@@ -1,7 +1,7 @@
 punata-met integration notes
 ============================
 
-punata-met is delivered as a hardened flat block on ASAP7 for the correlator chip's top level. This note gives what the top needs to place, connect, clock, time, power and test it. What is seen at the ports and registers is in the interface note, and the figures below come from the sign-off run recorded in ``runs/10-rtl-freeze.rst``.
+punata-met is delivered as a hardened flat block on ASAP7 for the correlator chip's top level. This note gives what the top needs to place, connect, clock, time, power and test it. What is seen at the ports and registers is in the interface note, and the figures below come from the release runs recorded in ``runs/16-release.rst`` unless they name another run.
 
 Views
 -----
@@ -46,7 +46,7 @@ The power reports come from ``make power-check``, which runs for about 20 minute
 
 The manifest names the commit that the views were built from. That is never the commit that holds them, so sign-off does not compare it.
 
-``make view-checks`` reads the views back against the layout they came from: the Liberty against flat timing of the final netlist and its SPEF, the LEF against the final DEF and GDS, and a trial top that places the block from its LEF, routes its pins to the top's edges and times them with the SS view. All three passed on the layout of commit 044d04e, as recorded in run 12 (Hand-off views against the layout, and a trial top).
+``make view-checks`` reads the views back against the layout they came from: the Liberty against flat timing of the final netlist and its SPEF, the LEF against the final DEF and GDS, and a trial top that places the block from its LEF, routes its pins to the top's edges and times them with the SS view. All three passed on the layout of commit 044d04e, as recorded in run 12, and on the final layout (run 16).
 
 Outline and pins
 ----------------
@@ -64,8 +64,8 @@ Clocks
 ------
 
 - ``clk`` runs at 941 ps and ``hclk`` at 4 ns, asynchronous to each other. In the shift mode both run at 10 ns.
-- The clock tree is inside the block. Insertion delay from the ``clk`` pin to the last register is 284.5 ps at SS and 174.2 ps at FF. The port registers see ``clk`` at 229.5 ps on average at SS (220.7 to 246.5 ps) and 144.7 ps at FF (run 10).
-- Port budgets count from that mean arrival. The top must therefore launch and capture against the block's mean port-register arrival, as the Liberty views do, and not against the clock pin.
+- The clock tree is inside the block, with two gating levels in most units (unit gates ahead of the leaf gates) and a gate on each SRAM clock. Insertion delay from the ``clk`` pin to the last register is 283.3 ps at SS and 171.9 ps at FF. The port registers see ``clk`` at 238.1 ps on average at SS (225.3 to 248.7 ps) and 146.7 ps at FF (137.8 to 153.3 ps, run 16).
+- Port budgets count from that mean arrival. The top must therefore launch and capture against the block's mean port-register arrival, and not against the clock pin. The Liberty views count from the clock pin, so a top that times the block from them adds the reference arrivals given under Timing from the views.
 
 Port budgets
 ------------
@@ -107,7 +107,7 @@ Minimum delays are 0. Every port is timed with a BUFx2_ASAP7_75t_R driver and a 
 Timing from the views
 ~~~~~~~~~~~~~~~~~~~~~
 
-The Liberty arcs count from the block's clock pin, with the clock tree inside them, while the budgets count from the mean port-register arrival. A top that times the block from its views therefore adds to every budget the arrival of the register nearest that mean: the late arrival where the top launches into the block and the early one where it captures from it, and the reverse for hold. The clock-to-output arcs also come without the block's derates, while the setup and hold arcs carry them, so the top applies the block's cell derates (0.95 early, 1.05 late) to the instance and no check derate. ``flow/trial_top/punata_met_top.sdc`` does both. The arrivals of the current layout (run 12) are:
+The Liberty arcs count from the block's clock pin, with the clock tree inside them, while the budgets count from the mean port-register arrival. A top that times the block from its views therefore adds to every budget the arrival of the register nearest that mean: the late arrival where the top launches into the block and the early one where it captures from it, and the reverse for hold. The clock-to-output arcs also come without the block's derates, while the setup and hold arcs carry them, so the top applies the block's cell derates (0.95 early, 1.05 late) to the instance and no check derate. ``flow/trial_top/punata_met_top.sdc`` does both. The arrivals of the final layout (run 16) are:
 
 .. list-table:: Reference arrivals, ps after the edge at the clock pin
    :header-rows: 1
@@ -118,22 +118,22 @@ The Liberty arcs count from the block's clock pin, with the clock tree inside th
      - early
    * - ``clk``
      - SS
-     - 237.8
-     - 201.7
+     - 242.8
+     - 201.4
    * - ``clk``
      - FF
-     - 150.2
-     - 129.9
+     - 150.3
+     - 127.8
    * - ``hclk``
      - SS
-     - 122.7
-     - 105.8
+     - 94.6
+     - 79.6
    * - ``hclk``
      - FF
-     - 80.5
-     - 69.2
+     - 59.8
+     - 50.8
 
-With these, the SS and FF views gave the flat slack of every input within 0.1 ps, and of every output up to 17.0 ps lower, since flat timing credits the clock path that a port register shares with the reference register (run 12). The top needs no margin on the port arcs beyond 0.5 ps, which ``make view-timing-check`` holds the views to. Two kinds of path need the block's own figures instead. ``rst_n``, and ``scan_en`` and ``test_mode`` into ``clk`` registers from ``hclk``, are bounded by set_max_delay, which no Liberty arc carries, and the views read 83 to 155 ps more slack than the block has. ``rst_n`` keeps 29.4 ps at SS when it arrives as budgeted, and a top must not take its slack from the view. The north outputs leave little to the top's wires: ``pu_neutral_data`` has 18.2 ps at the block's pins at SS in flat timing, and the 20 um of wire to the trial top's edge took it to 4.9 ps.
+With these, the SS and FF views of the final layout gave the flat slack of every input within 0.1 ps, and of every output up to 3.2 ps lower, 19.1 ps on the core scan outputs, since flat timing credits the clock path that a port register shares with the reference register (run 16). The top needs no margin on the port arcs beyond 0.5 ps, which ``make view-timing-check`` holds the views to. Two kinds of path need the block's own figures instead. ``rst_n``, and ``scan_en`` and ``test_mode`` into ``clk`` registers from ``hclk``, are bounded by set_max_delay, which no Liberty arc carries, and on the layout of run 12 the views read 83 to 155 ps more slack than the block had. A top must not take the slack of these ports from the views. The north outputs leave little to the top's wires: ``pu_neutral_data`` has 30.0 ps at the block's pins at SS in flat timing, and 19.8 ps at the trial top's edge (run 16).
 
 Resets and start-up
 -------------------
@@ -167,16 +167,28 @@ In test mode the tester drives ``rst_n`` like a scan input, within the budget ab
 Power
 -----
 
-- VDD and VSS enter on the M9 straps. The block's own static drop is 1.72% on VDD and 1.74% on VSS with every M9 pin taken as an ideal source and 1.5 mW in each SRAM. The top's drop to those pins adds to it, so the chip budget must leave the top what remains of its per-rail limit after the block's share.
-- Power on the sustained workload at TT is 52.2 mW, of which 36.0 mW are the SRAMs as the sign-off takes them.
-- Standard-cell power at SS at idle is 20.9% of full load (14.72 mW) and at quarter occupancy 44.98%, against targets of 15% and 45%. The idle target is open.
+- VDD and VSS enter on the M9 straps. The block's own static drop is 1.33% on VDD and 1.39% on VSS, worst at SRAM bank 0, with every M9 pin taken as an ideal source and 1.5 mW in each SRAM. The top's drop to those pins adds to it, so the chip budget must leave the top what remains of its per-rail limit after the block's share.
+- Power on the sustained workload at TT is 45.63 mW as the sign-off takes it, the SRAMs included.
+- Standard-cell power at SS is 13.612 mW at full load, 5.720 mW at quarter occupancy (42.0%) and 2.008 mW at idle (14.7%), against limits of 45% and 15% (``make power-check``, run 16). The idle figure has 0.3 points to spare. The committed power reports give the groups, the largest instances and a breakdown by unit and clock-tree level. The ratios were not measured at TT or FF, and glitch power is not in them, since the traces carry zero-delay activity.
 
 Caveats
 -------
 
 - The SRAM model is typical-only. Every path and power figure that touches an SRAM is an estimate, and the constraints derate the macro by 10%.
 - The mode SDCs name an internal register pin as the ``-reference_pin`` of the port budgets. They serve flat timing with the netlist and SPEF. The Liberty views count from the clock pin instead, and a top that reads them adds the reference arrivals given under port budgets.
-- The Liberty views are written with an ideal driver on the inputs, so some inputs carry a small hold requirement that the sign-off driver (BUFx2_ASAP7_75t_R) covers inside the block. In the SS view, ``in_clu1_data[32]`` asks for 11.5 ps.
+- The Liberty views are written with an ideal driver on the inputs, so some inputs carry a small hold requirement that the sign-off driver (BUFx2_ASAP7_75t_R) covers inside the block. In the SS view of the layout of run 12, ``in_clu1_data[32]`` asked for 11.5 ps.
 - In shift mode the kit's clock-gate view stops the clock when its test enable is held at 1 by case analysis. A top that times the shift mode with the kit's libraries must drop that condition, as the sign-off timing does.
 - The block was signed off flat. Its views were compared with flat timing of the block alone, and flat timing of a whole chip, with the block's netlist inside, was not run.
 - The LEF obstructs M8 and M9 over the whole die, the power pins included, and no top has joined the block's supply yet.
+- Stuck-at fault coverage is not measured: no ATPG tool is installed here, and the scan shift simulation checks the chains only. Capture patterns must load the unit gates' busy flops, since a unit gate passes the capture edge only when its busy flop holds 1.
+- The power ratios were measured at SS only, not at TT or FF, and without glitch power, since the traces carry zero-delay activity.
+
+What the top provides
+---------------------
+
+- ``clk`` at 941 ps and ``hclk`` at 4 ns at the pins in the middle of the south edge, with the port budgets above counted from the block's mean port-register arrival.
+- ``rst_n`` asynchronous in functional use; in test mode a tester input within the scan budget, steady for a whole ``clk`` cycle on each side of every capture edge.
+- ``scan_en`` and ``test_mode`` held at 0 in functional use.
+- VDD and VSS on the M9 straps, with the drop to them inside what the chip's per-rail budget leaves after the block's share, and signals to the pins on M1 to M7 only.
+- Drivers no weaker than BUFx2_ASAP7_75t_R and loads of about 5 fF at each port, as the block was timed.
+

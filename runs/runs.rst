@@ -26,9 +26,14 @@ Run                                     Stage reached    WNS, ps       TNS, ps  
 :doc:`12-trial-top`                     trial top        +4.9 [#]_     0           not run    0            0          no cells
 :doc:`13-exceptions`                    sign-off subset  +14.6         0           +12.9      not run      not run    not measured
 :doc:`14-scan-order`                    sign-off subset  +13.1         0           +13.5      0            not run    8,175 (+2,889)
+:doc:`15-unit-gates`, 8112981           sign-off subset  +11.5         0           +11.8      0            0          not recorded
+:doc:`15-unit-gates`, ffb7932           sign-off subset  +13.6         0           +13.3      0            not run    not recorded
+:doc:`16-release`                       sign-off         +13.6         0           +13.3      0            0          8,291 (+2,889)
 ======================================  ===============  ============  ==========  =========  ===========  =========  =====================
 
 .. [#] Only the eight paths from the core scan inputs, which the constraints now leave to shift mode.
 .. [#] From the flow's final report, with the tap cells, so not quite the sign-off's figure.
 .. [#] As above.
 .. [#] Port slack at the trial top's pins at SS, with the block's SS view.
+
+:doc:`11-power-breakdown` analyses the power of run 10's layout and builds none, so it has no row.

@@ -1,0 +1,62 @@
+punata-met release notes
+========================
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 1e122df. It holds the full-size block at OWN_SLOTS = 8: the RTL with unit and leaf clock gates and a gate on each SRAM clock, the testbench and reference model, the constraints of the functional and shift modes, the layout scripts from synthesis to GDS, the sign-off configuration, and the hand-off views under ``handoff/``. ``make signoff SIGNOFF_ARGUMENTS=--record`` on a clean checkout of commit 2356ae3, whose layout and views this commit builds unchanged, passed every own check and 29 of the sign-off command's 30 checks, the faults check failing on a fault script that missed the SRAM flavour (fixed in 66490a8). The release run on a clean checkout brought to this commit gave SIGNOFF PASS with 31 checks (``runs/16-release.rst``).
+
+Closed
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - run
+   * - setup and hold, both clocks, both modes, SS/TT/FF
+     - setup +13.6 ps at SS (functional), hold +13.3 ps at FF
+     - 16
+   * - latency and event period
+     - 176 cycles from the last input word slot at every occupancy, 128 cycles a sustained event
+     - 16
+   * - outline
+     - die 172.141 by 107.588 um, 1.6:1, fixed since RTL freeze
+     - 16
+   * - SLVT share
+     - 2.7% of 53,342 cells
+     - 16
+   * - core clock insertion delay
+     - 283.3 ps at SS
+     - 16
+   * - idle and quarter-occupancy power
+     - 14.7% and 42.0% of full load at SS
+     - 15, 16
+   * - flops behind clock gates
+     - 98.3%
+     - 16
+   * - static IR drop
+     - 1.33% VDD, 1.39% VSS
+     - 16
+   * - DRC, LVS
+     - 0 judged markers, LVS clean, routing clean
+     - 16
+
+Since the last sign-off run (run 10) the block gained a second clock-gating level (one gate per unit ahead of its leaf gates, enabled one cycle ahead by a busy flop) and a gate on each SRAM clock, eight clock taps in place of sixteen, leakage recovery into the kit's SRAM flavour, scan chains in clock-tree order with lockup latches, rst_n timed as a tester input in shift mode, and checks of the hand-off views against the layout with a trial top. The RTL freeze was reopened for the gates at commit 9766134 and closed with it.
+
+Open
+----
+
+Nothing stands in ``signoff/pending``. The targets are all met, idle power with less margin than we aimed for (below).
+
+Known limitations
+-----------------
+
+- Idle power is within its limit by 0.3 points, less than the point we aimed for. A change to the layout can tip it, so every layout change needs ``make power-check``.
+- The SRAM model is typical-only, so every figure that touches an SRAM is an estimate.
+- Stuck-at fault coverage is not measured, since no ATPG tool is installed. Capture patterns must load the unit gates' busy flops.
+- Two mutants of sign-off's mutation run survive (the ingest control gate held open outside frames, bit 4 of the park window count held at 1). The testbench's bound checks catch both (``make bench-broken``), but sign-off's mutant runs see a flat netlist and can't carry those checks.
+- The floorplan stage's repair reads no dont-use list. With the SRAM flavour loaded for leakage recovery, it placed about 5,000 cells of that flavour, and the final layout holds 3,063 INVxp33 cells of it, which the dont-use list keeps out of the later stages because small cells crowd the pins. The layout routes with no violation and passes DRC, and the placed-design checks read that flavour's Liberty since commit 63baf43.
+- One hold exception stays in shift mode, from ``rst_n`` to the reset synchronizer's first stage, covered by the tester rule in the integration notes and an assertion in the scan shift simulation.
+- Not checked: the power ratios at TT and FF, glitch power, flat timing of a whole chip with the block's netlist, and a top that joins the block's supply on M9.
