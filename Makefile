@@ -406,3 +406,4 @@ ci:
 # TESTBENCH AND PROJECT CHECKS
 include tb/bench.mk
 include tools/checks.mk
+include eco/eco.mk

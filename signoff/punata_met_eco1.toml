@@ -1,0 +1,121 @@
+include = "signoff/punata_met.limits.toml"
+name = "punata_met_eco1"
+design = "eco/design.json"
+
+# MODES
+# Functional mode is the main mode. Both files hold scan_en and test_mode by case analysis when
+# SIGNOFF_MODE is set, and leave them free in the flow.
+[[mode]]
+name = "func"
+sdc = ["constraints/punata_met_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/punata_met_shift.sdc"]
+
+# PORTS
+# In shift mode the tester drives rst_n like a scan input, with the scan ports' budget.
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+# FILES
+[files]
+synth = "build/eco1/synth/punata_met.v"
+def = "build/eco1/punata_met_final.def"
+gds = "build/orfs/results/asap7/punata_met/eco1/6_final.gds"
+
+# SRAMS
+# The kit ships no model for this SRAM.
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tests/models/fakeram7_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan, and the chains are stitched after the first placement and again before placement repair"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another, open while the launching flop's clock is low and feeding scan inputs only"
+
+# POWER
+[power]
+mode = "func"
+workload = "test=workload"
+
+# STRUCTURE
+# Upper bits of the stream words and of the bus data carry no field.
+[[allow]]
+what = "unread_input"
+names = ["in_trk0_data[45]", "in_trk0_data[46]", "in_trk0_data[47]", "in_trk0_data[48]", "in_trk0_data[49]", "in_trk0_data[50]", "in_trk0_data[51]", "in_trk0_data[52]", "in_trk0_data[53]", "in_trk0_data[54]", "in_trk0_data[55]", "in_trk0_data[56]", "in_trk0_data[57]", "in_trk0_data[58]", "in_trk0_data[59]", "in_trk0_data[60]", "in_trk0_data[61]", "in_trk0_data[62]", "in_trk0_data[63]", "in_trk1_data[45]", "in_trk1_data[46]", "in_trk1_data[47]", "in_trk1_data[48]", "in_trk1_data[49]", "in_trk1_data[50]", "in_trk1_data[51]", "in_trk1_data[52]", "in_trk1_data[53]", "in_trk1_data[54]", "in_trk1_data[55]", "in_trk1_data[56]", "in_trk1_data[57]", "in_trk1_data[58]", "in_trk1_data[59]", "in_trk1_data[60]", "in_trk1_data[61]", "in_trk1_data[62]", "in_trk1_data[63]"]
+reason = "a track word's fields end at bit 44"
+
+[[allow]]
+what = "unread_input"
+names = ["in_clu0_data[36]", "in_clu0_data[37]", "in_clu0_data[38]", "in_clu0_data[39]", "in_clu0_data[40]", "in_clu0_data[41]", "in_clu0_data[42]", "in_clu0_data[43]", "in_clu0_data[44]", "in_clu0_data[45]", "in_clu0_data[46]", "in_clu0_data[47]", "in_clu0_data[48]", "in_clu0_data[49]", "in_clu0_data[50]", "in_clu0_data[51]", "in_clu0_data[52]", "in_clu0_data[53]", "in_clu0_data[54]", "in_clu0_data[55]", "in_clu0_data[56]", "in_clu0_data[57]", "in_clu0_data[58]", "in_clu0_data[59]", "in_clu0_data[60]", "in_clu0_data[61]", "in_clu0_data[62]", "in_clu0_data[63]", "in_clu1_data[36]", "in_clu1_data[37]", "in_clu1_data[38]", "in_clu1_data[39]", "in_clu1_data[40]", "in_clu1_data[41]", "in_clu1_data[42]", "in_clu1_data[43]", "in_clu1_data[44]", "in_clu1_data[45]", "in_clu1_data[46]", "in_clu1_data[47]", "in_clu1_data[48]", "in_clu1_data[49]", "in_clu1_data[50]", "in_clu1_data[51]", "in_clu1_data[52]", "in_clu1_data[53]", "in_clu1_data[54]", "in_clu1_data[55]", "in_clu1_data[56]", "in_clu1_data[57]", "in_clu1_data[58]", "in_clu1_data[59]", "in_clu1_data[60]", "in_clu1_data[61]", "in_clu1_data[62]", "in_clu1_data[63]"]
+reason = "a cluster word's fields end at bit 35"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the slave treats SEQ like NONSEQ, and no register field lies above bit 24"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[25]", "hrdata[26]", "hrdata[27]", "hrdata[29]", "hrdata[31]"]
+reason = "no register field lies above bit 24, and the ID value has these bits at 0"
+
+# CROSSINGS
+# Handshake levels between clk and hclk, each through a two-flop synchronizer that is never reset.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_config_crossing.request", "u_control.u_config_crossing.acknowledge", "u_control.u_config_crossing.config_loaded", "u_control.u_counter_crossing.request", "u_control.u_counter_crossing.acknowledge"]
+reason = "request, acknowledge and loaded levels of the configuration and counter handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.stage2"]
+to = ["u_control.u_core_reset_synchronizer.stage1"]
+reason = "the bus side sees the core reset as a level, so that an access during it gets an error"
+
+# Words held stable by the sender for the whole handshake and taken under the synchronized level.
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_config_crossing.transfer_config"]
+to = ["u_control.u_config_crossing.core_config"]
+reason = "loaded only while the handshake is idle and held until the acknowledge, and copied by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_counter_crossing.clear_mask"]
+to = ["u_control.u_counter_crossing.clear_select"]
+reason = "held while the request is high and taken by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_counter_crossing.snapshot", "u_control.u_counter_crossing.core_error"]
+to = ["u_control.u_counter_crossing.answer_value", "u_control.u_counter_crossing.answer_error"]
+reason = "held while the acknowledge is high and taken by the bus side on the synchronized acknowledge"
+
+# RESET
+# rst_n is asynchronous and reaches the core through the reset synchronizer. In scan, test_mode
+# takes the reset straight from the pin, which the tester drives like a scan input and holds steady
+# around each capture.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "two-flop reset synchronizer u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer, and the tester holds rst_n steady around each capture"
+
