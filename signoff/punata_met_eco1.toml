@@ -1,4 +1,4 @@
-include = "signoff/punata_met.limits.toml"
+include = ["signoff/punata_met.limits.toml", "signoff/punata_met_eco1.removed.toml"]
 name = "punata_met_eco1"
 design = "eco/design.json"
 
@@ -119,3 +119,35 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer, and the tester holds rst_n steady around each capture"
 
+
+# ECO
+# The 1.0 layout is the start. The ECO adds cells and removes the gates of the old cones, and moves
+# no cell, clock tree cell, pin or supply wire. The removed cells are listed in the included file
+# that make eco-frozen writes.
+[frozen]
+start = "build/punata_met_final.def"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M8", "M9"]
+reason = "a functional ECO on the routed 1.0 database, whose sweep removes the gates of the 1.0 cones that drive nothing once the new cones are in"
+
+# The bounds follow the cone sizes of the ECO's report (runs/17). Added: the 453 cells of the new
+# cones, a buffer for each of the 152 leaves that keeps 1.0 loads, and 45 cells (a tenth of the cones)
+# for timing repair. Removed: no more than the 446 cells of the 1.0 cones. Rerouted: twice the 761
+# nets whose pins the ECO changes, since the router also moves wires of neighbouring nets.
+[[goal]]
+figure = "cells_added"
+min = 453
+max = 650
+
+[[goal]]
+figure = "cells_removed"
+min = 1
+max = 446
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1522
