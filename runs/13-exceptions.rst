@@ -1,7 +1,7 @@
 Timing exceptions and worst paths
 =================================
 
-The sign-off run of run 10 counted 9,484 endpoints under 18 exceptions, of 46,767 timed endpoints. We listed every exception of both modes with the endpoints that it covers, narrowed the one that covered almost all of them, and reported the worst paths of each mode. All figures below come from the routed layout of commit 044d04e, which has the frozen RTL and outline of run 10, read by laypnr from the final database and the flow's final SPEF, unless a line names the sign-off command. No layout was built for this run.
+The sign-off run of run 10 counted 9,484 endpoints under 18 exceptions, of 46,767 timed endpoints. We listed every exception of both modes with the endpoints that it covers, narrowed the one that covered almost all of them, and reported the worst paths of each mode. All figures below come from the routed layout of commit 044d04e, which has the frozen RTL and outline of run 10, read by the layout tool from the final database and the flow's final SPEF, unless a line names the sign-off command. No layout was built for this run.
 
 Exceptions
 ----------
@@ -214,4 +214,4 @@ Not checked
 - The protocol assertion covers the one reset capture of the scan bench. The patterns of a real tester are not simulated.
 - The whole sign-off run was not repeated. The five checks above ran on the layout of commit 044d04e with the new constraints.
 - Of ``make ci``, the function checks and the equivalence proof were not run. The RTL and the bench are unchanged, and so is the netlist.
-- The exception counts and worst paths come from laypnr with the flow's final SPEF, and the worst setup slack there (+10.0 ps) differs from sign-off's (+14.6 ps) by the extraction.
+- The exception counts and worst paths come from the timer of the layout tool with the flow's final SPEF, and the worst setup slack there (+10.0 ps) differs from sign-off's (+14.6 ps) by the extraction.

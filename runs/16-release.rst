@@ -1,7 +1,7 @@
 Release 1.0: sign-off from clean checkouts
 ==========================================
 
-Commit 2356ae3 was cloned twice beside the locked folder, each clone with an empty build folder under /var/cache. Both clones built the same final DEF, byte for byte, as the worktree build that made the committed views.
+Commit 2356ae3 was cloned twice beside the locked folder, each clone with an empty build folder. Both clones built the same final DEF, byte for byte, as the worktree build that made the committed views.
 
 - In the first, ``make signoff SIGNOFF_ARGUMENTS=--record`` rebuilt the layout from synthesis to GDS, ran the power check, built the hand-off views, ran the whole sign-off command with ``--record``, and then the own checks: SLVT share, gating, insertion delay, outline, scan shift, four-state reset, the bench at 6 and 7 own slots, and the view checks. It took 56 minutes.
 - In the second, ``make final``, ``make power-check`` and ``make handoff`` built the same layout and views. Sign-off refused ``--release`` together with ``--record`` ("CI and releases compare figures with the record; write it in a run of your own"), so the release run waited for the record of the first clone.
