@@ -142,6 +142,13 @@ Resets and start-up
 - Each reset may be applied alone. After ``rst_n`` the bus side sends its configuration set again, and the block accepts frames from 128 ``clk`` cycles after ``rst_n`` rises at the latest. An earlier ``in_start`` is ignored and counted in OVERRUN.
 - The registers need no programming before the first frame. The reset set enables both lanes with windows of 32 codes.
 
+Counters in release 1.1
+-----------------------
+
+Release 1.1 reads 0x504D_0002 in ID, against 0x504D_0001 in release 1.0, so software can tell the two apart. A write to a counter still clears it, but an event that reaches the counter in the cycle of the clear is now counted, where 1.0 lost it. No register moved and no other behaviour changed.
+
+There is still no read-and-clear. A read returns the count some core cycles after its address phase, and a following clear acts a few cycles after its own, so events that arrive between the two are lost in both releases. Software that must see every event takes the difference of two reads instead, which holds until the counter saturates at 0xFFFF, and clears the counter only where a lost event does not matter. The exact cycles are given in the interface note (Counters).
+
 Scan
 ----
 

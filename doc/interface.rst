@@ -249,8 +249,8 @@ The registers sit on the AHB-Lite slave at ``haddr[11:0]``. Every access is a 32
    * - 0x000
      - ID
      - read
-     - 0x504D_0001
-     - block identity
+     - 0x504D_0002
+     - block identity and release (1.1)
    * - 0x004
      - CTRL
      - read, write
@@ -339,7 +339,37 @@ CTRL, WINDOW, NEUTRAL_THRESHOLD and LINK_MIN_PT form the configuration set. The 
 Counters
 --------
 
-Each counter increments in the core by the number of its events in a cycle, within 8 core cycles of the event at the ports. A clear takes effect in one core cycle, and an increment in that same cycle is lost. A read returns a copy of all counters taken in one core cycle after the read's address phase.
+The counters sit in the core. Each adds the number of its events in a cycle, 0, 1 or 2, and OVERRUN, WEIGHT_MISSING and WEIGHT_UNEXPECTED never have more than one event in a cycle. An event reaches its counter a fixed number of cycles after it is seen at the ports.
+
+.. list-table:: Cycle of the increment for an event in cycle n
+   :header-rows: 1
+
+   * - counter
+     - event at the ports in cycle n
+     - increment in cycle
+   * - DROPPED0, DROPPED1
+     - the cluster word that is dropped, or whose copy is not made
+     - n + 3
+   * - FRAMING0, FRAMING1
+     - the track or cluster word that is counted
+     - n + 2
+   * - OVERRUN
+     - the ignored ``in_start``
+     - n + 1
+   * - WEIGHT_MISSING
+     - the neutral on ``pu_neutral_valid`` whose weight is missing in cycle n + 6
+     - n + 8
+   * - WEIGHT_UNEXPECTED
+     - ``pu_weight_valid`` high with no neutral in cycle n - 6
+     - n + 2
+
+A counter read or clear reaches the core as a request from the bus side. The request is raised at the ``hclk`` edge that follows the edge sampling the access's address phase. It waits instead until the second edge after the end of the data phase of the previous counter access, and until the third edge after the first edge that samples ``hresetn`` high, if either comes later. The cycles of a request are counted from that ``hclk`` edge. Cycle 1 is the core cycle that ends at the first ``clk`` rising edge after it. When a ``clk`` edge coincides with the ``hclk`` edge, either that edge or the next one ends cycle 1.
+
+- The core takes the request in cycle 3.
+- A read returns the count at the end of cycle 2, which holds the increments of cycle 2 and all earlier cycles.
+- A clear takes effect in cycle 4. The count at the end of cycle 4 is the increment of cycle 4 alone, and the earlier count and every earlier increment are lost. The clear wins over saturation.
+
+A counter access whose address phase is sampled with the end of the previous counter access therefore raises its request one ``hclk`` cycle later.
 
 Resets
 ------
@@ -355,7 +385,12 @@ Meeting requests
 
 - A configuration write while a set is on its way: the new set follows once the first has arrived. No write is lost.
 - A configuration write and a frame start in one cycle: the bounds above decide. Between them the order is free.
-- A counter increment and a clear of that counter in one core cycle: the clear wins and the increment is lost.
+- A counter increment and a clear of that counter in one core cycle: the counter takes the increment in place of zero.
 - A counter access while the core is in reset: ERROR. The bus side learns of a core reset through a synchronizer, about 2 ``clk`` cycles plus 2 to 3 ``hclk`` cycles after cycle F + 2, and STATUS[1] and the ERROR response follow that. An access whose wait is in progress when the core enters reset ends with ERROR, or, if the core had answered before the reset, with either ERROR or OKAY and the counters as they were before the reset.
 - ``in_start`` during an open frame: ignored and counted in OVERRUN. The open frame goes on.
 - A cluster candidate for both edges of its region: it is copied to both sides if each side has room, and stored once at home.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 differs from 1.0 in two points. ID reads 0x504D_0002, where 1.0 gave 0x504D_0001. A clear leaves the increment of its own cycle in the counter, where 1.0 set the counter to zero and lost that increment. The cycles of counter requests and increments given under Counters hold for both releases, and 1.0 specified them only as bounds.
