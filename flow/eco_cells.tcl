@@ -176,6 +176,7 @@ proc start_cone {net cone_name} {
 set touched_nets {}
 set touched_names {}
 set start_cone_cells [dict create]
+set start_groups [dict create]
 foreach endpoint $eco_endpoints {
   lassign $endpoint kind name pin cone_net
   if {$kind eq "register"} {
@@ -199,6 +200,10 @@ foreach endpoint $eco_endpoints {
   }
   set old_net [$iterm getNet]
   start_cone $old_net start_cone_cells
+  regsub {\.value\\\[[0-9]+\\\].*$} $name {} group
+  set group_cone [expr {[dict exists $start_groups $group] ? [dict get $start_groups $group] : [dict create]}]
+  start_cone $old_net group_cone
+  dict set start_groups $group $group_cone
   $iterm disconnect
   $iterm connect [dict get $net_map $cone_net]
   lappend touched_nets $old_net
@@ -435,6 +440,9 @@ puts $out "cone_cells [llength $eco_cells]"
 puts $out "leaf_buffers $leaf_buffers"
 puts $out "repair_cells $buffer_index"
 puts $out "start_cone_cells [dict size $start_cone_cells]"
+dict for {group cells} $start_groups {
+  puts $out "start_cone $group [dict size $cells]"
+}
 puts $out "cells_removed [llength $removed]"
 puts $out "nets_rerouted [dict size $rerouted]"
 foreach cell $removed {

@@ -125,11 +125,46 @@ proc trace {net} {
   }
 }
 
+# A cone per register group (a counter's bits) or port, for the record. Cells shared by several
+# cones count in each.
+proc cone_group {name} {
+  regsub {\.value\\\[[0-9]+\\\].*$} $name {} group
+  return $group
+}
+
 set endpoint_list {}
+set group_sizes [dict create]
 foreach endpoint $endpoints {
   lassign $endpoint kind name pin net
   trace $net
   lappend endpoint_list [list $kind $name $pin [$net getName]]
+}
+foreach endpoint $endpoint_list {
+  lassign $endpoint kind name pin net
+  set seen [dict create]
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set driver [net_driver [$block findNet $net]]
+    if {$driver eq "NULL" || ![dict exists $cone_cells [[$driver getInst] getName]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  set group [cone_group $name]
+  if {![dict exists $group_sizes $group]} {
+    dict set group_sizes $group [dict create]
+  }
+  dict set group_sizes $group [dict merge [dict get $group_sizes $group] $seen]
 }
 
 # OUTPUT
@@ -153,4 +188,7 @@ foreach endpoint $endpoint_list {
 puts $out "}"
 close $out
 
+dict for {group cells} $group_sizes {
+  puts "ECO CONE $group [dict size $cells] cells"
+}
 puts "ECO CONES: [llength $endpoint_list] endpoints, [dict size $cone_cells] cells, [dict size $leaves] leaves"
