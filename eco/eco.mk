@@ -102,7 +102,8 @@ $(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco-fill.sum
 	cp $(ECO_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_route.sdc
 
 # The final steps of 1.0, with leakage recovery held to the ECO's cells. The scan chains are those
-# of 1.0, since the ECO changes no register.
+# of 1.0, since the ECO changes no register, and the outline check reads the synthesized area of 1.0,
+# from which the outline was fixed.
 $(STAMPS)/eco-final.sum: $(ECO_RESULTS)/5_route.odb flow/eco_final.tcl flow/leakage_recovery.tcl FORCE
 	$(call checksum,ECO_PREFIX)
 
@@ -111,6 +112,7 @@ $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco-final.sum
 		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 	$(call run_eco_stage,gds,$(ECO_ORFS) do-gds)
 	cp $(ECO_START)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+	cp $(ECO_START)/1_synth.odb $(ECO_RESULTS)/1_synth.odb
 
 $(ECO_BUILD)/$(DESIGN_NAME)_final.def: $(ECO_RESULTS)/6_final.odb flow/write_def.tcl
 	LAYOUT_DB=$< LAYOUT_DEF=$@ $(call run_layout_script,flow/write_def.tcl,$(ECO_BUILD)/write_def_final.log)

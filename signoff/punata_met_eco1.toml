@@ -151,3 +151,140 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 1522
+
+# HAND-OFF VIEWS
+# The committed copies under handoff/eco1/ against the views that make handoff VARIANT=eco1 has just
+# built. The manifest is left out, because it names the commit that it was built from.
+[[rebuilt]]
+committed = "handoff/eco1/punata_met.lef"
+built = "build/eco1/handoff/punata_met.lef"
+
+[[rebuilt]]
+committed = "handoff/eco1/punata_met_SS.lib"
+built = "build/eco1/handoff/punata_met_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/eco1/punata_met_TT.lib"
+built = "build/eco1/handoff/punata_met_TT.lib"
+
+[[rebuilt]]
+committed = "handoff/eco1/punata_met_FF.lib"
+built = "build/eco1/handoff/punata_met_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/eco1/punata_met_func.sdc"
+built = "build/eco1/handoff/punata_met_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/eco1/punata_met_shift.sdc"
+built = "build/eco1/handoff/punata_met_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/eco1/punata_met_scan.txt"
+built = "build/eco1/handoff/punata_met_scan.txt"
+
+[[rebuilt]]
+committed = "handoff/eco1/punata_met_power_workload.rpt"
+built = "build/eco1/handoff/punata_met_power_workload.rpt"
+
+[[rebuilt]]
+committed = "handoff/eco1/punata_met_power_quarter.rpt"
+built = "build/eco1/handoff/punata_met_power_quarter.rpt"
+
+[[rebuilt]]
+committed = "handoff/eco1/punata_met_power_idle.rpt"
+built = "build/eco1/handoff/punata_met_power_idle.rpt"
+
+[[rebuilt]]
+committed = "handoff/eco1/punata_met_power_table.txt"
+built = "build/eco1/handoff/punata_met_power_table.txt"
+
+[[rebuilt]]
+committed = "handoff/eco1/punata_met_power_breakdown.txt"
+built = "build/eco1/handoff/punata_met_power_breakdown.txt"
+
+# FAULTS
+# Each of the project's own checks of the ECO against a bad input in a copy of the project. The
+# layout scripts of tests/faults rewrite the copy's ECO database in place. The floorplan check reads
+# the 1.0 placement, which the ECO does not touch, so it has no fault here.
+[[fault]]
+name = "moved_die_area"
+patch = "tests/faults/moved_die_area.patch"
+command = "make check-outline VARIANT=eco1"
+says = "FAIL: DIE_AREA is 0 0 175.000 109.375, not the frozen 0 0 172.141 107.588"
+needs = ["build/orfs/results/asap7/punata_met/eco1/1_synth.odb", "build/orfs/results/asap7/punata_met/eco1/6_final.odb"]
+
+[[fault]]
+name = "slvt_logic"
+build = "make fault-layout VARIANT=eco1 FAULT_SCRIPT=tests/faults/slvt_logic.tcl"
+command = "make check-vt VARIANT=eco1"
+says = "VT CHECK FAILED"
+needs = ["build/orfs/results/asap7/punata_met/eco1/6_final.odb"]
+
+[[fault]]
+name = "bypassed_gates"
+build = "make fault-layout VARIANT=eco1 FAULT_SCRIPT=tests/faults/bypassed_gates.tcl"
+command = "make check-gating VARIANT=eco1"
+says = "GATING CHECK FAILED"
+needs = ["build/orfs/results/asap7/punata_met/eco1/6_final.odb"]
+
+[[fault]]
+name = "trunk_delay"
+build = "make fault-layout VARIANT=eco1 FAULT_SCRIPT=tests/faults/trunk_delay.tcl"
+command = "make check-insertion VARIANT=eco1"
+says = "INSERTION CHECK FAILED"
+needs = ["build/orfs/results/asap7/punata_met/eco1/6_final.odb"]
+
+[[fault]]
+name = "bypassed_scan_flop"
+build = "python3 -B scripts/break_scan_chain.py build/eco1/punata_met_final.v build/orfs/results/asap7/punata_met/eco1/scan_chains.txt build/eco1/punata_met_final.v --chain 8"
+command = "make scan-check VARIANT=eco1"
+says = "SCAN CHECK FAIL"
+needs = ["build/eco1/punata_met_final.v", "build/orfs/results/asap7/punata_met/eco1/scan_chains.txt"]
+
+# The patch goes into rtl/, and the ECO's copy of the RTL is made again from it.
+[[fault]]
+name = "neutral_valid_reset"
+patch = "tests/faults/neutral_valid_reset.patch"
+build = "make eco-sources"
+command = "make four-state-check VARIANT=eco1"
+says = "FOUR-STATE CHECK FAIL"
+needs = ["build/eco1/synth/punata_met.v"]
+
+[[fault]]
+name = "power_lost_total"
+patch = "tests/faults/power_lost_total.patch"
+command = "make power-check VARIANT=eco1"
+says = "no power row for Total"
+release = true
+needs = ["build/eco1/punata_met_final.v", "build/orfs/results/asap7/punata_met/eco1/6_final.spef"]
+
+# HAND-OFF VIEWS
+# Each fault damages one view in the copied build, and that view's own check must report it.
+[[fault]]
+name = "optimistic_liberty_arc"
+build = "python3 tests/faults/shift_liberty_arc.py build/eco1/handoff/punata_met_SS.lib build/eco1/handoff/punata_met_SS.lib --pin 'in_clu1_data[32]' --type setup_rising --delta -20"
+command = "make view-timing-check VARIANT=eco1"
+says = "VIEW TIMING CHECK FAIL: SS in_clu1_data[32] setup against clk"
+needs = ["build/eco1/handoff/punata_met.v", "build/eco1/handoff/punata_met.lef", "build/eco1/handoff/punata_met_SS.lib", "build/eco1/handoff/punata_met_FF.lib", "build/eco1/handoff/punata_met_SS.spef", "build/eco1/handoff/punata_met_FF.spef", "build/eco1/punata_met_views.sdc"]
+
+[[fault]]
+name = "shifted_lef_pin"
+build = "python3 tests/faults/damage_lef.py build/eco1/handoff/punata_met.lef build/eco1/handoff/punata_met.lef --shift-pin 'met_x[3]' 0 0.064"
+command = "make view-lef-check VARIANT=eco1"
+says = "VIEW LEF CHECK FAIL: met_x[3] has shapes"
+needs = ["build/eco1/handoff/punata_met.lef", "build/eco1/handoff/punata_met.gds", "build/eco1/punata_met_final.def"]
+
+[[fault]]
+name = "uncovered_lef_layer"
+build = "python3 tests/faults/damage_lef.py build/eco1/handoff/punata_met.lef build/eco1/handoff/punata_met.lef --halve-obstruction M3"
+command = "make view-lef-check VARIANT=eco1"
+says = "shapes on M3 lie outside the obstructions"
+needs = ["build/eco1/handoff/punata_met.lef", "build/eco1/handoff/punata_met.gds", "build/eco1/punata_met_final.def"]
+
+[[fault]]
+name = "unreachable_lef_pin"
+build = "python3 tests/faults/damage_lef.py build/eco1/handoff/punata_met.lef build/eco1/handoff/punata_met.lef --shift-pin 'met_x[3]' -10 0"
+command = "make trial-top VARIANT=eco1"
+says = "TRIAL TOP FAIL"
+needs = ["build/eco1/handoff/punata_met.v", "build/eco1/handoff/punata_met.lef", "build/eco1/handoff/punata_met_SS.lib", "build/eco1/handoff/punata_met_SS.spef", "build/eco1/punata_met_views.sdc"]

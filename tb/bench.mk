@@ -2,12 +2,16 @@ BENCH_TOP    ?= tb_punata_met
 BENCH_BUILD  ?= build/bench
 BENCH_CELLS  ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,\
   asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
-BENCH_RTL    ?= rtl/punata_met_pkg.sv $(filter-out rtl/punata_met_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The ECO's runs start from its patched copy of the RTL and the testbench.
+BENCH_RTL_DIR ?= rtl
+BENCH_TB_DIR  ?= tb
+BENCH_RTL    ?= $(BENCH_RTL_DIR)/punata_met_pkg.sv \
+  $(filter-out $(BENCH_RTL_DIR)/punata_met_pkg.sv,$(sort $(wildcard $(BENCH_RTL_DIR)/*.sv)))
 # The bound checks of internal signals and the unit gate checks run only here and in the
 # simulator's four-state runs. The sign-off bench must not reach inside the design, and its gate
 # and mutant runs see a flat netlist.
-BENCH_TB     := tb/punata_met_model.sv tb/punata_met_stimulus.sv tb/tb_punata_met.sv tb/punata_met_checks.sv \
-  tb/unit_gate_check.sv tb/unit_gate_binds.sv
+BENCH_TB     := $(addprefix $(BENCH_TB_DIR)/,punata_met_model.sv punata_met_stimulus.sv tb_punata_met.sv \
+  punata_met_checks.sv unit_gate_check.sv unit_gate_binds.sv)
 BENCH_FILES   = $(BENCH_RTL) tests/models/fakeram7_128x64.sv $(BENCH_CELLS) $(BENCH_TB)
 BENCH_PERIOD ?= 0.941
 BENCH_FLAGS  ?=
@@ -58,10 +62,10 @@ $(BENCH_BUILD)/files.f: $(BENCH_FILES)
 bench-own6 bench-own7: bench-own%:
 	rm -rf $(BENCH_BUILD)-own$*
 	mkdir -p $(BENCH_BUILD)-own$*/rtl
-	cp rtl/*.sv $(BENCH_BUILD)-own$*/rtl/
+	cp $(BENCH_RTL_DIR)/*.sv $(BENCH_BUILD)-own$*/rtl/
 	sed -i 's/parameter int OWN_SLOTS = 8/parameter int OWN_SLOTS = $*/' $(BENCH_BUILD)-own$*/rtl/*.sv
 	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_BUILD=$(BENCH_BUILD)-own$*/obj \
-	  BENCH_RTL="$(BENCH_BUILD)-own$*/rtl/punata_met_pkg.sv $(filter-out %/punata_met_pkg.sv,$(addprefix $(BENCH_BUILD)-own$*/,$(sort $(wildcard rtl/*.sv))))" \
+	  BENCH_RTL="$(BENCH_BUILD)-own$*/rtl/punata_met_pkg.sv $(filter-out %/punata_met_pkg.sv,$(addprefix $(BENCH_BUILD)-own$*/rtl/,$(notdir $(sort $(wildcard $(BENCH_RTL_DIR)/*.sv)))))" \
 	  BENCH_FLAGS=-GOWN_SLOTS=$*
 
 # The bench against copies of the RTL that differ only in power: the control gate of lane 0's ingest
