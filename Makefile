@@ -426,8 +426,8 @@ fault-layout:
 
 # PICTURES
 # Drawn from the final DEF into build/images and copied to doc/, where the documents show them. The
-# ECO's go to build/eco1/images and doc/eco1_*.png.
-PICTURES := placement clock_tree layout
+# ECO's go to build/eco1/images and doc/eco1_*.png, with a picture of the cells that the ECO added.
+PICTURES := placement clock_tree layout $(if $(filter-out base,$(VARIANT)),changes)
 PICTURE_PREFIX = $(if $(filter-out base,$(VARIANT)),$(VARIANT)_)
 
 images: $(addprefix doc/$(PICTURE_PREFIX),$(addsuffix .png,$(PICTURES)))
@@ -440,7 +440,8 @@ doc/$(PICTURE_PREFIX)%.png: $(VARIANT_BUILD)/images/%.png
 $(VARIANT_BUILD)/images/%.png: $(call variant_input,$(VARIANT_DEF)) flow/draw_block.py
 	$(call need_variant_file,$(VARIANT_DEF),IMAGES)
 	@mkdir -p $(@D)
-	python3 flow/draw_block.py $* $(VARIANT_DEF) $@ --lef $(LAYOUT_LEF) > $(@D)/$*.log 2>&1 || { cat $(@D)/$*.log; exit 1; }
+	python3 flow/draw_block.py $* $(VARIANT_DEF) $@ --lef $(LAYOUT_LEF) --prefix $(VARIANT)_ > $(@D)/$*.log 2>&1 \
+		|| { cat $(@D)/$*.log; exit 1; }
 	@cat $(@D)/$*.log
 
 clean:
