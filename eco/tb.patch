@@ -145,13 +145,14 @@
        this.expect_error = 0;
        this.max_waits    = 0;
        this.check_rdata  = 1'b0;
-@@ -661,6 +667,17 @@
+@@ -661,6 +667,18 @@
        end
        return frame;
      endfunction
 +
 +    // Eight clusters in every region, each a copy candidate on both sides when WIN_PHI is 33 or more.
-+    // The first two of a region are copied both ways and each later one counts twice in DROPPED.
++    // The first two of a region are copied both ways. Each later one counts twice in DROPPED, or once
++    // when it finds every own slot taken.
 +    function Frame both_edge_clusters();
 +      Frame frame;
 +      frame = new();
@@ -165,16 +166,20 @@
      function Frame large_sums(output config_t cfg);
 --- a/tb/tb_punata_met.sv
 +++ b/tb/tb_punata_met.sv
-@@ -11,6 +11,8 @@
+@@ -11,6 +11,12 @@
    localparam real CLK_DRIVE   = 0.05;
    localparam real HCLK_DRIVE  = 0.3;
    localparam int  CONFIG_HCLK = 16;
 +  localparam real EDGE_MARGIN = 0.1;   // least distance from a request edge to a clk edge
-+  localparam int  SATURATION_FRAMES = 700;
++
++  // Each region of a saturation frame counts OWN_SLOTS + 4 in DROPPED. The saturated counters are
++  // read before the last 12 frames are counted, with 5 frames to spare.
++  localparam int  SATURATION_DROPS  = 8 * (OWN_SLOTS + 4);
++  localparam int  SATURATION_FRAMES = (65535 + SATURATION_DROPS - 1) / SATURATION_DROPS + 17;
  
    // PORTS
    logic        clk       = 1'b0;
-@@ -129,6 +131,7 @@
+@@ -129,6 +135,7 @@
    bit [63:0] stim_clu0  [int];
    bit [63:0] stim_clu1  [int];
    bit        stim_rst   [int];
@@ -182,7 +187,7 @@
    Frame      frame_at   [int];
    bit [8:0]  weight_at  [int];
    bit        neutral_seen [int];
-@@ -180,6 +183,15 @@
+@@ -180,6 +187,15 @@
    longint    count_lo [COUNTERS];
    longint    count_hi [COUNTERS];
  
@@ -198,7 +203,7 @@
    // REGISTERS AND CONFIGURATION HISTORY
    config_t     regs;
    ConfigChange history [$];
-@@ -208,10 +220,26 @@
+@@ -208,10 +224,26 @@
      return 1'b0;
    endfunction
  
@@ -225,7 +230,7 @@
    endfunction
  
    // Time of the clock edge that ends cycle c.
-@@ -253,15 +281,30 @@
+@@ -253,15 +285,30 @@
        Outcome outcome;
        bit     duplicate;
        outcome = model.evaluate(record.frame, sets[i]);
@@ -259,7 +264,7 @@
      record.evaluated = 1'b1;
    endfunction
  
-@@ -391,8 +434,13 @@
+@@ -391,8 +438,13 @@
      // Weights
      weight_valid = weight_at.exists(c);
      weight = weight_valid ? weight_at[c] : 9'(noise_rng.next());
@@ -273,7 +278,7 @@
      end else if (unexpected_per_mille > 0 && !in_reset(c) && !reset_near(c, 12, 4) &&
                   !neutral_seen.exists(c - WEIGHT_DELAY) && !expects_any(c - WEIGHT_DELAY) &&
                   rng.chance(unexpected_per_mille)) begin
-@@ -421,6 +469,7 @@
+@@ -421,6 +473,7 @@
      stim_trk1.delete(c);
      stim_clu0.delete(c);
      stim_clu1.delete(c);
@@ -281,7 +286,7 @@
      frame_at.delete(c);
      neutral_seen.delete(c - 32);
    endtask
-@@ -615,6 +664,13 @@
+@@ -615,6 +668,13 @@
      for (int i = live.size() - 1; i >= 0; i--) begin
        if (live[i].kill_from <= c || live[i].met_seen) live.delete(i);
      end
@@ -295,7 +300,7 @@
    endtask
  
    // BUS SIDE
-@@ -663,6 +719,63 @@
+@@ -663,6 +723,63 @@
      endcase
    endfunction
  
@@ -359,7 +364,7 @@
    function automatic void apply_write(AhbTransfer transfer);
      bit is_config;
      is_config = 1'b1;
-@@ -681,9 +794,24 @@
+@@ -681,9 +798,24 @@
        change = new(transfer.end_time, transfer.end_time + CONFIG_HCLK * HCLK_PERIOD, regs);
        history.push_back(change);
      end
@@ -386,7 +391,7 @@
      end
    endfunction
  
-@@ -692,6 +820,8 @@
+@@ -692,6 +824,8 @@
      transfer.error    = error;
      transfer.rdata    = hrdata;
      transfer.end_time = $realtime + HCLK_PERIOD / 2.0;
@@ -395,7 +400,7 @@
      if (transfer.expect_error >= 0 && error != transfer.expect_error[0])
        fail($sformatf("%s: response %s, expected %s", transfer.text(), error ? "ERROR" : "OKAY",
                       transfer.expect_error ? "ERROR" : "OKAY"));
-@@ -778,7 +908,7 @@
+@@ -778,7 +912,7 @@
        @(posedge hclk);
        #(HCLK_DRIVE);
        if (address_phase == null && next < list.size()) begin
@@ -404,7 +409,7 @@
            address_phase = list[next];
            next++;
          end
-@@ -789,6 +919,7 @@
+@@ -789,6 +923,7 @@
          config_t     reset_set;
          hresetn = 1'b1;
          bus_release_pending = 1'b0;
@@ -412,7 +417,7 @@
          sure = $realtime - HCLK_DRIVE + (CONFIG_HCLK + 2) * HCLK_PERIOD;
          reset_set = default_config();
          change = new(bus_reset_begin, sure, reset_set);
-@@ -846,6 +977,7 @@
+@@ -846,6 +981,7 @@
            address_phase = null;
            idle          = 0;
            other_left    = data_phase.other_waits;
@@ -420,7 +425,7 @@
          end else begin
            idle++;
          end
-@@ -1791,30 +1923,8 @@
+@@ -1791,30 +1927,8 @@
      drain();
      check_counters();
  
@@ -453,7 +458,7 @@
  
      // Saturation: framing errors on both lanes and unexpected weights every cycle
      stray_track_per_mille   = 1000;
-@@ -1824,36 +1934,299 @@
+@@ -1824,36 +1938,304 @@
      wait_cycle(stop);
      drain();
      check_counters();
@@ -481,8 +486,8 @@
 +    clear_quietly(COUNT_WEIGHT_UNEXPECTED);
 +    check_counters();
 +
-+    // Saturation: in_start in every cycle, and frames whose clusters each count twice in DROPPED and
-+    // whose neutrals never get a weight
++    // Saturation: in_start in every cycle, and frames whose clusters count in DROPPED, most of them
++    // twice, and whose neutrals never get a weight
 +    write_config(make_config(3, 32, 40, 0, 0));
      model.drop_per_mille = 1000;
 -    frame = directed.lower_edge_clusters();
@@ -707,7 +712,8 @@
 +    clear_quietly(COUNT_DROPPED1);
 +
 +    // Neutrals without weights: a full frame with no copies, whose neutral 8 cycles before the clear
-+    // is left out for the clear with no increment
++    // is left out for the clear with no increment. That neutral is the first late slot of region 2,
++    // whose neighbouring positions are filled at every OWN_SLOTS.
 +    write_config(make_config(3, 32, 24, 0, 0));
 +    model.drop_per_mille = 1000;
 +    for (int amount = 1; amount >= 0; amount--) begin
@@ -715,7 +721,8 @@
 +      int   start;
 +      int   position;
 +      plan_clear(edge_time(later_cycle(320, 192)), clear_edge, read_edge, clear_at, read_at);
-+      position = 20;
++      position = 0;
++      while (model.schedule_region[position] != 2 || model.schedule_slot[position] != OWN_SLOTS - 4) position++;
 +      start = clear_at - counter_latency(COUNT_WEIGHT_MISSING) - NEUTRAL_FIRST - position;
 +      frame = new();
 +      frame.tag = 12'(rng.next());
@@ -738,8 +745,8 @@
 +  endtask
 +
 +  // Clears a saturated counter in a cycle with an increment, while the events go on. Frame counters
-+  // take a cycle in the middle of a block's refused copies, or away from the accepted starts, where
-+  // frames start every 128 cycles from the given start.
++  // take a cycle in the middle of a block's refused copies, a filled neutral position, or a cycle away
++  // from the accepted starts, where frames start every 128 cycles from the given start.
 +  task automatic check_saturated_clear(int index, int other, int frames_from = 0);
 +    real clear_edge;
 +    real read_edge;
@@ -751,7 +758,10 @@
 +      offset = clear_at - frames_from;
 +      if (index == COUNT_DROPPED0 || index == COUNT_DROPPED1) begin
 +        offset = (offset - counter_latency(index)) % BLOCK_CYCLES;
-+        if (offset >= 3 && offset <= 6) break;
++        if (offset >= 3 && offset <= OWN_SLOTS - 2) break;
++      end else if (index == COUNT_WEIGHT_MISSING) begin
++        offset = (offset - counter_latency(index) - NEUTRAL_FIRST) % FRAME_CYCLES;
++        if (model.schedule_region[offset] >= 0) break;
 +      end else if (index == COUNT_OVERRUN) begin
 +        offset = offset % FRAME_CYCLES;
 +        if (offset >= 4 && offset <= 124) break;
