@@ -130,3 +130,12 @@ eco-frozen:
 	$(call need_file,$(ECO_BUILD)/eco_cells.txt,ECO FROZEN)
 	python3 scripts/eco_removed.py $(ECO_BUILD)/eco_cells.txt \
 		--reason "gates of the 1.0 cones that drive nothing once the new cones are in" > $(ECO_FROZEN)
+
+# BOUND CHECKS ON BROKEN COPIES
+# The bench with its bound checks on copies of the patched RTL that break them, the check of the link
+# slots' live flags of the patched bench included.
+.PHONY: eco-bench-broken
+eco-bench-broken: eco-sources
+	$(MAKE) --no-print-directory -f tb/bench.mk bench-broken BENCH_RTL_DIR=$(ECO_SOURCES)/rtl \
+		BENCH_TB_DIR=$(ECO_SOURCES)/tb BENCH_BUILD=$(ECO_BUILD)/bench \
+		BROKEN_CASES="control-gate park-count slot-live winner-inverted winner-lost"

@@ -1,3 +1,64 @@
+--- a/tb/punata_met_checks.sv
++++ b/tb/punata_met_checks.sv
+@@ -52,3 +52,58 @@
+   .rst       (rst),
+   .remaining (window_remaining)
+ );
++
++// LIVE SLOTS OF THE LINK ARRAY
++// A slot is live from its first link in a region until the capture that follows its last linked
++// region, and slots_live also covers a link still in the winner register. Both flags are rebuilt
++// here from the winner register, the region start and the capture, because in the bench's runs an
++// error in either flag changes only how often the unit gate opens and leaves every port as it was.
++module slot_live_check #(
++  parameter int SLOTS = 10
++) (
++  input logic             clk,
++  input logic             rst,
++  input logic [SLOTS-1:0] link,
++  input logic             first,
++  input logic             capture,
++  input logic [SLOTS-1:0] live,
++  input logic             slots_live
++);
++
++  logic [SLOTS-1:0] linked;
++  logic [SLOTS-1:0] reported;
++  logic [SLOTS-1:0] expected;
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      linked <= '0;
++      reported <= '0;
++    end else begin
++      linked <= link | (first ? '0 : linked);
++      if (capture) reported <= linked;
++    end
++  end
++
++  assign expected = linked | reported;
++
++  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
++    assert property (@(posedge clk) disable iff (rst !== 1'b0) rst || (live[s] == expected[s]))
++      else $error("live flag of link slot %0d differs from its linked and reported sums", s);
++  end
++
++  assert property (@(posedge clk) disable iff (rst !== 1'b0) rst || (slots_live == ((|link) | (|expected))))
++    else $error("link array slots_live differs from its winners and live slots");
++
++endmodule
++
++bind link_array slot_live_check #(
++  .SLOTS (SLOTS)
++) u_live_check (
++  .clk        (clk),
++  .rst        (rst),
++  .link       (winner_slots),
++  .first      (winner_first),
++  .capture    (sum_last),
++  .live       (slot_live),
++  .slots_live (slots_live)
++);
 --- a/tb/punata_met_model.sv
 +++ b/tb/punata_met_model.sv
 @@ -27,7 +27,7 @@

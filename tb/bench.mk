@@ -69,10 +69,13 @@ bench-own6 bench-own7: bench-own%:
 	  BENCH_FLAGS=-GOWN_SLOTS=$*
 
 # The bench against copies of the RTL that differ only in power: the control gate of lane 0's ingest
-# held open, and bit 4 of the park window count held at 1. No port shows either, so a pass here needs
-# the run to fail on the bound check's own message. The edited file loses its own assertions, as in a
-# mutant run, because one of them would otherwise stop the park count run first.
-BROKEN_CASES := control-gate park-count
+# held open, bit 4 of the park window count held at 1, and in release 1.1 also an accumulator's holding
+# flag inverted in its live flag, and bit 1 of the link array's winner register inverted or lost in
+# slots_live. No port shows any of them, so a pass here needs the run to fail on the bound check's own
+# message. The edited file loses its own assertions, as in a mutant run, because one of them would
+# otherwise stop the park count run first. The check of the live flags comes with the ECO's bench
+# patch, and make eco-bench-broken runs all five cases on the patched copy.
+BROKEN_CASES ?= control-gate park-count
 
 broken_file_control-gate    := ingest.sv
 broken_edit_control-gate    := s/(ingest_valid \& lane_enabled) | decide_active/((LANE == 0 ? 1'b1 : ingest_valid) \& lane_enabled) | decide_active/
@@ -84,6 +87,24 @@ broken_edit_park-count      := s/window_remaining <= load_count;/window_remainin
 broken_run_park-count       := workload
 broken_message_park-count   := park window count
 
+broken_file_slot-live       := slot_accumulator.sv
+broken_edit_slot-live       := s/assign live = holding | reported;/assign live = ~holding | reported;/
+broken_run_slot-live        := idle
+broken_message_slot-live    := live flag of link slot
+
+broken_file_winner-inverted    := link_array.sv
+broken_edit_winner-inverted    := s/assign slots_live = (|slot_live) | (|winner_slots);/assign slots_live = (|slot_live) | (|(winner_slots ^ SLOTS'(2)));/
+broken_run_winner-inverted     := idle
+broken_message_winner-inverted := link array slots_live
+
+# The lost bit matters only while slot 1's fresh link is the one live slot, which random1 reaches in six
+# cycles over both lanes. None of them falls on a region change, so no register differs and only the
+# check of slots_live itself fails.
+broken_file_winner-lost     := link_array.sv
+broken_edit_winner-lost     := s/assign slots_live = (|slot_live) | (|winner_slots);/assign slots_live = (|slot_live) | (|(winner_slots \& ~SLOTS'(2)));/
+broken_run_winner-lost      := random1
+broken_message_winner-lost  := link array slots_live
+
 .PHONY: bench-broken
 
 bench-broken: $(addprefix bench-broken-,$(BROKEN_CASES))
@@ -91,12 +112,12 @@ bench-broken: $(addprefix bench-broken-,$(BROKEN_CASES))
 bench-broken-%:
 	@rm -rf $(BENCH_BUILD)-broken-$*
 	@mkdir -p $(BENCH_BUILD)-broken-$*/rtl
-	@cp rtl/*.sv $(BENCH_BUILD)-broken-$*/rtl/
+	@cp $(BENCH_RTL_DIR)/*.sv $(BENCH_BUILD)-broken-$*/rtl/
 	@sed -i "$(broken_edit_$*)" $(BENCH_BUILD)-broken-$*/rtl/$(broken_file_$*)
-	@! cmp -s rtl/$(broken_file_$*) $(BENCH_BUILD)-broken-$*/rtl/$(broken_file_$*) || { echo "$*: FAIL (no edit made)"; exit 1; }
+	@! cmp -s $(BENCH_RTL_DIR)/$(broken_file_$*) $(BENCH_BUILD)-broken-$*/rtl/$(broken_file_$*) || { echo "$*: FAIL (no edit made)"; exit 1; }
 	@sed -i '/^ *assert property/d' $(BENCH_BUILD)-broken-$*/rtl/$(broken_file_$*)
 	@$(MAKE) --no-print-directory -f tb/bench.mk bench-run-$(broken_run_$*) BENCH_BUILD=$(BENCH_BUILD)-broken-$*/obj \
-	  BENCH_RTL="$(BENCH_BUILD)-broken-$*/rtl/punata_met_pkg.sv $(filter-out %/punata_met_pkg.sv,$(addprefix $(BENCH_BUILD)-broken-$*/,$(sort $(wildcard rtl/*.sv))))"
+	  BENCH_RTL="$(BENCH_BUILD)-broken-$*/rtl/punata_met_pkg.sv $(filter-out %/punata_met_pkg.sv,$(addprefix $(BENCH_BUILD)-broken-$*/rtl/,$(notdir $(sort $(wildcard $(BENCH_RTL_DIR)/*.sv)))))"
 	@log=$(BENCH_BUILD)-broken-$*/obj/$(broken_run_$*).log; \
 	if grep -q FAIL $(BENCH_BUILD)-broken-$*/obj/$(broken_run_$*).result && grep -q '$(broken_message_$*)' $$log; then \
 	  echo "$*: caught, $$(grep -m1 '$(broken_message_$*)' $$log)"; \
