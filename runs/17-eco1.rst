@@ -145,7 +145,21 @@ The own checks on the ECO layout (``VARIANT=eco1``): SLVT share, gating, inserti
 Testbench
 ---------
 
-The patched bench passes on the patched RTL (sign-off's lock, design and bench checks), with coverage of 100% of lines and branches and 28 of 30 and 20 of 20 mutants caught. The two survivors are the same unit gate busy terms that the current sign-off draws on 1.0. The patched bench against the 1.0 RTL fails all twelve runs on the ID read, and the registers run on the 18 clears with an increment, each short by exactly that increment; the clears without one pass there.
+The patched bench passes on the patched RTL (sign-off's lock, design and bench checks), with coverage of 100% of lines and branches. Sign-off's mutant run catches 28 of 30 and 20 of 20. The two survivors are unit gate busy terms, which the installed sign-off also draws on 1.0: an accumulator's ``holding`` inverted in its live flag, and bit 1 of the link array's winner register inverted in ``slots_live``. Both change only how often the link array's unit gate opens (13.3% of the idle run's cycles against 7.0%), which no port shows. The patched bench therefore gains a bound check that rebuilds the live flags, and ``make eco-bench-broken`` runs copies of the patched RTL with each survivor's edit, and with the winner bit lost, and sees each fail on that check. Sign-off's mutant runs can't carry bound checks, so its score stays 28 of 30.
+
+The patched bench ran once against the 1.0 RTL (``make -f tb/bench.mk bench BENCH_TB_DIR=build/eco1/src/tb``). Every run fails on the ID read alone, and the registers run also on the 18 clears with an increment, each short by exactly that increment. The clears without an increment pass, and no other check fails:
+
+.. code-block:: text
+
+   workload: FAIL (BENCH FAIL 1 errors)         ... and the same in the other ten runs
+   registers: FAIL (BENCH FAIL 21 errors)
+   BENCH FAIL :  read 0x000 size 2: read 0x504d0001, expected 0x504d0002          (3 times in registers)
+   BENCH FAIL : FRAMING0 cleared in cycle 3605 (increment 2 there) and read in cycle 3645 gives 60, expected 62
+   BENCH FAIL : FRAMING0 cleared in cycle 3720 (increment 1 there) and read in cycle 3760 gives 60, expected 61
+   BENCH FAIL : DROPPED1 cleared in cycle 163443 (increment 2 there) and read in cycle 163484 gives 32, expected 34
+   BENCH FAIL : WEIGHT_MISSING cleared in cycle 7048 (increment 1 there) and read in cycle 7093 gives 45, expected 46
+
+The first version of the patch assumed the 8-slot schedule, and its registers run failed at 6 and 7 own slots (``make bench-slots VARIANT=eco1``). The saturation phase now runs enough frames for the slot count, and the WEIGHT_MISSING clears take a neutral position that the schedule fills at every count.
 
 Not checked here
 ----------------
