@@ -29,6 +29,14 @@ The change is an ECO on the routed 1.0 database (run 17). The RTL and testbench 
 
 Every other target of 1.0 holds unchanged in 1.1 (run 17).
 
+Known limitations of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Those of 1.0 below, except that idle power now meets its limit by 0.2 points.
+- The ECO's paths are not the block's worst, but the leaf buffers load 1.0 nets: the flow's timer gives setup +7.0 ps at SS after the ECO against +10.0 ps in 1.0, on a 1.0 path whose first net also drives a leaf buffer. Sign-off gives +12.5 ps against +13.6 ps.
+- Sign-off's mutant run on the patched RTL leaves two survivors, an accumulator's holding flag and bit 1 of the link array's winner register in the unit gate's busy signal, which change only how often that gate opens. The installed sign-off draws the same two on 1.0, whose bench does not catch them. The patched bench's bound check of the live flags catches both in ``make eco-bench-broken``, but sign-off's mutant runs can't carry bound checks.
+- There is still no read-and-clear of a counter. Events between a read and the following clear are lost, so software that must count every event takes the difference of two reads (integration notes, Counters in release 1.1).
+
 Release 1.0
 -----------
 
