@@ -1,7 +1,7 @@
 set corner $::env(CLOCK_CORNER)
 
-# The fast corner's views lie beside the slow ones under the same names.
-foreach library $::env(TIMING_LIBERTY) {
+# The fast corner's views lie beside the slow ones under the same names, the SRAM flavour's too.
+foreach library $::env(LAYOUT_LIBERTY) {
   read_liberty [expr {$corner eq "FF" ? [string map {_SS_ _FF_} $library] : $library}]
 }
 read_db $::env(LAYOUT_DB)
