@@ -174,8 +174,8 @@ Linking
 
 Each valid track of an enabled lane with pT >= LINK_MIN_PT is compared with every filled slot of its region.
 
-- d_eta = |eta_track - eta_cluster|, from 0 to 1023.
-- d_phi = |(phi_track - phi_cluster) mod 1024| with the difference taken as a signed 10-bit value, from 0 to 512.
+- ``d_eta = |eta_track - eta_cluster|``, from 0 to 1023.
+- ``d_phi = |(phi_track - phi_cluster) mod 1024|`` with the difference taken as a signed 10-bit value, from 0 to 512.
 - A slot is a candidate when d_eta <= WIN_ETA and d_phi <= WIN_PHI.
 - The track links to the candidate with the least d_eta + d_phi. On a tie the lower slot wins.
 

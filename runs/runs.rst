@@ -30,6 +30,8 @@ Run                                     Stage reached    WNS, ps       TNS, ps  
 :doc:`15-unit-gates`, ffb7932           sign-off subset  +13.6         0           +13.3      0            not run    not recorded
 :doc:`16-release`                       sign-off         +13.6         0           +13.3      0            0          8,291 (+2,889)
 :doc:`17-eco1`                          sign-off subset  +12.5         0           +13.3      0            0          8,311 (+2,889)
+:doc:`18-release-1.1`, 1.0              sign-off         +13.6         0           +13.3      0            0          8,291 (+2,889)
+:doc:`18-release-1.1`, ECO              sign-off         +12.5         0           +13.3      0            0          8,311 (+2,889)
 ======================================  ===============  ============  ==========  =========  ===========  =========  =====================
 
 .. [#] Only the eight paths from the core scan inputs, which the constraints now leave to shift mode.
