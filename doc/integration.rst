@@ -46,7 +46,7 @@ The power reports come from ``make power-check``, which runs for about 20 minute
 
 The manifest names the commit that the views were built from. That is never the commit that holds them, so sign-off does not compare it.
 
-Release 1.1 is an ECO on the 1.0 layout (run 17), and its views come from the ECO's database: ``make handoff VARIANT=eco1`` writes them into ``build/eco1/handoff/``, and the text views are committed under ``handoff/eco1/``. The ECO moved no cell, clock tree cell or pin and left M8 and M9 alone, so its LEF and scan description are those of 1.0. Its Liberty views and the constraints as the timer reads them differ from 1.0's where the new counter and read-data logic changes the timing. The clock tree is that of 1.0, and the port registers lie within 21.9 ps of their mean arrival, against 22.0 ps in 1.0. The block's outline, pins, clocks, budgets, resets, scan and supply below hold for both releases.
+Release 1.1 is an ECO on the 1.0 layout (run 17), and its views come from the ECO's database. At commit 4132c8e, ``make handoff VARIANT=eco1`` writes them into ``build/eco1/handoff/``. The main line now keeps them in ``handoff/`` until release 2.0 replaces them. The ECO moved no cell, clock tree cell or pin and left M8 and M9 alone, so its LEF and scan description are those of 1.0. Its Liberty views and the constraints as the timer reads them differ from 1.0's where the new counter and read-data logic changes the timing. The clock tree is that of 1.0, and the port registers lie within 21.9 ps of their mean arrival, against 22.0 ps in 1.0. The block's outline, pins, clocks, budgets, resets, scan and supply below hold for both releases.
 
 ``make view-checks`` reads the views back against the layout they came from: the Liberty against flat timing of the final netlist and its SPEF, the LEF against the final DEF and GDS, and a trial top that places the block from its LEF, routes its pins to the top's edges and times them with the SS view. All three passed on the layout of commit 044d04e, as recorded in run 12, and on the final layout (run 16).
 

@@ -6,7 +6,7 @@ Release 1.1
 
 Release 1.1 is commit 4132c8e. It changes two behaviours of release 1.0 and nothing else. A write to a counter (DROPPED0, FRAMING0, DROPPED1, FRAMING1, OVERRUN, WEIGHT_MISSING, WEIGHT_UNEXPECTED) leaves the increment of its own core cycle in the counter, 0, 1 or 2, where 1.0 set it to zero and lost that increment. A clear still wins over the old value and over saturation, and ``rst_n`` still zeroes every counter. ID reads 0x504D_0002, where 1.0 gave 0x504D_0001. The interface note gives the exact cycles of counter requests and increments, which hold for both releases.
 
-The change is an ECO on the routed 1.0 database (run 17). The RTL and testbench changes are patches in ``eco/`` that ``make eco-sources`` applies to a copy, and ``make eco`` builds the ECO's layout from the 1.0 database: 613 cells added (the new cones of the seven counters and of ``hrdata[1:0]``, a buffer at each cone leaf that keeps 1.0 loads, and 12 repair cells), 303 cells of the old cones removed, no cell moved, and the clock tree, pins, outline and the M8 and M9 supply unchanged. Its sign-off configuration is ``signoff/punata_met_eco1.toml``, with the locked limits, a ``[frozen]`` table against the 1.0 layout and goals on the cells added, removed and moved and the nets rerouted. Its views are under ``handoff/eco1/``.
+The change is an ECO on the routed 1.0 database (run 17). At that commit the RTL and testbench changes are patches in ``eco/`` that ``make eco-sources`` applies to a copy, and ``make eco`` builds the ECO's layout from the 1.0 database: 613 cells added (the new cones of the seven counters and of ``hrdata[1:0]``, a buffer at each cone leaf that keeps 1.0 loads, and 12 repair cells), 303 cells of the old cones removed, no cell moved, and the clock tree, pins, outline and the M8 and M9 supply unchanged. Its sign-off configuration is ``signoff/punata_met_eco1.toml``, with the locked limits, a ``[frozen]`` table against the 1.0 layout and goals on the cells added, removed and moved and the nets rerouted. Its views were under ``handoff/eco1/`` at that commit, and the main line keeps them in ``handoff/`` until release 2.0.
 
 .. list-table::
    :header-rows: 1

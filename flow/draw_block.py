@@ -327,55 +327,6 @@ def draw_placement(design, outputs, path, width):
         print(f"{name:24s} {counts[name]:6d}")
 
 
-# ECO
-# Every cell in grey, and the cells that an ECO added in its colours: the new cones, the buffers at
-# their leaves and the repair buffers. The registers that the cones feed are outlined.
-ECO_KINDS = [
-    (r"leaf_\d+$", "leaf buffers", 0x1f78b4),
-    (r"buffer_\d+$", "repair buffers", 0x33a02c),
-    (r"\d+$", "new cone cells", 0xe31a1c),
-]
-
-
-def draw_eco(design, path, width, prefix, registers):
-    picture = Picture()
-    text = picture.layer(0x000000)
-    cells = picture.layer(0xd9d9d9)
-    sram = picture.layer(0x505050)
-    kinds = {label: picture.layer(colour) for _, label, colour in ECO_KINDS}
-    endpoint = picture.layer(None, 0x000000, 2)
-    outline = picture.layer(None, 0x000000)
-
-    die = design["die"]
-    picture.box(outline, die)
-    counts = collections.Counter()
-    pattern = re.compile(registers)
-    for name, (master, box) in design["instances"].items():
-        if master.startswith("fakeram"):
-            picture.box(sram, box)
-        elif master.startswith(PHYSICAL):
-            continue
-        elif name.startswith(prefix):
-            for suffix, label, _ in ECO_KINDS:
-                if re.match(suffix, name[len(prefix):]):
-                    picture.box(kinds[label], box)
-                    counts[label] += 1
-                    break
-        else:
-            picture.box(cells, box)
-            if pattern.match(name):
-                picture.box(endpoint, box)
-                counts["registers fed"] += 1
-    if not sum(counts[label] for _, label, _ in ECO_KINDS):
-        sys.exit(f"No cell named {prefix}* in the DEF")
-    entries = [([kinds[label]], label) for _, label, _ in ECO_KINDS]
-    entries += [([cells], "1.0 cells"), ([endpoint], "changed registers"), ([sram], "SRAM")]
-    picture.legend(entries, text, die.left, die.bottom - 4.0, die.width() / 3, 2)
-    picture.save(path, db.DBox(die.left - 11, die.bottom - 18, die.right + 10, die.top + 5), width)
-    for name in sorted(counts):
-        print(f"{name:24s} {counts[name]:6d}")
-
-
 # CLOCK TREE
 CLOCK_LAYERS = [
     ("text", 0x000000),
@@ -517,14 +468,11 @@ def draw_layout(design, lef_files, path, width):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("view", choices=["placement", "clock_tree", "layout", "changes"])
+    parser.add_argument("view", choices=["placement", "clock_tree", "layout"])
     parser.add_argument("def_file")
     parser.add_argument("image")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=800)
-    parser.add_argument("--prefix", default="eco1_", help="name prefix of an ECO's cells")
-    parser.add_argument("--registers", default=r"u_control\.u_event_counters\.g_counter\[\d\]\.value",
-                        help="the registers whose cones the ECO changed")
     arguments = parser.parse_args()
 
     sizes, outputs = read_lef(arguments.lef)
@@ -542,9 +490,6 @@ def main():
 
         design = read_def(arguments.def_file, sizes, clock_net)
         draw_clock_tree(design, arguments.image, arguments.width)
-    elif arguments.view == "changes":
-        design = read_def(arguments.def_file, sizes, lambda name, pins: False)
-        draw_eco(design, arguments.image, arguments.width, arguments.prefix, arguments.registers)
     else:
         design = read_def(arguments.def_file, sizes, lambda name, pins: False)
         draw_layout(design, arguments.lef, arguments.image, arguments.width)

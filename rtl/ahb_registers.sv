@@ -37,7 +37,7 @@ module ahb_registers
   input  logic        core_loaded
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h504D_0001;
+  localparam logic [31:0] ID_VALUE = 32'h504D_0002;
 
   typedef enum logic [2:0] {
     RESPONSE_OKAY,

@@ -24,10 +24,12 @@ module event_counters #(
 
     assign sum = {1'b0, value} + {15'd0, increment[index]};
 
-    // A clear in the same cycle as an increment wins
+    // A clear takes the increment of its own cycle in place of zero
     always_ff @(posedge counter_clk) begin
-      if (rst | clear[index]) begin
+      if (rst) begin
         value <= '0;
+      end else if (clear[index]) begin
+        value <= {14'd0, increment[index]};
       end else if (sum[16]) begin
         value <= 16'hFFFF;
       end else begin

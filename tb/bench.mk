@@ -2,7 +2,6 @@ BENCH_TOP    ?= tb_punata_met
 BENCH_BUILD  ?= build/bench
 BENCH_CELLS  ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,\
   asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
-# The ECO's runs start from its patched copy of the RTL and the testbench.
 BENCH_RTL_DIR ?= rtl
 BENCH_TB_DIR  ?= tb
 BENCH_RTL    ?= $(BENCH_RTL_DIR)/punata_met_pkg.sv \
@@ -69,13 +68,12 @@ bench-own6 bench-own7: bench-own%:
 	  BENCH_FLAGS=-GOWN_SLOTS=$*
 
 # The bench against copies of the RTL that differ only in power: the control gate of lane 0's ingest
-# held open, bit 4 of the park window count held at 1, and in release 1.1 also an accumulator's holding
-# flag inverted in its live flag, and bit 1 of the link array's winner register inverted or lost in
-# slots_live. No port shows any of them, so a pass here needs the run to fail on the bound check's own
-# message. The edited file loses its own assertions, as in a mutant run, because one of them would
-# otherwise stop the park count run first. The check of the live flags comes with the ECO's bench
-# patch, and make eco-bench-broken runs all five cases on the patched copy.
-BROKEN_CASES ?= control-gate park-count
+# held open, bit 4 of the park window count held at 1, an accumulator's holding flag inverted in its
+# live flag, and bit 1 of the link array's winner register inverted or lost in slots_live. No port
+# shows any of them, so a pass here needs the run to fail on the bound check's own message. The edited
+# file loses its own assertions, as in a mutant run, because one of them would otherwise stop the park
+# count run first.
+BROKEN_CASES ?= control-gate park-count slot-live winner-inverted winner-lost
 
 broken_file_control-gate    := ingest.sv
 broken_edit_control-gate    := s/(ingest_valid \& lane_enabled) | decide_active/((LANE == 0 ? 1'b1 : ingest_valid) \& lane_enabled) | decide_active/

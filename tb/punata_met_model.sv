@@ -27,7 +27,7 @@ package punata_met_model;
   localparam bit [11:0] ADDR_OVERRUN           = 12'h030;
   localparam bit [11:0] ADDR_WEIGHT_MISSING    = 12'h034;
   localparam bit [11:0] ADDR_WEIGHT_UNEXPECTED = 12'h038;
-  localparam bit [31:0] ID_VALUE               = 32'h504D_0001;
+  localparam bit [31:0] ID_VALUE               = 32'h504D_0002;
 
   // COUNTER INDICES
   localparam int COUNT_DROPPED0          = 0;
@@ -38,6 +38,11 @@ package punata_met_model;
   localparam int COUNT_WEIGHT_MISSING    = 5;
   localparam int COUNT_WEIGHT_UNEXPECTED = 6;
   localparam int COUNTERS                = 7;
+
+  // COUNTER TIMING
+  // Cycle 1 of a counter request ends at the first clk edge after the hclk edge that raises it.
+  localparam int READ_CYCLE  = 2;   // a read returns the count at the end of this cycle
+  localparam int CLEAR_CYCLE = 4;   // a clear leaves this cycle's increment in the counter
 
   // WORD MASKS
   localparam bit [63:0] TRACK_BITS   = 64'h0000_1FFF_FFFF_FFFF;
@@ -86,6 +91,22 @@ package punata_met_model;
       COUNT_WEIGHT_MISSING:    return "WEIGHT_MISSING";
       default:                 return "WEIGHT_UNEXPECTED";
     endcase
+  endfunction
+
+  // Cycles from an event at the ports to the increment that it makes
+  function automatic int counter_latency(int index);
+    case (index)
+      COUNT_DROPPED0, COUNT_DROPPED1: return 3;
+      COUNT_FRAMING0, COUNT_FRAMING1: return 2;
+      COUNT_OVERRUN:                  return 1;
+      COUNT_WEIGHT_MISSING:           return 8;
+      default:                        return 2;
+    endcase
+  endfunction
+
+  // OVERRUN, WEIGHT_MISSING and WEIGHT_UNEXPECTED have at most one event in a cycle
+  function automatic int counter_step_max(int index);
+    return (index >= COUNT_OVERRUN) ? 1 : 2;
   endfunction
 
   function automatic bit [11:0] counter_address(int index);
@@ -300,12 +321,13 @@ package punata_met_model;
     bit [31:0] met_y;
     bit [31:0] met_sum;
     int        counts [COUNTERS];
+    int        drop_count    [2][FRAME_CYCLES];   // DROPPED counts by the frame cycle of their cluster word
+    int        framing_count [2][FRAME_CYCLES];   // FRAMING counts of late cluster words
     int        neutrals;
     int        links;
     int        copy_links;
     int        ties;
     int        copies;
-    int        open_cases;    // cases that the interface leaves open
 
     function new();
       for (int i = 0; i < span_count; i++) begin
@@ -316,6 +338,12 @@ package punata_met_model;
         neutral_slot[i]    = -1;
       end
       for (int i = 0; i < counter_count; i++) counts[i] = 0;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int i = 0; i < FRAME_CYCLES; i++) begin
+          drop_count[lane][i]    = 0;
+          framing_count[lane][i] = 0;
+        end
+      end
       met_x = '0;
       met_y = '0;
       met_sum = '0;
@@ -324,7 +352,6 @@ package punata_met_model;
       copy_links = 0;
       ties = 0;
       copies = 0;
-      open_cases = 0;
     endfunction
 
     function bit same_outputs(Outcome other);
@@ -486,6 +513,7 @@ package punata_met_model;
           if (!frame.clu_valid[r][c]) continue;
           if (c >= CLUSTER_CYCLES) begin
             out.counts[lane == 0 ? COUNT_FRAMING0 : COUNT_FRAMING1]++;
+            out.framing_count[lane][Frame::frame_cycle(r, c)]++;
             continue;
           end
 
@@ -495,14 +523,20 @@ package punata_met_model;
 
           if (stored == own_slots) begin
             out.counts[lane == 0 ? COUNT_DROPPED0 : COUNT_DROPPED1]++;
+            out.drop_count[lane][Frame::frame_cycle(r, c)]++;
             continue;
           end
 
           copy_lower = lower_candidate && lower_copies < 2;
           copy_upper = upper_candidate && upper_copies < 2;
-          if (lower_candidate && !copy_lower && upper_candidate && !copy_upper) out.open_cases++;
-          if (lower_candidate && !copy_lower) out.counts[lane == 0 ? COUNT_DROPPED0 : COUNT_DROPPED1]++;
-          if (upper_candidate && !copy_upper) out.counts[lane == 0 ? COUNT_DROPPED0 : COUNT_DROPPED1]++;
+          if (lower_candidate && !copy_lower) begin
+            out.counts[lane == 0 ? COUNT_DROPPED0 : COUNT_DROPPED1]++;
+            out.drop_count[lane][Frame::frame_cycle(r, c)]++;
+          end
+          if (upper_candidate && !copy_upper) begin
+            out.counts[lane == 0 ? COUNT_DROPPED0 : COUNT_DROPPED1]++;
+            out.drop_count[lane][Frame::frame_cycle(r, c)]++;
+          end
 
           if (copy_lower || copy_upper) begin
             slot = down;

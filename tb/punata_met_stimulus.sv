@@ -11,12 +11,15 @@ package punata_met_stimulus;
     bit [1:0]  trans;
     int        gap;             // idle cycles before the address phase
     int        other_waits;     // wait states of the other slave
+    real       address_edge;    // the hclk edge planned for the address phase, or 0
 
     bit        done;
     bit        error;
     bit [31:0] rdata;
     int        waits;
     real       end_time;
+    real       address_time;    // the hclk edge that sampled the address phase
+    real       request_time;    // the hclk edge that raises a counter request, or below 0 when not known
     int        expect_error;    // 0 OKAY, 1 ERROR, -1 either
     int        max_waits;
     bit        check_rdata;
@@ -32,11 +35,14 @@ package punata_met_stimulus;
       this.trans        = 2'b10;
       this.gap          = 0;
       this.other_waits  = 0;
+      this.address_edge = 0.0;
       this.done         = 1'b0;
       this.error        = 1'b0;
       this.rdata        = '0;
       this.waits        = 0;
       this.end_time     = 0.0;
+      this.address_time = 0.0;
+      this.request_time = -1.0;
       this.expect_error = 0;
       this.max_waits    = 0;
       this.check_rdata  = 1'b0;
@@ -658,6 +664,18 @@ package punata_met_stimulus;
       frame = new();
       for (int r = 0; r < region_count; r++) begin
         for (int i = 0; i < 8; i++) frame.add_cluster(r, i, clu(1000 + 8 * r + i, 16 * i, region_low(r) + i));
+      end
+      return frame;
+    endfunction
+
+    // Eight clusters in every region, each a copy candidate on both sides when WIN_PHI is 33 or more.
+    // The first two of a region are copied both ways. Each later one counts twice in DROPPED, or once
+    // when it finds every own slot taken.
+    function Frame both_edge_clusters();
+      Frame frame;
+      frame = new();
+      for (int r = 0; r < region_count; r++) begin
+        for (int i = 0; i < 8; i++) frame.add_cluster(r, i, clu(1000 + 8 * r + i, 16 * i, region_low(r) + 31));
       end
       return frame;
     endfunction
