@@ -359,7 +359,7 @@ signoff:
 	$(MAKE) --no-print-directory power-check; status=$$?; \
 	$(MAKE) --no-print-directory handoff || { rm -rf $(HANDOFF); status=1; }; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k targets scan-check four-state-check bench-slots view-checks || status=1; \
+	$(MAKE) --no-print-directory -k targets scan-check four-state-check bench-slots view-checks check-pins || status=1; \
 	exit $$status
 
 .PHONY: signoff-run
@@ -410,6 +410,43 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
+
+# PIN TABLE
+# Every signal pin's direction, layer, centre, size and edge from the LEF of release 1.0, which the
+# chip's top is wired to. Placement fixes each pin from the committed table, so a build never makes
+# it. make pin-table writes it again from that LEF, or from the one that PIN_TABLE_LEF names.
+PIN_RELEASE_LEF = 1e122df:handoff/$(DESIGN_NAME).lef
+PIN_TABLE_LEF ?= $(BUILD)/$(DESIGN_NAME)_1.0.lef
+PIN_TABLE_ORIGIN = make pin-table$(if $(filter command line,$(origin PIN_TABLE_LEF)), PIN_TABLE_LEF=$(PIN_TABLE_LEF), from $(PIN_RELEASE_LEF))
+
+.PHONY: pin-table check-pins check-placed-pins
+
+# The table is an input of global placement.
+$(STAMPS)/global-place.sum: $(PIN_TABLE)
+
+$(BUILD)/$(DESIGN_NAME)_1.0.lef:
+	@mkdir -p $(@D)
+	git show $(PIN_RELEASE_LEF) > $@.new && mv $@.new $@
+
+pin-table: $(PIN_TABLE_LEF)
+	python3 scripts/pin_table.py $< $(PIN_TABLE) --origin "$(PIN_TABLE_ORIGIN)"
+
+# Every pin of a LEF against the table, by default the hand-off LEF that make handoff wrote.
+PIN_LEF ?= $(BUILD)/handoff/$(DESIGN_NAME).lef
+
+check-pins:
+	@mkdir -p $(BUILD)/checks
+	$(call run_check,python3 scripts/check_pins.py $(PIN_LEF) $(PIN_TABLE),$(BUILD)/checks/check_pins.log,PIN CHECK)
+
+# The same on a LEF of the global placement, which CI runs with the flow.
+PLACED_PIN_LEF = $(BUILD)/$(DESIGN_NAME)_global_place.lef
+
+ci-flow: check-placed-pins
+
+check-placed-pins: $(RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(BUILD)/logs
+	LAYOUT_DB=$< LAYOUT_LEF=$(PLACED_PIN_LEF) $(call run_layout_script,flow/handoff_lef.tcl,$(BUILD)/logs/global_place_lef.log)
+	$(MAKE) --no-print-directory check-pins PIN_LEF=$(PLACED_PIN_LEF)
 
 # TESTBENCH AND PROJECT CHECKS
 include tb/bench.mk

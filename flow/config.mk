@@ -55,7 +55,9 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/port_buffers.tcl
+# Every signal pin is fixed where release 1.0 put it, from the table of its LEF.
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export PIN_TABLE = $(PROJECT_DIR)/flow/$(DESIGN_NAME)_pins.tsv
 export IO_PLACER_H = M6
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62

@@ -1,51 +1,60 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set die_width [expr {[$die xMax] / double($dbu)}]
-set die_height [expr {[$die yMax] / double($dbu)}]
-set centre_x [expr {$die_width / 2.0}]
-set centre_y [expr {$die_height / 2.0}]
 
-# Names of the ports that match any of the patterns.
-proc ports_like {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
-      }
-    }
+# PIN TABLE
+set rows {}
+set table [open $::env(PIN_TABLE)]
+foreach line [split [read $table] "\n"] {
+  if {$line eq "" || [string match "#*" $line] || [string match "name\t*" $line]} {
+    continue
   }
-  return $names
+  lassign [split $line "\t"] name direction layer x y width height
+  dict set rows $name [list $direction $layer $x $y $width $height]
 }
+close $table
 
-# WEST
-# Each lane's streams enter on its own half, with the frame start between them. The pins run on M6
-# (IO_PLACER_H) over the SRAM groups.
-set frame_half 6.0
-set lane0_start [expr {$centre_y + $frame_half}]
-set lane1_end [expr {$centre_y - $frame_half}]
-set_io_pin_constraint -pin_names [ports_like {in_trk0_* in_clu0_*}] -region left:$lane0_start-$die_height
-set_io_pin_constraint -pin_names [ports_like {in_trk1_* in_clu1_*}] -region left:0-$lane1_end
-set_io_pin_constraint -pin_names [ports_like {in_start in_tag*}] -region left:$lane1_end-$lane0_start
-
-# NORTH
-# Over the east half, where the neutral scheduler and projection sit.
-set_io_pin_constraint -pin_names [ports_like {pu_*}] -region top:$centre_x-$die_width
-
-# EAST
-set_io_pin_constraint -pin_names [ports_like {met_*}] -region right:*
-
-# SOUTH
-# The bus, fabric clock, resets and scan east of the SRAM groups, and clk at the middle.
-set group_east 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set group_east [expr {max($group_east, [[$inst getBBox] xMax] / double($dbu))}]
+# PORTS AGAINST THE TABLE
+set faults {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $rows $name]} {
+    lappend faults "port $name has no row"
+  } elseif {[$bterm getIoType] ne [lindex [dict get $rows $name] 0]} {
+    lappend faults "port $name is [$bterm getIoType], not [lindex [dict get $rows $name] 0]"
   }
 }
-set south_start [expr {$group_east + 4.0}]
-set_io_pin_constraint -pin_names [ports_like {h* rst_n scan_* test_mode}] -region bottom:$south_start-$die_width
-place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list $centre_x 0] -force_to_die_boundary
+foreach name [dict keys $rows] {
+  if {[$block findBTerm $name] eq "NULL"} {
+    lappend faults "row $name has no port"
+  }
+}
+if {[llength $faults]} {
+  error "[llength $faults] faults against $::env(PIN_TABLE), first [lindex $faults 0]"
+}
+
+# PLACEMENT
+# place_pin centres a pin on a whole database unit, so a pin of odd size, such as the 69 nm deep M6
+# pins of release 1.0, comes out 1 nm off. Such a box is drawn again from the table.
+set redrawn 0
+dict for {name row} $rows {
+  lassign $row direction layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  set wanted [lmap value [list [expr {$x - $width / 2.0}] [expr {$y - $height / 2.0}] \
+    [expr {$x + $width / 2.0}] [expr {$y + $height / 2.0}]] { expr {round($value * $dbu)} }]
+  set bpins [[$block findBTerm $name] getBPins]
+  set boxes [[lindex $bpins 0] getBoxes]
+  if {[llength $bpins] != 1 || [llength $boxes] != 1} {
+    error "port $name has [llength $bpins] pins and [llength $boxes] shapes after place_pin"
+  }
+  set box [lindex $boxes 0]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $wanted} {
+    set tech_layer [$box getTechLayer]
+    odb::dbBox_destroy $box
+    odb::dbBox_create [lindex $bpins 0] $tech_layer {*}$wanted
+    incr redrawn
+  }
+}
+puts "Placed [dict size $rows] pins from $::env(PIN_TABLE), $redrawn boxes drawn again"

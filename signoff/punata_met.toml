@@ -259,3 +259,10 @@ build = "python3 tests/faults/damage_lef.py build/handoff/punata_met.lef build/h
 command = "make trial-top"
 says = "TRIAL TOP FAIL"
 needs = ["build/handoff/punata_met.v", "build/handoff/punata_met.lef", "build/handoff/punata_met_SS.lib", "build/handoff/punata_met_SS.spef", "build/punata_met_views.sdc"]
+
+[[fault]]
+name = "moved_pin"
+build = "python3 tests/faults/damage_lef.py build/handoff/punata_met.lef build/handoff/punata_met.lef --shift-pin 'hrdata[7]' 0.048 0"
+command = "make check-pins"
+says = "PIN CHECK FAIL: hrdata[7] has x 99.228, not 99.18"
+needs = ["build/handoff/punata_met.lef"]
