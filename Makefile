@@ -343,6 +343,21 @@ check-outline:
 		$(call run_layout_script,scripts/check_floorplan.tcl,$(BUILD)/check_outline.log)
 	grep -E '^(Die|Synthesized|FLOORPLAN)' $(BUILD)/check_outline.log
 
+# LAYOUT CELLS
+# The floorplan stage's repair reads the dont-use list through its hook.
+$(STAMPS)/floorplan.sum: flow/dont_use.tcl
+
+# The cells of the final netlist against the dont-use list, and the hold-fix cells by what they
+# protect. Both read the netlist alone and never start a layout run.
+CELLS_NETLIST ?= $(BUILD)/$(DESIGN_NAME)_final.v
+
+.PHONY: check-cells report-hold
+check-cells:
+	@python3 -B scripts/check_cells.py $(CELLS_NETLIST) --dont-use $(foreach pattern,$(LAYOUT_DONT_USE),'$(pattern)')
+
+report-hold:
+	@python3 -B scripts/report_hold.py $(CELLS_NETLIST) --lef $(LAYOUT_LEF) --output $(BUILD)/hold_classes.txt
+
 # SIGN-OFF
 # SIGNOFF_ARGUMENTS=--record makes the run the one of record, which renews runs/signoff.csv.
 SIGNOFF_ARGUMENTS ?=
@@ -359,7 +374,7 @@ signoff:
 	$(MAKE) --no-print-directory power-check; status=$$?; \
 	$(MAKE) --no-print-directory handoff || { rm -rf $(HANDOFF); status=1; }; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k targets scan-check four-state-check bench-slots view-checks check-pins || status=1; \
+	$(MAKE) --no-print-directory -k targets scan-check four-state-check bench-slots view-checks check-pins check-cells || status=1; \
 	exit $$status
 
 .PHONY: signoff-run

@@ -44,6 +44,9 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/parasitics.tcl
 # of a core 1.6 times as wide as it is tall, with margins that keep the die at the same ratio.
 export DIE_AREA = 0 0 172.141 107.588
 export CORE_AREA = 1.728 1.080 170.370 106.380
+# The stock floorplan stage repairs timing without the dont-use list. Its hook sets the list first,
+# or the repair places INVxp33 and the SRAM flavour (5,110 cells of the list in the 1.0 floorplan).
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
@@ -95,6 +98,5 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/leakage_recovery.tcl
 # LAYOUT CELLS
 # DFFHQx4 has no scan twin, and the small cells crowd the pins. The DC clock gates have 5.9 fF on
 # the clock pin against 2.2 fF for the others, and that pin toggles while the gate is closed. The
-# SRAM flavour is kept from the repair of the later stages. The floorplan stage's repair does not
-# read this list, and with that flavour loaded it placed about 5,000 cells of it, INVxp33 among them.
+# SRAM flavour is kept from every repair, and only leakage recovery swaps cells into it.
 export LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASR* ICGx*DC_* *_ASAP7_75t_SRAM

@@ -216,6 +216,13 @@ says = "SCAN CHECK FAIL"
 needs = ["build/punata_met_final.v", "build/orfs/results/asap7/punata_met/base/scan_chains.txt"]
 
 [[fault]]
+name = "barred_cell"
+build = "python3 -B tests/faults/barred_cell.py build/punata_met_final.v build/punata_met_final.v"
+command = "make check-cells"
+says = "CELL CHECK FAIL: 1 barred cell of 1 master: INVxp33_ASAP7_75t_R"
+needs = ["build/punata_met_final.v"]
+
+[[fault]]
 name = "neutral_valid_reset"
 patch = "tests/faults/neutral_valid_reset.patch"
 command = "make four-state-check"

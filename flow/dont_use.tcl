@@ -1,0 +1,4 @@
+if {![info exists ::env(DONT_USE_CELLS)] || [llength $::env(DONT_USE_CELLS)] == 0} {
+  error "DONT_USE_CELLS is empty, the floorplan repair would take any cell"
+}
+set_dont_use $::env(DONT_USE_CELLS)
