@@ -261,6 +261,24 @@ $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
 		--uncommitted $(filter-out $(HANDOFF_COMMITTED),$(HANDOFF_VIEWS)) \
 		--inputs $(HANDOFF_SOURCES) $(RESULTS)/6_final.spef $(foreach run,$(HANDOFF_POWER_RUNS),$(POWER_DIR)/$(run).vcd)
 
+# SPARE CELLS
+# The spares are made after global placement, fixed after detailed placement and clocked again
+# with the tree. Their list is a hand-off view.
+$(STAMPS)/global-place.sum: flow/spare_cells.tcl flow/spare_clock.tcl
+$(STAMPS)/place.sum: flow/fix_spares.tcl
+$(STAMPS)/cts.sum: flow/spare_clock.tcl
+
+SPARE_LIST = $(HANDOFF)/$(DESIGN_NAME)_spares.txt
+HANDOFF_COMMITTED += $(SPARE_LIST)
+
+handoff $(HANDOFF_MANIFEST): $(SPARE_LIST)
+
+$(SPARE_LIST): $(STAMPS)/handoff.sum flow/handoff_spares.tcl
+	@mkdir -p $(@D) $(BUILD)/logs
+	LAYOUT_DB=$(RESULTS)/6_final.odb SPARE_LIST=$@ \
+		$(call run_layout_script,flow/handoff_spares.tcl,$(BUILD)/logs/handoff_spares.log)
+	$(call check_view,$@)
+
 # CHECKS
 # The floorplan and scan targets on the placed design, and what the flow through global placement
 # must never leave: unconstrained endpoints, constraints that match nothing, illegal SRAMs and

@@ -38,6 +38,9 @@ Views
    * - power reports
      - the sustained, quarter-occupancy and idle runs at SS with their power groups and the 30 instances that draw most, and the ratio table
      - yes
+   * - spare list
+     - every spare cell with its master, place, orientation and tie cell
+     - yes
    * - manifest
      - the commit and any uncommitted changes, and the SHA-256 of every view and of the layout files they came from
      - yes, but not compared by sign-off
@@ -173,6 +176,40 @@ Full scan with nine chains, stitched by placement in the order of the clock tree
 ``scan_en`` selects shift, and ``test_mode`` takes the core reset straight from ``rst_n`` for capture. The scan flops of ASAP7 have only an inverted output, so every stage of a chain inverts the shifted data. Where a chain passes from one clock branch to another, a lockup latch (``scan_lockup_*``, open while the clock is low) holds the bit for half a cycle. The latches add no shift cycle and do not invert, so the lengths above are the shift counts. ``make scan-check`` shifts patterns through every chain of the final netlist and checks each flop and latch. The scan description among the views gives the protocol and the order of every chain.
 
 In test mode the tester drives ``rst_n`` like a scan input, within the budget above, and every flop, clock-gate enable and SRAM pin that it reaches is timed for setup and hold. The tester must also keep ``rst_n`` at one value for a whole ``clk`` cycle on each side of every capture edge, so it changes ``rst_n`` only between two shift edges. We rely on this rule at one flop. ``rst_n`` reaches the first stage of the reset synchronizer through its input buffer alone, since in functional use that path needs no hold, and it misses hold there by 30.4 ps at SS against a tester edge at the mean arrival (run 13). The shift constraints leave that one hold check out. ``make scan-check`` applies one reset capture under the rule before the patterns, asserts the rule at every capture edge, and checks that the valid outputs are low after it.
+
+Spare cells
+-----------
+
+The layout holds spare cells so that a later ECO can be made in the metal layers alone. There are 135 groups of nine cells, 1,215 cells that take 1.6% of the standard-cell area after placement and 1.5% once the clock tree and the hold buffers are in. Each group stands in one row and contains:
+
+- INVx1, INVx2 and BUFx2,
+- NAND2x1, NOR2x1, AOI21x1 and OAI21x1,
+- a DFFHQNx1 flop, which has no scan input,
+- a TIELOx1 that holds every input of the gates and the flop's D low.
+
+All are RVT, because a group leaks about 6.6 nW at SS in RVT against 45 nW in LVT, and the idle power has little margin. The outputs are open. The groups lie on a grid of 12.0 by 11.7 um over the rows, one in each bin and four in a bin where the control logic and the AHB port buffers make a twentieth of the cells or more. That puts 44 groups around the AHB slave and the crossings in the south half and around the event counters at the north edge. No group lies over an SRAM or its halo.
+
+The spare cells are fixed where detailed placement put them, and the gates and tie cells are also dont_touch, so that no later stage moves, sizes or removes them. Leakage recovery leaves them in RVT. Each flop is clocked from the nearest leaf clock gate below the ingest, charged projection or neutral projection unit gates, which are open in one cycle of each event at idle, so the flops toggle almost never. The flops are on no scan chain. ``make scan-check`` lists them as the only flops on no chain, and the scan description counts them apart.
+
+The spare list (``punata_met_spares.txt``) has one row for each spare cell, written from the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - instance
+     - ``spare_<group>_<cell>``, for example ``spare_17_nand2``
+   * - master
+     - the ASAP7 cell
+   * - x_um, y_um
+     - the origin of the cell in um, as in the DEF
+   * - orient
+     - the orientation, as in the DEF
+   * - tie
+     - the tie cell of the group, which drives the cell's inputs, or ``-`` for the tie cell itself
+
+An ECO takes the cell of the right function nearest the logic that it changes, takes the pins that it uses off the tie net, and connects them and the output in metal. The flop's clock pin must move to the clock of the logic that the flop joins, and the pins left on the tie net stay there. The spares of a used group keep their tie cell. For the top the spares are part of the block like any other cell. They have no port, sit under the LEF's obstructions and add nothing to the timing views. Their leakage is about 0.9 uW at SS by the Liberty tables, and the power breakdown gives them a row of their own.
 
 Power
 -----

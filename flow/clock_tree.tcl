@@ -70,6 +70,13 @@ proc clock_buffer {name x y input {master ""}} {
 # clock pin, its share of the net above and its own internal power), about what the longer branch
 # to fewer than sixteen registers costs while its gate is open, so smaller branches are left whole.
 
+# The spare flops come off their leaf clocks while the gates are cloned, so that they never make a
+# gate look spread out, and then join the nearest leaf clock that stays closed at idle.
+source $::env(PROJECT_DIR)/flow/spare_clock.tcl
+foreach flop [spare_flops] {
+  [$flop findITerm CLK] disconnect
+}
+
 set clock_net [[$block findBTerm clk] getNet]
 set leaf_clock_nets [list $clock_net]
 foreach unit $::unit_gates {
@@ -135,6 +142,7 @@ foreach iterm [concat {*}[lmap net $leaf_clock_nets { $net getITerms }]] {
   }
 }
 puts "Gate clones: $clones"
+hang_spare_flops
 
 # GATE GROUPS
 # A tap loaded with all the gates of its tile gives them a slow edge. The gates of a tile are split

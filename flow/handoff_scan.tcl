@@ -100,15 +100,18 @@ foreach chain [lsort -integer [dict keys $chains]] {
   lappend rows [list $chain $clocks $scan_in $scan_out $flops $latches $names]
 }
 
-# Every flop of the design should be on a chain, and the SRAMs are not.
+# Every flop of the design should be on a chain, and the SRAMs and spare flops are not.
 set unchained 0
 set macros 0
+set spares 0
 foreach register [all_registers -edge_triggered -cells] {
   if {[dict exists $chained [get_full_name $register]]} {
     continue
   }
   if {[[[ord::get_db] findMaster [get_property $register ref_name]] isBlock]} {
     incr macros
+  } elseif {[string match spare_* [get_full_name $register]]} {
+    incr spares
   } else {
     incr unchained
   }
@@ -128,7 +131,7 @@ puts $output "$::env(DESIGN_NAME) scan chains"
 puts $output [string repeat = [string length "$::env(DESIGN_NAME) scan chains"]]
 puts $output ""
 puts $output "$::env(DESIGN_NAME) has full scan with synchronous resets. Its $total scan flops form [llength $rows]\
-chains, and no chain mixes clocks. [expr {$unchained ? "$unchained flops are on no chain." : "Every flop is on a chain."}]\
+chains, and no chain mixes clocks. [expr {$unchained ? "$unchained flops are on no chain." : $spares ? "Every flop but the $spares spare flops of the spare list is on a chain." : "Every flop is on a chain."}]\
 The $macros SRAMs are outside the chains. The chains are those of the stitching report, traced link by\
 link in the final database, and names are given as in the netlist, without the Verilog escape."
 puts $output ""

@@ -70,8 +70,8 @@ proc fitting_master {db from to} {
   expr {$old_pins eq $new_pins ? $new : "NULL"}
 }
 
-# Clock buffers and inverters, clock gates, SRAMs, physical cells and dont_touch cells stay as
-# they are.
+# Clock buffers and inverters, clock gates, SRAMs, physical cells, dont_touch cells and spare cells
+# stay as they are. A spare keeps the master of the spare list, which an ECO relies on.
 set db [ord::get_db]
 set candidates {SL {} L {} R {}}
 set next_flavour {SL L L R R SRAM}
@@ -85,7 +85,7 @@ foreach cell [get_cells *] {
     continue
   }
   set inst [sta::sta_to_db_inst $cell]
-  if {[$inst isDoNotTouch] || [[$inst getMaster] getType] ne "CORE"} {
+  if {[$inst isDoNotTouch] || [[$inst getMaster] getType] ne "CORE" || [string match spare_* [$inst getName]]} {
     continue
   }
   set clocked 0

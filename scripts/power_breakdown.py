@@ -114,6 +114,8 @@ def clock_classes(cells):
 
 
 def classify(name, master, classes, below):
+    if name.startswith("spare_"):
+        return "spare cells"
     if name in classes:
         return classes[name]
     if name in below:
@@ -135,6 +137,8 @@ SHARED = ("trunk and H-tree", "gate group buffers", "SRAM clock buffers")
 def owner(name, master, pins, cells, drivers, level):
     if level in SHARED or name.startswith("clock_ungated_"):
         return "clock distribution"
+    if level == "spare cells":
+        return level
     unit = unit_of(name)
     if unit:
         return unit

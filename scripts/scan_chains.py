@@ -1,6 +1,7 @@
 import argparse
 import os
 import pathlib
+import re
 import sys
 
 
@@ -31,6 +32,41 @@ def read_chains(path):
     return [[name for name, lockup in stages if not lockup] for stages in read_stages(path)]
 
 
+# Flops of the netlist by instance name, with their masters.
+FLOP = re.compile(r"^\s*((?:ASYNC_)?(?:DFF|SDF)\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+
+
+def read_flops(path):
+    flops = {}
+    with open(path) as handle:
+        for line in handle:
+            match = FLOP.match(line)
+            if match:
+                flops[match.group(2).lstrip("\\")] = match.group(1)
+    return flops
+
+
+# Spare cells are no part of the function: their inputs are tied and their outputs open, and their
+# flop has no scan twin. Every other flop must be on a chain.
+def unchained_flops(netlist, chains):
+    flops = read_flops(netlist)
+    if not flops:
+        sys.exit("%s: no flops read" % netlist)
+    chained = {name for chain in chains for name in chain}
+    spares = []
+    strays = []
+    for name, master in sorted(flops.items()):
+        if name in chained:
+            continue
+        if name.startswith("spare_") and not master.startswith("SDF"):
+            spares.append(name)
+        else:
+            strays.append(name)
+    if strays:
+        sys.exit("%s: %d flops on no chain, such as %s" % (netlist, len(strays), " ".join(strays[:5])))
+    return spares
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
@@ -48,6 +84,7 @@ def main():
         sys.exit("%s: %d chains, expected %d" % (args.report, len(stages), args.chains))
     chains = read_chains(args.report)
     lengths = [len(chain) for chain in chains]
+    spares = unchained_flops(args.netlist, chains)
 
     # A lockup latch is known by its chain and the position of the flop that it feeds.
     lockups = []
@@ -81,6 +118,8 @@ def main():
         lines.append("assign lockup_q[0] = 1'b0;")
     pathlib.Path(args.output).write_text("\n".join(lines) + "\n")
     print("scan chains from %s: %s flops, %d lockup latches" % (args.report, " ".join(map(str, lengths)), len(lockups)))
+    print("flops on no chain: %d spare flops (spare cells, inputs tied, outputs open)%s" %
+          (len(spares), ": " + " ".join(spares) if spares else ""))
 
 
 if __name__ == "__main__":

@@ -150,6 +150,10 @@ committed = "handoff/punata_met_scan.txt"
 built = "build/handoff/punata_met_scan.txt"
 
 [[rebuilt]]
+committed = "handoff/punata_met_spares.txt"
+built = "build/handoff/punata_met_spares.txt"
+
+[[rebuilt]]
 committed = "handoff/punata_met_power_workload.rpt"
 built = "build/handoff/punata_met_power_workload.rpt"
 
