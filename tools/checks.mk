@@ -10,7 +10,7 @@ CHECK_TIMEOUT ?= 3600
 CHECK_NETLIST ?= $(BUILD)/$(DESIGN_NAME)_final.v
 
 .PHONY: checks scan-check four-state-check power-check bench-slots placed-netlist \
-	scan-check-broken scan-reset-broken four-state-check-broken power-check-broken \
+	scan-check-broken scan-check-unchained scan-reset-broken four-state-check-broken power-check-broken \
 	view-checks view-timing-check view-lef-check trial-top \
 	view-timing-check-broken view-lef-check-broken trial-top-broken exception-report worst-paths
 
@@ -92,6 +92,19 @@ scan-check-broken: $(CELL_MODELS)
 	python3 -B scripts/break_scan_chain.py $(CHECK_NETLIST) $(SCAN_REPORT) $(CHECKS)/scan-broken/netlist.v --chain 3
 	$(call scan_chains,$(CHECKS)/scan-broken/netlist.v,$(CHECKS)/scan-broken)
 	$(call expect_failure,$(POPPY) $(call scan_arguments,$(CHECKS)/scan-broken/netlist.v,$(CHECKS)/scan-broken),$(CHECKS)/scan-broken/scan.log,SCAN CHECK FAIL: [0-9]* mismatches)
+
+# The chain list against a copy of the stitching report that leaves out one flop of chain 0, with the
+# report's date kept so that the netlist still counts as the newer.
+SCAN_UNCHAINED = $(CHECKS)/scan-unchained
+
+scan-check-unchained:
+	$(call need_file,$(CHECK_NETLIST),SCAN CHECK)
+	$(call need_file,$(SCAN_REPORT),SCAN CHECK)
+	@mkdir -p $(SCAN_UNCHAINED)
+	awk '!dropped && NR > 1 && $$1 == 0 && NF == 2 { dropped = 1; next } 1' $(SCAN_REPORT) > $(SCAN_UNCHAINED)/scan_chains.txt
+	touch -r $(SCAN_REPORT) $(SCAN_UNCHAINED)/scan_chains.txt
+	$(call expect_failure,python3 scripts/scan_chains.py $(SCAN_UNCHAINED)/scan_chains.txt $(SCAN_UNCHAINED)/scan_chains.svh \
+		--chains $(SCAN_CHAINS) --netlist $(CHECK_NETLIST),$(SCAN_UNCHAINED)/scan_chains.log,flops on no chain$(comma) such as)
 
 # The reset capture with rst_n lowered in the capture cycle, against the tester protocol, and on a
 # copy of the bench that leaves test_mode low for the capture.
