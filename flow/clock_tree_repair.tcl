@@ -200,6 +200,35 @@ foreach corner $::env(CORNERS) {
   report_clock_latency -corner $corner -digits 1
 }
 
+# FLOP FLAVOUR
+# Leakage recovery puts most flops into the SRAM flavour after routing (8,827 of 11,226 in 1.0),
+# whose clock-to-output is longer at FF. Hold repair against the LVT flops then padded links that
+# the swap would have met anyway. Flops with this much setup slack through D, SI and QN at the slow
+# corner take the SRAM flavour here, before the repair. The setup repair that follows takes the
+# flops of the few paths that then fail back to a faster flavour.
+set flavour_slack 100.0 ;# ps
+set flavour_swaps {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFH\S+_ASAP7_75t_)(SL|L|R)$} [[$inst getMaster] getName] -> stem]} {
+    continue
+  }
+  set worst 1e30
+  foreach pin {D SI QN} {
+    set slack [get_property [get_pins [get_full_name [get_cells [$inst getName]]]/$pin] slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst >= $flavour_slack} {
+    lappend flavour_swaps $inst [[ord::get_db] findMaster ${stem}SRAM]
+  }
+}
+foreach {inst master} $flavour_swaps {
+  $inst swapMaster $master
+}
+puts [format "Flop flavour: %d flops to the SRAM flavour" [expr {[llength $flavour_swaps] / 2}]]
+report_worst_slack -max -digits 1
+
 # TIMING REPAIR
 repair_timing_helper
 detailed_placement

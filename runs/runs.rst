@@ -32,11 +32,13 @@ Run                                     Stage reached    WNS, ps       TNS, ps  
 :doc:`17-eco1`                          sign-off subset  +12.5         0           +13.3      0            0          8,311 (+2,889)
 :doc:`18-release-1.1`, 1.0              sign-off         +13.6         0           +13.3      0            0          8,291 (+2,889)
 :doc:`18-release-1.1`, ECO              sign-off         +12.5         0           +13.3      0            0          8,311 (+2,889)
+:doc:`19-hold-cells`                    sign-off subset  +14.4         0           +12.6      0            not run    not measured [#]_
 ======================================  ===============  ============  ==========  =========  ===========  =========  =====================
 
 .. [#] Only the eight paths from the core scan inputs, which the constraints now leave to shift mode.
 .. [#] From the flow's final report, with the tap cells, so not quite the sign-off's figure.
 .. [#] As above.
 .. [#] Port slack at the trial top's pins at SS, with the block's SS view.
+.. [#] The flow's final report gives 11,031 um2 with the tap cells, against 11,232 um2 for the layout of 16-release.
 
 :doc:`11-power-breakdown` analyses the power of run 10's layout and builds none, so it has no row.
