@@ -298,6 +298,7 @@ VIEW_PYTHON      ?= $(or $(PYTHON_EXE),python3)
 VIEW_LAYOUT       = timeout $(CHECK_TIMEOUT) $(LAYOUT) -no_init -exit -threads $(CHECK_THREADS)
 TOP_DIR           = flow/trial_top
 TOP_CHECKS       ?= $(CHECKS)/trial_top
+TOP_REFERENCE    ?= $(TOP_CHECKS)/reference_SS.tcl
 
 # The view may be optimistic by the rounding of its tables and their interpolation, 0.5 ps at most.
 # It may be pessimistic by the clock reconvergence credit that flat timing gives between a port
@@ -305,7 +306,7 @@ TOP_CHECKS       ?= $(CHECKS)/trial_top
 # from early to late arrival. The comparison takes the spread from the flat run.
 VIEW_OPTIMISM = 0.5
 
-view-checks: view-timing-check view-lef-check trial-top
+view-checks: view-timing-check view-lef-check trial-top trial-top-1.0
 
 # One script that prints its own PASS or FAIL line. A crash or time-out gets a FAIL line here.
 # $(1) command, $(2) log, $(3) name of the check
@@ -407,7 +408,7 @@ trial-top:
 	@echo "Trial top, log in $(TOP_CHECKS)/trial_top.log"
 	@TOP_RESULTS=$(TOP_CHECKS) VIEW_LEF=$(VIEW_LEF) VIEW_LIBERTY=$(VIEWS)/$(DESIGN_NAME)_SS.lib \
 	TOP_NETLIST=$(TOP_DIR)/$(DESIGN_NAME)_top.v TOP_NAME=$(DESIGN_NAME)_top TOP_SDC=$(TOP_DIR)/$(DESIGN_NAME)_top.sdc \
-	VIEW_REFERENCE=$(TOP_CHECKS)/reference_SS.tcl VIEW_SLACKS=$(TOP_CHECKS)/top_SS.txt \
+	VIEW_REFERENCE=$(TOP_REFERENCE) VIEW_SLACKS=$(TOP_CHECKS)/top_SS.txt \
 	$(VIEW_LAYOUT) $(TOP_DIR)/trial_top.tcl > $(TOP_CHECKS)/trial_top.log 2>&1 \
 		|| { grep -m3 -E '^\[ERROR|^Error' $(TOP_CHECKS)/trial_top.log; echo "TRIAL TOP FAIL: the layout run stopped, log $(TOP_CHECKS)/trial_top.log"; exit 1; }
 	@VIEW_LEF=$(VIEW_LEF) TOP_DEF=$(TOP_CHECKS)/$(DESIGN_NAME)_top.def $(VIEW_LAYOUT) tools/check_wiring.tcl \
@@ -424,7 +425,13 @@ trial-top:
 	echo "routed $$length um, 0 router violations" > $(TOP_CHECKS)/route.txt
 	$(call run_check,python3 scripts/compare_port_timing.py --check "TRIAL TOP" --least-slack 0 \
 		--note "$$(cat $(TOP_CHECKS)/route.txt)" --report $(TOP_CHECKS)/report.txt \
-		--corner SS $(addprefix $(TOP_CHECKS)/,flat_SS.txt top_SS.txt reference_SS.tcl),$(TOP_CHECKS)/compare.log,TRIAL TOP)
+		--corner SS $(addprefix $(TOP_CHECKS)/,flat_SS.txt top_SS.txt) $(TOP_REFERENCE),$(TOP_CHECKS)/compare.log,TRIAL TOP)
+
+# The same top timed with the reference arrivals of release 1.0 at SS (run 16), against which chip
+# tops were built. A later layout must close there too, so that a top takes it without change.
+.PHONY: trial-top-1.0
+trial-top-1.0:
+	$(MAKE) --no-print-directory trial-top TOP_REFERENCE=$(TOP_DIR)/reference_1.0_SS.tcl TOP_CHECKS=$(CHECKS)/trial_top_1.0
 
 # The same with one east pin moved 10 um into the block, under its obstructions.
 trial-top-broken:
