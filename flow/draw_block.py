@@ -294,16 +294,25 @@ def draw_placement(design, outputs, path, width):
         else:
             layers[name] = picture.layer(colour)
     outline = picture.layer(None, 0x000000)
+    spare = picture.layer(0x000000, 0x000000, 1)
 
     die = design["die"]
     picture.box(outline, die)
     unit = units(design, outputs)
-    counts = collections.Counter(unit.values())
+    counts = collections.Counter(value for name, value in unit.items() if not name.startswith("spare_"))
+    spares = []
     for name, (master, box) in design["instances"].items():
         if master.startswith("fakeram"):
             picture.box(sram, box)
+        elif name.startswith("spare_"):
+            spares.append(box)
         elif name in unit:
             picture.box(layers[unit[name]], box)
+
+    # Spare cells on top, in black, so that their grid shows through the units.
+    for box in spares:
+        picture.box(spare, box)
+    counts["spare"] = len(spares)
 
     picture.ports(text, text, design["pins"], die, PORTS)
     for lane, bank in ((0, 0), (1, 6)):
@@ -315,14 +324,15 @@ def draw_placement(design, outputs, path, width):
         ("neutral scheduler", "neutral scheduler"), ("neutral projection", "neutral projection"),
         ("MET close", "MET close"), ("control", "control and crossings"),
         ("sequencer", "frame control and sequencers"))]
-    entries += [([sram], "SRAM"), ([layers["clock"]], "clock tree"), ([layers["tie"]], "tie cells")]
+    entries += [([sram], "SRAM"), ([layers["clock"]], "clock tree"), ([layers["tie"]], "tie cells"),
+                ([spare], "spare cells")]
     if counts["other"]:
         entries.append(([layers["other"]], "not assigned"))
     picture.text(text, "0", die.left + 0.6, die.bottom - 9.0, 2.0)
     picture.text(text, "1", die.left + 4.0, die.bottom - 9.0, 2.0)
     picture.text(text, "lane", die.left + 7.1, die.bottom - 9.0, 2.0)
-    picture.legend(entries, text, die.left, die.bottom - 10.0, die.width() / 3, 4)
-    picture.save(path, db.DBox(die.left - 11, die.bottom - 33, die.right + 10, die.top + 5), width)
+    picture.legend(entries, text, die.left, die.bottom - 10.0, die.width() / 3, 5)
+    picture.save(path, db.DBox(die.left - 11, die.bottom - 38, die.right + 10, die.top + 5), width)
     for name in sorted(counts):
         print(f"{name:24s} {counts[name]:6d}")
 
