@@ -6,9 +6,12 @@ import sys
 
 from netlist import NetlistError, read_instances
 
-HOLD_CELL = re.compile(r"^hold[0-9]+$")
+# The hold repair's cells, and the delay cells that the tree stage puts ahead of the west data port
+# registers in their place.
+HOLD_CELL = re.compile(r"^(hold[0-9]+|input_delay_.*)$")
+INPUT_DELAY = re.compile(r"^input_delay_")
 REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL)")
-REPEATER = re.compile(r"^(BUF|INV)")
+REPEATER = re.compile(r"^(BUF|INV|HB)")
 CLASSES = [
     ("sram", "SRAM input pins"),
     ("scan", "scan links alone (SI, lockup latches)"),
@@ -142,6 +145,8 @@ def main():
     for kind, title in CLASSES:
         lines.append("%-36s %7d %10d" % (title, cells[kind], len(ends[kind])))
     lines.append("%-36s %7d %10d" % ("all", len(hold_cells), len(set().union(*ends.values()))))
+    delays = [name for name in hold_cells if INPUT_DELAY.match(name)]
+    lines.append("%-36s %7d" % ("of which input delay cells", len(delays)))
     lines += ["", "Functional register groups, indices stripped, most hold cells first", ""]
     lines.append("%-64s %7s %10s" % ("group", "cells", "registers"))
     ranked = sorted(groups.items(), key=lambda item: (-item[1][1], item[0]))

@@ -226,6 +226,15 @@ command = "make check-cells"
 says = "CELL CHECK FAIL: 1 barred cell of 1 master: INVxp33_ASAP7_75t_R"
 needs = ["build/punata_met_final.v"]
 
+# A delay cell is admitted only as an input delay cell of the tree stage, so a hold cell of that
+# master fails.
+[[fault]]
+name = "delay_cell_as_hold_cell"
+build = "python3 -B tests/faults/barred_cell.py build/punata_met_final.v build/punata_met_final.v --swap 'BUFx2_ASAP7_75t_[A-Z]+' --name 'hold[0-9]+' --master HB4xp67_ASAP7_75t_R"
+command = "make check-cells"
+says = "CELL CHECK FAIL: 1 barred cell of 1 master: HB4xp67_ASAP7_75t_R"
+needs = ["build/punata_met_final.v"]
+
 [[fault]]
 name = "neutral_valid_reset"
 patch = "tests/faults/neutral_valid_reset.patch"
