@@ -18,7 +18,8 @@ proc spare_clock_unit {inst} {
   return 0
 }
 
-# Output nets of the leaf gates below those unit gates, or of their clones, with the gate's centre.
+# Output nets of the leaf gates below those unit gates, or of their clones, with the places of the
+# registers that each one clocks.
 proc idle_leaf_clocks {} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -32,8 +33,16 @@ proc idle_leaf_clocks {} {
     }
     foreach iterm [$input getITerms] {
       if {[$iterm isOutputSignal] && [spare_clock_unit [$iterm getInst]]} {
-        set box [$inst getBBox]
-        lappend leaves [list $output [$box xCenter] [$box yCenter]]
+        set sinks {}
+        foreach load [$output getITerms] {
+          if {[$load isInputSignal] && ![string match spare_* [[$load getInst] getName]]} {
+            set box [[$load getInst] getBBox]
+            lappend sinks [$box xCenter] [$box yCenter]
+          }
+        }
+        if {[llength $sinks]} {
+          lappend leaves [list $output $sinks]
+        }
       }
     }
   }
@@ -50,28 +59,53 @@ proc spare_flops {} {
   return $flops
 }
 
+# Each flop takes the leaf clock with the nearest register. A leaf takes a few spare flops at most, so
+# that the flops of one area spread over the leaves there and none loads a small branch.
+set ::spare_flops_per_leaf 4
+
 proc hang_spare_flops {} {
   set leaves [idle_leaf_clocks]
   if {![llength $leaves]} {
     error "no leaf clock gate below a unit gate that is closed at idle"
   }
   set flops [spare_flops]
+  set taken {}
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set farthest 0.0
   foreach flop $flops {
     set box [$flop getBBox]
-    set best ""
+    set ranked {}
     foreach leaf $leaves {
-      lassign $leaf net x y
-      set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
-      if {$best eq "" || $distance < [lindex $best 1]} {
-        set best [list $net $distance]
+      lassign $leaf net sinks
+      set nearest ""
+      foreach {x y} $sinks {
+        set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      lappend ranked [list $net $nearest]
+    }
+    set best ""
+    foreach choice [lsort -real -index 1 $ranked] {
+      set name [[lindex $choice 0] getName]
+      if {![dict exists $taken $name] || [dict get $taken $name] < $::spare_flops_per_leaf} {
+        set best $choice
+        break
       }
     }
+    if {$best eq ""} {
+      error "every leaf clock that stays closed at idle has $::spare_flops_per_leaf spare flops"
+    }
+    dict incr taken [[lindex $best 0] getName]
+    set farthest [expr {max($farthest, [lindex $best 1] / double($dbu))}]
     set pin [$flop findITerm CLK]
     if {[$pin getNet] ne "NULL"} {
       $pin disconnect
     }
     $pin connect [lindex $best 0]
   }
-  puts "Spare flops: [llength $flops] on [llength [lsort -unique [lmap flop $flops { [[$flop findITerm CLK] getNet] getName }]]] leaf clocks of [llength $leaves] that stay closed at idle"
+  puts [format "Spare flops: %d on %d leaf clocks of %d that stay closed at idle, at most %.1f um from a register of their leaf" \
+    [llength $flops] [dict size $taken] [llength $leaves] $farthest]
   return [llength $flops]
 }
