@@ -57,7 +57,7 @@ Outline and pins
 ----------------
 
 - Die 172.141 by 107.588 um, core 168.642 by 105.300 um, fixed at RTL freeze. The outline is a rectangle and has no keep-out of its own.
-- West edge: ``in_*`` on M5 and above, over the SRAM groups. North edge: ``pu_*`` over the neutral scheduler. East edge: ``met_*``. South edge: the AHB-Lite port, ``rst_n``, the scan ports, ``clk`` at the middle and ``hclk``.
+- West edge: ``in_*`` on M6, over the SRAM groups. North edge: ``pu_*`` over the neutral scheduler. East edge: ``met_*``. South edge: the AHB-Lite port, ``rst_n``, the scan ports, ``clk`` at the middle and ``hclk``.
 - Signals use M1 to M7. M8 and M9 carry only the power grid, and the block's VDD and VSS pins are straps on M9.
 - Every signal pin keeps the layer, centre and shape that release 1.0 gave it, so a top wired to the 1.0 LEF fits every later layout. The pins are listed in ``flow/punata_met_pins.tsv``, which was taken from the 1.0 LEF, and placement fixes each pin from that table before global placement. ``make check-pins`` compares the pins of a LEF with the table.
 

@@ -100,5 +100,7 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/leakage_recovery.tcl
 # LAYOUT CELLS
 # DFFHQx4 has no scan twin, and the small cells crowd the pins. The DC clock gates have 5.9 fF on
 # the clock pin against 2.2 fF for the others, and that pin toggles while the gate is closed. The
-# SRAM flavour is kept from every repair, and only leakage recovery swaps cells into it.
+# SRAM flavour is kept from every repair. Only threshold swaps take cells into it: flops with setup
+# slack before the tree's hold repair, and leakage recovery on the routed database. The delay cells of
+# the west inputs are the one class of *xp* cells placed, by the tree stage's own step.
 export LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASR* ICGx*DC_* *_ASAP7_75t_SRAM
