@@ -229,26 +229,37 @@ foreach {inst master} $flavour_swaps {
 puts [format "Flop flavour: %d flops to the SRAM flavour" [expr {[llength $flavour_swaps] / 2}]]
 report_worst_slack -max -digits 1
 
-# INPUT DELAY CELLS
-# The west data pins change in idle frames too, and the hold padding of each one was a chain of two to
-# five buffers that ran with it: 0.18 mW of the hold cells' 0.23 mW at idle in release 1.1, whose idle
-# total was 2.01 mW. Delay cells at the port register's D pin pad the same time for about a fifth of
-# the internal power. Each round adds one to every register still short of the hold margin at the
-# fast corner, sized to what it lacks, so the repair below finds little left to pad there. The kit's
-# HB cells are barred by the dont-use list's *xp* pattern, and this step alone places them.
+# DELAY CELLS
+# Two groups of registers take every value straight from a pin or a register, so their hold padding
+# is certain and large, and hold repair builds it from chains of buffers:
+# - the west data port registers. Their pins change in idle frames too, and their chains of two to five
+#   buffers ran with them: 0.18 mW of the hold cells' 0.23 mW at idle in release 1.1 (2.01 mW in all).
+# - the link arrays' active slot registers, loaded from the shadow and preload registers through a
+#   multiplexer alone: 798 hold cells on 471 of them in run 20's fourth layout, the largest group.
+# Delay cells at their D pins pad the same time with one cell, or two, for about a fifth of the
+# internal power. Each round adds one to every register still short of the hold margin at the fast
+# corner, sized to what it lacks, so the repair below finds little left to pad there. The kit's HB
+# cells are barred by the dont-use list's *xp* pattern, and this step alone places them.
 set delay_cells {HB4xp67_ASAP7_75t_R 30 HB3xp67_ASAP7_75t_R 20 HB2xp67_ASAP7_75t_R 10 HB1xp67_ASAP7_75t_R 0}
-set input_registers {}
+set delay_registers {}
 foreach port [get_ports {in_trk*_data[*] in_clu*_data[*]}] {
   set endpoints [get_fanout -from $port -endpoints_only]
   if {[llength $endpoints] == 1 && [get_property [lindex $endpoints 0] lib_pin_name] eq "D"} {
-    lappend input_registers [string map {[ _ ] _} [get_full_name $port]] [get_full_name [lindex $endpoints 0]]
+    lappend delay_registers input_delay_[string map {[ _ ] _} [get_full_name $port]] [get_full_name [lindex $endpoints 0]]
   }
 }
-set input_delays 0
+set active 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] &&
+      [string match {*.u_slot_set.g_slot?*?.active?*} [string map {\\ ""} [$inst getName]]]} {
+    lappend delay_registers active_delay_[incr active] [get_full_name [get_cells [$inst getName]]]/D
+  }
+}
+set delays 0
 for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
   set added 0
-  foreach {port pin} $input_registers {
+  foreach {name pin} $delay_registers {
     set slack [get_property [get_pins $pin] slack_min]
     if {![string is double -strict $slack]} {
       continue
@@ -263,17 +274,17 @@ for {set round 1} {$round <= 4} {incr round} {
       }
     }
     set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getBBox]
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name input_delay_${port}_$round \
-      -net_name input_delay_${port}_$round -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name ${name}_$round \
+      -net_name ${name}_$round -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
     incr added
   }
-  puts "Input delay cells, round $round: $added"
-  incr input_delays $added
+  puts "Delay cells, round $round: $added"
+  incr delays $added
   if {!$added} {
     break
   }
 }
-puts "Input delay cells: $input_delays on [expr {[llength $input_registers] / 2}] west data registers"
+puts "Delay cells: $delays on [expr {[llength $delay_registers] / 2}] west data and active slot registers"
 
 # TIMING REPAIR
 repair_timing_helper

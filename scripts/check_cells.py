@@ -13,9 +13,12 @@ ADMITTED = [
     ("*_ASAP7_75t_SRAM", "*", "*_ASAP7_75t_SRAM", "threshold swaps",
      "flops with setup slack before the tree's hold repair, and any cell with slack to spare in leakage "
      "recovery on the routed database, footprint for footprint"),
-    ("HB[1234]xp67_ASAP7_75t_*", "input_delay_*", "*xp*_ASAP7*", "input delay cells",
+    ("HB[1234]xp67_ASAP7_75t_*", "input_delay_*", "*xp*_ASAP7*", "delay cells",
      "delay cells pad the hold of each west data port register in the tree stage, in place of a chain of "
      "buffers that runs with the input data at idle"),
+    ("HB[1234]xp67_ASAP7_75t_*", "active_delay_*", "*xp*_ASAP7*", "delay cells",
+     "delay cells pad the hold of each active slot register in the tree stage, in place of a chain of "
+     "buffers on its path from the shadow and preload registers"),
 ]
 
 

@@ -7,9 +7,9 @@ import sys
 from netlist import NetlistError, read_instances
 
 # The hold repair's cells, and the delay cells that the tree stage puts ahead of the west data port
-# registers in their place.
-HOLD_CELL = re.compile(r"^(hold[0-9]+|input_delay_.*)$")
-INPUT_DELAY = re.compile(r"^input_delay_")
+# registers and the active slot registers in their place.
+HOLD_CELL = re.compile(r"^(hold[0-9]+|input_delay_.*|active_delay_.*)$")
+DELAY_CELL = re.compile(r"^(input|active)_delay_")
 REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL)")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 CLASSES = [
@@ -145,8 +145,8 @@ def main():
     for kind, title in CLASSES:
         lines.append("%-36s %7d %10d" % (title, cells[kind], len(ends[kind])))
     lines.append("%-36s %7d %10d" % ("all", len(hold_cells), len(set().union(*ends.values()))))
-    delays = [name for name in hold_cells if INPUT_DELAY.match(name)]
-    lines.append("%-36s %7d" % ("of which input delay cells", len(delays)))
+    delays = [name for name in hold_cells if DELAY_CELL.match(name)]
+    lines.append("%-36s %7d" % ("of which delay cells", len(delays)))
     lines += ["", "Functional register groups, indices stripped, most hold cells first", ""]
     lines.append("%-64s %7s %10s" % ("group", "cells", "registers"))
     ranked = sorted(groups.items(), key=lambda item: (-item[1][1], item[0]))
