@@ -122,7 +122,9 @@ def classify(name, master, classes, below):
         if master.startswith("fakeram"):
             return "SRAM"
         return "gated flops" if below[name] else "ungated flops"
-    if name.startswith("hold"):
+    # The delay cells that the tree stage puts at the D pins of the west data port registers and the
+    # active slot registers pad hold, as the repair's hold buffers do.
+    if name.startswith(("hold", "input_delay_", "active_delay_")):
         return "hold buffers"
     if name.startswith(("input", "output")):
         return "port buffers"
