@@ -7,6 +7,8 @@ The plan was changed once since, when the power runs called for gating the port 
 
 The plan was changed a second time for the unit gates, a second gating level ahead of the leaf gates of most units, with a clock gate on each SRAM. That change was reviewed in the same way, and rows R16 to R21 are its findings.
 
+Release 2.0, a new layout of the 1.1 function with spare cells, only allowed cells and more idle power margin, was reviewed against the requirements and the plan before its layout work (R22 to R25). Its changes were then reviewed by one reviewer who read the specification and the changes, and worked cases on the databases of run 20 (R26 to R29).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -121,3 +123,43 @@ The plan was changed a second time for the unit gates, a second gating level ahe
      - low
      - The ingest's busy flop takes the lane's west valid pins and ``in_start``, within the west input budget.
      - ``make -f tb/bench.mk bench-unit-broken``: without ``in_start`` the idle run fails on the first frame's occupancy clear, though every output is right. Synthesis: no path from a west pin among the twelve worst. Sign-off slack on the layout of commit 8112981 (run 15): pass, with the west inputs inside their budget
+   * - R22
+     - A new layout moves the pins. The pin script fixed only ``clk`` and gave every other pin an edge region, so the merged RTL and the dont-use fix move ``hrdata[*]`` and others, and a top wired to the 1.0 LEF has opens. No check compared a new LEF with the old one.
+     - high
+     - Every signal pin is placed and fixed before global placement from ``flow/punata_met_pins.tsv``, which ``make pin-table`` writes from the 1.0 LEF. ``make check-pins`` compares a LEF's pins (name, direction, layer, centre and size) with the table.
+     - ``make check-pins`` on the hand-off LEF and, in CI, on a LEF of the global placement: 539 of 539 pins as in 1.0 (run 20). Fault ``moved_pin`` (``hrdata[7]`` 48 nm east) fails it
+   * - R23
+     - About 100 to 150 spare flops with tied clocks show in ``check_setup`` as unclocked registers and fail the placed-design check and sign-off's constrained check. On the ungated tree they would cost about 1 uW each at idle, up to a point of the idle ratio.
+     - high
+     - Each spare flop's clock pin joins the leaf net of a nearby clock gate that stays closed at idle, before the tree is built, with no dont_touch on it. Spare flops are on no scan chain, and the scan check names them.
+     - Run 20: ``check_setup`` clean on the placed, tree and global route databases, and sign-off's constrained check passes. Power breakdown: spare cells 0.0013 mW at idle, 0.069 mW at full load while their gates opened with the load (third layout), less since R29. ``make scan-check`` lists the spare flops as the only flops on no chain; ``make scan-check-unchained`` fails on a dropped flop
+   * - R24
+     - The top times the block with 1.0's views and reference arrivals. A tree change for power moved insertion by 16 to 20 ps in earlier runs, and ``pu_neutral_data`` had 19.8 ps at the trial top's edge, so a later arrival fails the top while block sign-off passes.
+     - medium
+     - Trunk, H-tree and taps kept. The reference arrivals stay within 5 ps of 1.0's at SS and FF, the trial top timed with 1.0's reference arrivals closes on the new views, and static IR drop per rail stays at or below 1.0's.
+     - Run 20, seventh layout: reference arrivals of ``clk`` within 3.0 ps of 1.0's at SS and FF, ``make trial-top-1.0`` passes with 0.70 ps on the north outputs, after a region kept the pileup port registers at the north edge (the fifth layout missed by 10.5 ps). IR drop at or below 1.0's in the fifth layout (1.3287% and 1.3930%); the release run's figures are in the README
+   * - R25
+     - The lock now holds 1.1's testbench, while the commits of 1.0 and 1.1 hold 1.0's ``tb/``, so sign-off at those commits fails its lock check.
+     - medium
+     - Those commits still rebuild their layouts and views, their sign-off stands on runs 16 and 18, and the README says so.
+     - No test
+   * - R26
+     - One delay cell at each west data port register does not pad every one of them to the hold margin: on the global route database of run 20's second layout, 107 of 162 still had 1 to 4 hold buffers behind the delay cell, lane 1's nearly all, so the idle saving mostly fails.
+     - medium
+     - The delay step adds cells in rounds, each sized to the hold slack that a register still lacks at the fast corner, until none lacks any.
+     - Run 20, third layout: 243 delay cells in two rounds, and 83 hold buffers left on those registers, which the global route repair adds
+   * - R27
+     - The hold-fix count leaves out the delay cells: the report counted instances ``hold<N>`` only, so 2,370 hold cells and 162 delay cells (2,532) read as 2,370 against the target of 2,550.
+     - medium
+     - The hold report counts the delay cells as hold-fix cells, shows them apart and follows chains through them.
+     - ``make report-hold``: 2,475 hold-fix cells, of which 590 delay cells, in run 20's seventh layout
+   * - R28
+     - The cell check admitted HB4xp67 by master alone, so a delay cell placed by any other stage would pass, where only one named step may place it.
+     - low
+     - The check admits a class by master and instance name: the HB cells only as ``input_delay_*`` and ``active_delay_*``.
+     - Fault ``delay_cell_as_hold_cell`` swaps one hold buffer to HB4xp67 and ``make check-cells`` fails on it
+   * - R29
+     - Spare flops were clocked from the nearest gate cell, up to 50 um away, and up to 13 on one small branch (lane 1's error counters: 13 spare flops, 4 registers). A metal-only ECO that needs a register there rewires its clock pin across that distance.
+     - low
+     - A spare flop takes the leaf whose nearest register is closest, four to a leaf at most, and prefers gates that stay closed at every load (the bus registers, the configuration and counter crossings, the error counters and the preload gates) unless a busier gate lies 25 um nearer.
+     - Run 20, seventh layout: 120 spare flops on 48 leaf clocks after the tree, 88 of them on quiet gates, at most 35.4 um from a register of their leaf. An ECO that needs a spare flop on another clock still rewires its clock pin

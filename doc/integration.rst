@@ -180,16 +180,16 @@ In test mode the tester drives ``rst_n`` like a scan input, within the budget ab
 Spare cells
 -----------
 
-The layout holds spare cells so that a later ECO can be made in the metal layers alone. There are 135 groups of nine cells, 1,215 cells that take 1.6% of the standard-cell area after placement and 1.5% once the clock tree and the hold buffers are in. Each group stands in one row and contains:
+The layout holds spare cells so that a later ECO can be made in the metal layers alone. There are 120 groups of nine cells, 1,080 cells of 110.2 um2, 1.3% of the standard-cell area of the final layout (run 20). Each group stands in one row and contains:
 
 - INVx1, INVx2 and BUFx2,
 - NAND2x1, NOR2x1, AOI21x1 and OAI21x1,
 - a DFFHQNx1 flop, which has no scan input,
 - a TIELOx1 that holds every input of the gates and the flop's D low.
 
-All are RVT, because a group leaks about 6.6 nW at SS in RVT against 45 nW in LVT, and the idle power has little margin. The outputs are open. The groups lie on a grid of 12.0 by 11.7 um over the rows, one in each bin and four in a bin where the control logic and the AHB port buffers make a twentieth of the cells or more. That puts 44 groups around the AHB slave and the crossings in the south half and around the event counters at the north edge. No group lies over an SRAM or its halo.
+All are RVT, because a group leaks about 6.6 nW at SS in RVT against 45 nW in LVT, and the idle power has little margin. The outputs are open. The groups lie on a grid of 12.0 by 11.7 um over the rows, one in each bin and four in a bin where the control logic and the AHB port buffers make a twentieth of the cells or more. That puts the densest groups around the AHB slave and the crossings in the south half and around the event counters at the north edge. No group lies over an SRAM or its halo.
 
-The spare cells are fixed where detailed placement put them, and the gates and tie cells are also dont_touch, so that no later stage moves, sizes or removes them. Leakage recovery leaves them in RVT. Each flop is clocked from the nearest leaf clock gate below the ingest, charged projection or neutral projection unit gates, which are open in one cycle of each event at idle, so the flops toggle almost never. The flops are on no scan chain. ``make scan-check`` lists them as the only flops on no chain, and the scan description counts them apart.
+The spare cells are fixed where detailed placement put them, and the gates and tie cells are also dont_touch, so that no later stage moves, sizes or removes them. Leakage recovery leaves them in RVT. Each flop is clocked from the leaf clock of a gate that stays closed at idle, the leaf with the nearest register, four flops to a leaf at most. Gates that stay closed at every load come first: the bus registers and the configuration and counter crossings, which open only for a bus access, the counters of framing errors, overruns and weights, and the link arrays' preload gates. A leaf below the ingest, charged projection or neutral projection unit gates, which open in one cycle of each event at idle but with the load at full load, is taken only where it lies 25 um nearer. In run 20, 88 of the 120 flops sit on the first kind, and every flop lies within 35.4 um of a register of its leaf. The flops are on no scan chain. ``make scan-check`` lists them as the only flops on no chain, and the scan description counts them apart.
 
 The spare list (``punata_met_spares.txt``) has one row for each spare cell, written from the final database:
 
@@ -209,7 +209,7 @@ The spare list (``punata_met_spares.txt``) has one row for each spare cell, writ
    * - tie
      - the tie cell of the group, which drives the cell's inputs, or ``-`` for the tie cell itself
 
-An ECO takes the cell of the right function nearest the logic that it changes, takes the pins that it uses off the tie net, and connects them and the output in metal. The flop's clock pin must move to the clock of the logic that the flop joins, and the pins left on the tie net stay there. The spares of a used group keep their tie cell. For the top the spares are part of the block like any other cell. They have no port, sit under the LEF's obstructions and add nothing to the timing views. Their leakage is about 0.9 uW at SS by the Liberty tables, and the power breakdown gives them a row of their own.
+An ECO takes the cell of the right function nearest the logic that it changes, takes the pins that it uses off the tie net, and connects them and the output in metal. The flop's clock pin must move to the clock of the logic that the flop joins, and the pins left on the tie net stay there. The spares of a used group keep their tie cell. For the top the spares are part of the block like any other cell. They have no port, sit under the LEF's obstructions and add nothing to the timing views. Their leakage is about 0.9 uW at SS by the Liberty tables, and the power breakdown gives them a row of their own: 0.021, 0.006 and 0.001 mW at full load, quarter and idle in run 20.
 
 Power
 -----

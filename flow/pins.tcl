@@ -58,3 +58,32 @@ dict for {name row} $rows {
   }
 }
 puts "Placed [dict size $rows] pins from $::env(PIN_TABLE), $redrawn boxes drawn again"
+
+# NORTH PORT REGISTERS
+# The pileup port registers belong at the north edge beside their pins, which leaves the 329 ps inside
+# the block to the logic ahead of them. With the pins fixed from the table, the first placement,
+# which runs before any pin is read, put them by the scheduler's logic, and the scan chain stitched
+# there held them: in run 20's fifth layout they lay 18 to 83 um south of their pins, and the trial
+# top missed setup on pu_neutral_data by up to 10.5 ps. A region along the north edge over the north
+# pins keeps them there.
+set north_depth 8.0 ;# um
+set north_pins [lmap name [dict keys $rows] { expr {[string match pu_* $name] ? $name : [continue]} }]
+set north_xs [lmap name $north_pins { lindex [dict get $rows $name] 2 }]
+set core [$block getCoreArea]
+set region [odb::dbRegion_create $block north_port_registers]
+odb::dbBox_create $region [expr {round(([tcl::mathfunc::min {*}$north_xs] - $north_depth) * $dbu)}] \
+  [expr {[$core yMax] - round($north_depth * $dbu)}] \
+  [expr {min([$core xMax], round(([tcl::mathfunc::max {*}$north_xs] + $north_depth) * $dbu))}] [$core yMax]
+set group [odb::dbGroup_create $region north_port_registers]
+set north_registers 0
+foreach inst [$block getInsts] {
+  if {[string match {u_neutral_met.u_neutral_scheduler.pu_neutral_*} [$inst getName]] ||
+      [string match {u_neutral_met.u_neutral_scheduler.weight_port*} [$inst getName]]} {
+    $group addInst $inst
+    incr north_registers
+  }
+}
+if {$north_registers != [llength $north_pins]} {
+  error "$north_registers north port registers for [llength $north_pins] north pins"
+}
+puts "North port registers: $north_registers in a region [format %.1f $north_depth] um deep along the north edge"
