@@ -17,21 +17,3 @@ punata_met,setup_slack_ns,0.013601
 punata_met,synth_cells,43996
 punata_met,timed_endpoints,47487
 punata_met,wire_length_um,284152
-punata_met_eco1,bench_event_cycles,128
-punata_met_eco1,bench_latency_cycles,176
-punata_met_eco1,bench_window_from_ns,1720
-punata_met_eco1,bench_window_to_ns,4610
-punata_met_eco1,cell_area_um2,8310.64
-punata_met_eco1,core_area_um2,17758
-punata_met_eco1,die_area_um2,18520.3
-punata_met_eco1,excepted_endpoints,349
-punata_met_eco1,exceptions,17
-punata_met_eco1,hold_slack_ns,0.013266
-punata_met_eco1,latency_spread_cycles,0
-punata_met_eco1,max_delays_ns,10.941
-punata_met_eco1,period_ns,0.941
-punata_met_eco1,power_mw,45.6349
-punata_met_eco1,setup_slack_ns,0.012532
-punata_met_eco1,synth_cells,43951
-punata_met_eco1,timed_endpoints,47487
-punata_met_eco1,wire_length_um,286202
