@@ -255,9 +255,13 @@ $(HANDOFF)/$(DESIGN_NAME)_power_breakdown.txt: $(STAMPS)/handoff_power.sum
 	$(call check_view,$@)
 
 # MANIFEST
+# The layout revision. The function's revision is the ID register's, which a new layout of the same
+# function leaves as it is.
+LAYOUT_REVISION = 2.0
+
 # Made on every call, because the state of the work tree can change while the views do not.
 $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
-	python3 scripts/handoff_manifest.py --design $(DESIGN_NAME) --output $@ --committed $(HANDOFF_COMMITTED) \
+	python3 scripts/handoff_manifest.py --design $(DESIGN_NAME) --revision $(LAYOUT_REVISION) --output $@ --committed $(HANDOFF_COMMITTED) \
 		--uncommitted $(filter-out $(HANDOFF_COMMITTED),$(HANDOFF_VIEWS)) \
 		--inputs $(HANDOFF_SOURCES) $(RESULTS)/6_final.spef $(foreach run,$(HANDOFF_POWER_RUNS),$(POWER_DIR)/$(run).vcd)
 

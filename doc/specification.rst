@@ -231,6 +231,8 @@ The die is a rectangle 1.6 times as wide as it is tall, from the synthesized are
 - The neutral scheduler sits at the centre line in the east half, the neutral projection unit and the pileup port registers at the north edge above it.
 - The AHB slave, the bus-side registers and the crossings sit at the south edge, where ``clk`` enters at the middle.
 - Signals use M1 to M7. M8 and M9 carry only the power grid, with block power pins on M9, and the SRAMs' M4 rails are strapped by M5 over the macros.
+- From release 2.0 on, every signal pin stands where release 1.0 put it, fixed from a table taken from the 1.0 LEF before global placement, so that a top wired to 1.0 takes any later layout. The pileup port registers stay in a region 8 um deep along the north edge over their pins, since with fixed pins the first placement no longer pulls them there.
+- Spare cells for metal-only ECOs lie on a grid of 12.0 by 11.7 um over the rows, one group of eight gates and a flop with a tie cell in each bin and four where control cells are a twentieth of the cells or more, about 1.4% of the standard-cell area. The integration notes describe them and their list.
 
 Power
 -----
@@ -282,6 +284,7 @@ Power
   At idle the unit gates open only in the cycles that every event needs: 1 of 128 for the ingest and projections, 2 for the MET close, 8 for the residuals, 9 for the link arrays and 10 for the scheduler. At full load almost every unit is busy in every cycle, so the unit gates save little there.
 - The built tree of the final layout (run 15) reaches its last register 283.3 ps after the ``clk`` pin at SS, and the port registers at 238.1 ps on average (225.3 to 248.7 ps).
 - At most 28% of the cells are SLVT, kept for the clock tree and for paths that need it after placement.
+- Hold padding is built for the layout's final thresholds and with few cells. Before the tree stage's hold repair, flops with 100 ps of setup slack take the SRAM flavour that leakage recovery would give them later, and delay cells sized to the missing hold slack stand at the D pins of the west data port registers and the active slot registers, which load straight from a pin or through a multiplexer alone. The west pins change in idle frames, where a delay cell draws about a fifth of the internal power of the chain of buffers that it replaces. These are the only cells of the dont-use list in the layout, besides the SRAM flavour of the threshold swaps.
 - Leakage is recovered on the routed layout. Logic cells and flops with setup slack to spare move from SLVT to LVT, from LVT to RVT and from RVT to the kit's SRAM flavour, its highest threshold, in batches from the most slack down, as long as the flow's timer keeps 10 ps of setup slack at the slow corner and 5 ps of hold at the fast one. The flavours share footprint and pins, so the wiring stays as it is. Clock cells, gates and SRAMs are left alone.
 - The grid feeds every rail from M9 block pins through M8, M7, M6 and M5 straps to the M1 and M2 rails. The static drop must stay within 2% per rail.
 

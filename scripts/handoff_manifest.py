@@ -36,6 +36,7 @@ def rows(paths, name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
+    parser.add_argument("--revision", required=True, help="the layout revision, which the ID register doesn't show")
     parser.add_argument("--output", required=True)
     parser.add_argument("--committed", nargs="+", required=True)
     parser.add_argument("--uncommitted", nargs="+", required=True)
@@ -48,6 +49,8 @@ def main():
 
     title = "%s hand-off views" % args.design
     lines = [title, "=" * len(title), ""]
+    lines.append("Layout revision %s." % args.revision)
+    lines.append("")
     if changed:
         lines.append("Built from commit %s with uncommitted changes to:" % commit)
         lines.append("")
