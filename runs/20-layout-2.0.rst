@@ -40,6 +40,8 @@ all                    5,104   4,928   2,532   2,438   2,615   2,477   2,475
 of which delay cells   0       0       162     243     249     687     590
 =====================  ======  ======  ======  ======  ======  ======  =======
 
+The SRAM input pins keep 340 cells in the seventh layout (1.1: 361). The SRAM's typical-only model asks about 50 ps of hold at each input at every corner, and we left those pins to the repair. The scan links alone fell from 1,291 to 223 with the flop flavour, and the functional D pins from 3,185 to 1,750, of which 590 are delay cells.
+
 The count moves by up to 180 cells between layouts that differ only in the spare flops' clocks, because the repair at global route adds 870 to 930 cells, about four for each end that it finds short by under a picosecond. That repair can't be reached from a hook.
 
 Power at SS from ``make power-check``, standard cells, mW and share of full load:
