@@ -113,33 +113,43 @@ Minimum delays are 0. Every port is timed with a BUFx2_ASAP7_75t_R driver and a 
 Timing from the views
 ~~~~~~~~~~~~~~~~~~~~~
 
-The Liberty arcs count from the block's clock pin, with the clock tree inside them, while the budgets count from the mean port-register arrival. A top that times the block from its views therefore adds to every budget the arrival of the register nearest that mean: the late arrival where the top launches into the block and the early one where it captures from it, and the reverse for hold. The clock-to-output arcs also come without the block's derates, while the setup and hold arcs carry them, so the top applies the block's cell derates (0.95 early, 1.05 late) to the instance and no check derate. ``flow/trial_top/punata_met_top.sdc`` does both. The arrivals of the final layout (run 16) are:
+The Liberty arcs count from the block's clock pin, with the clock tree inside them, while the budgets count from the mean port-register arrival. A top that times the block from its views therefore adds to every budget the arrival of the register nearest that mean: the late arrival where the top launches into the block and the early one where it captures from it, and the reverse for hold. The clock-to-output arcs also come without the block's derates, while the setup and hold arcs carry them, so the top applies the block's cell derates (0.95 early, 1.05 late) to the instance and no check derate. ``flow/trial_top/punata_met_top.sdc`` does both. The arrivals of the release 2.0 layout (run 21) are below, with those of 1.0 (run 16), against which a top may have been built. Such a top takes 2.0 without change: ``make trial-top-1.0`` times the trial top with the 1.0 arrivals on the 2.0 views, and every port keeps its budget, the north outputs with 0.70 ps. A top built now takes the 2.0 arrivals.
 
 .. list-table:: Reference arrivals, ps after the edge at the clock pin
    :header-rows: 1
 
    * - clock
      - corner
-     - late
-     - early
+     - late, 2.0
+     - early, 2.0
+     - late, 1.0
+     - early, 1.0
    * - ``clk``
      - SS
+     - 244.6
+     - 204.4
      - 242.8
      - 201.4
    * - ``clk``
      - FF
+     - 152.7
+     - 127.8
      - 150.3
      - 127.8
    * - ``hclk``
      - SS
+     - 78.6
+     - 65.4
      - 94.6
      - 79.6
    * - ``hclk``
      - FF
+     - 48.5
+     - 41.1
      - 59.8
      - 50.8
 
-With these, the SS and FF views of the final layout gave the flat slack of every input within 0.1 ps, and of every output up to 3.2 ps lower, 19.1 ps on the core scan outputs, since flat timing credits the clock path that a port register shares with the reference register (run 16). The top needs no margin on the port arcs beyond 0.5 ps, which ``make view-timing-check`` holds the views to. Two kinds of path need the block's own figures instead. ``rst_n``, and ``scan_en`` and ``test_mode`` into ``clk`` registers from ``hclk``, are bounded by set_max_delay, which no Liberty arc carries, and on the layout of run 12 the views read 83 to 155 ps more slack than the block had. A top must not take the slack of these ports from the views. The north outputs leave little to the top's wires: ``pu_neutral_data`` has 30.0 ps at the block's pins at SS in flat timing, and 19.8 ps at the trial top's edge (run 16).
+With these, the SS and FF views of the final layout gave the flat slack of every input within 0.1 ps, and of every output up to 3.2 ps lower, 19.1 ps on the core scan outputs, since flat timing credits the clock path that a port register shares with the reference register (run 16). The top needs no margin on the port arcs beyond 0.5 ps, which ``make view-timing-check`` holds the views to. Two kinds of path need the block's own figures instead. ``rst_n``, and ``scan_en`` and ``test_mode`` into ``clk`` registers from ``hclk``, are bounded by set_max_delay, which no Liberty arc carries, and on the layout of run 12 the views read 83 to 155 ps more slack than the block had. A top must not take the slack of these ports from the views. The north outputs leave little to the top's wires: ``pu_neutral_data`` has 19.6 ps at the block's pins at SS in flat timing in 2.0 (1.0: 30.0 ps), and 3.7 ps at the trial top's edge, 0.70 ps with 1.0's arrivals (1.0: 19.8 ps, run 16).
 
 Resets and start-up
 -------------------

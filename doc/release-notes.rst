@@ -4,12 +4,14 @@ punata-met release notes
 Release 2.0
 -----------
 
-Release 2.0 is a new layout of the 1.1 function, on the same outline and pins. The function, the RTL and the ID (0x504D_0002) are those of 1.1, and the hand-off manifest names the layout revision 2.0. Against 1.1 it changes:
+Release 2.0 is commit 03f1337, a new layout of the 1.1 function on the same outline and pins. The function, the RTL and the ID (0x504D_0002) are those of 1.1, and the hand-off manifest names the layout revision 2.0. ``make signoff SIGNOFF_ARGUMENTS=--record`` on a clean checkout of commit 6ec6e99 passed 30 checks and every own check, and the release run on that checkout brought to this commit gave SIGNOFF PASS (``runs/21-release-2.0.rst``). Against 1.1 it changes:
 
 - Pins. Every signal pin is fixed before placement from a table taken from the 1.0 LEF (``flow/punata_met_pins.tsv``), and ``make check-pins`` holds the LEF to it. The pileup port registers stay at the north edge in a region over their pins.
 - Cells. The floorplan stage's repair reads the dont-use list, so the layout holds no barred cell (1.1: 3,069, mostly INVxp33 of the SRAM flavour), and ``make check-cells`` fails on any. Two classes of the list stay, each placed by one step: the SRAM flavour, by the threshold swaps, and delay cells at the west data port registers and the active slot registers, by the tree stage.
 - Spare cells. 120 groups of seven gates and a flop with a tie cell (1,080 cells, 1.3% of the standard-cell area), fixed and kept by every stage, their flops clocked behind gates that stay closed at idle. Their list is a new hand-off view.
 - Hold. Flops with setup slack take the SRAM flavour before hold repair, and delay cells pad the two groups of registers that load straight from a pin or a multiplexer. Hold-fix cells fell from 5,104 to 2,475, and the hold cells' power at idle from 0.227 to about 0.12 mW.
+- Power. At SS, full load 13.589 mW (1.1: 13.620), quarter 41.5% (42.0%) and idle 13.9% (14.8%) of full load, against limits of 45% and 15%.
+- Timing. Setup +10.8 ps at SS and hold +13.9 ps at FF in sign-off (1.1: +12.5 and +13.3 ps).
 
 A top built and timed against 1.0's or 1.1's views takes 2.0 without change: the LEF's pins and size are the same, and the trial top timed with 1.0's reference arrivals closes. The Liberty views, the SPEF and the netlist are new, and the spare list comes in addition. The core clock's reference arrivals lie within 3.0 ps of 1.0's at SS and FF. The bus clock's lie 9.7 to 16.0 ps earlier, against its 2 ns budgets.
 
