@@ -46,15 +46,15 @@ The count moves by up to 180 cells between layouts that differ only in the spare
 
 Power at SS from ``make power-check``, standard cells, mW and share of full load:
 
-=========================  ================  ================  ================  ================
-load                       1.1               second            third             fifth
-=========================  ================  ================  ================  ================
-full                       13.620            13.800            13.744            13.628
-quarter                    5.724 (42.0%)     5.684 (41.2%)     5.654 (41.1%)     5.642 (41.4%)
-idle                       2.011 (14.8%)     1.895 (13.7%)     1.861 (13.5%)     1.894 (13.9%)
-hold cells at full / idle  0.478 / 0.227     0.353 / 0.096     0.307 / not split 0.334 / 0.123
-spare cells at full        none              0.083             0.069             0.021
-=========================  ================  ================  ================  ================
+=========================  ==================  ==================  ==================  ==================
+load                       1.1                 second              third               fifth
+=========================  ==================  ==================  ==================  ==================
+full                       13.620              13.800              13.744              13.628
+quarter                    5.724 (42.0%)       5.684 (41.2%)       5.654 (41.1%)       5.642 (41.4%)
+idle                       2.011 (14.8%)       1.895 (13.7%)       1.861 (13.5%)       1.894 (13.9%)
+hold cells at full / idle  0.478 / 0.227       0.353 / 0.096       0.307, not split    0.334 / 0.123
+spare cells at full        none                0.083               0.069               0.021
+=========================  ==================  ==================  ==================  ==================
 
 The second layout's hold row leaves out its west delay cells, which the breakdown then counted as port buffers, and the third layout's was not split. Full load lies above 1.1's by 0.18, 0.12 and 0.008 mW. Against 1.1 the fifth layout draws 0.14 mW less in hold cells and 0.12 mW more in logic. The inverters after the flops' QN outputs, which are INVx1 now where the floorplan repair had made 2,045 of them INVxp33, draw 0.597 mW against 0.605, so the logic's rise lies elsewhere, and we have not traced it.
 

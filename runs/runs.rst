@@ -33,9 +33,9 @@ Run                                     Stage reached    WNS, ps       TNS, ps  
 :doc:`18-release-1.1`, 1.0              sign-off         +13.6         0           +13.3      0            0          8,291 (+2,889)
 :doc:`18-release-1.1`, ECO              sign-off         +12.5         0           +13.3      0            0          8,311 (+2,889)
 :doc:`19-hold-cells`                    sign-off subset  +14.4         0           +12.6      0            not run    not measured [#]_
-:doc:`20-layout-2.0`, third            sign-off subset  +12.6         0           +11.9      0            not run    not measured
-:doc:`20-layout-2.0`, fifth            sign-off subset  +11.2         0           +11.9      0            0          8,225 (+2,889)
-:doc:`20-layout-2.0`, seventh          GDS              +10.0         0           +14.2      0            not run    8,211 (+2,889)
+:doc:`20-layout-2.0`, third             sign-off subset  +12.6         0           +11.9      0            not run    not measured
+:doc:`20-layout-2.0`, fifth             sign-off subset  +11.2         0           +11.9      0            0          8,225 (+2,889)
+:doc:`20-layout-2.0`, seventh           GDS              +10.0         0           +14.2      0            not run    8,211 (+2,889)
 :doc:`21-release-2.0`                   sign-off         +10.8         0           +13.9      0            0          8,211 (+2,889)
 ======================================  ===============  ============  ==========  =========  ===========  =========  =====================
 
