@@ -488,3 +488,4 @@ check-placed-pins: $(RESULTS)/3_3_place_gp.odb
 # TESTBENCH AND PROJECT CHECKS
 include tb/bench.mk
 include tools/checks.mk
+include eco/eco.mk
