@@ -73,3 +73,35 @@ endef
 
 comma := ,
 space := $(subst ,, )
+
+# CHANGED POINTS
+# Two netlists of the synthesis script, register by register with the registers paired by name, in
+# one sweep that lists every compare point that differs. Differences are what is sought here, so the
+# checker's answer of points left (exit 2) goes on to the listing, which fails unless every point left
+# is a proved difference. Any other exit but a proof of equality stops.
+define run_point_comparison
+	rm -rf $(1) && mkdir -p $(1)/inputs
+	cp $(2) $(1)/inputs/before.v
+	cp $(3) $(1)/inputs/after.v
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['inputs/before.v']" \
+		"  - ['inputs/after.v']" \
+		"verilog_design1_top: '$(DESIGN_NAME)'" \
+		"verilog_design2_top: '$(DESIGN_NAME)'" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(strip $(LAYOUT_LIBERTY)))]" \
+		"registers: paired" \
+		"search: points" \
+		"max_reported_differences: 64" \
+		"clock: ['clk', 'hclk']" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"threads: $(THREADS)" \
+		"budget_wall_s: 600" \
+		"report_json: report.json" \
+		"log_file: eqcheck.log" \
+		> $(1)/job.yaml
+	cd $(1) && { $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; test $$status -eq 0 -o $$status -eq 2 \
+		|| { tail -5 run.log; exit 1; }; }
+	python3 -B tools/changed_points.py $(1)/report.json > $(4)
+endef
