@@ -105,3 +105,28 @@ define run_point_comparison
 		|| { tail -5 run.log; exit 1; }; }
 	python3 -B tools/changed_points.py $(1)/report.json > $(4)
 endef
+
+# CONE EQUIVALENCE
+# Two netlists of the cones behind changed points, each a module named cones whose ports are the
+# signals where the cones start and end. They hold no register, so the proof is combinational. Only
+# a proof of equality (exit 0) passes.
+define run_cone_equivalence
+	rm -rf $(1) && mkdir -p $(1)/inputs
+	cp $(2) $(1)/inputs/reference.v
+	cp $(3) $(1)/inputs/candidate.v
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['inputs/reference.v']" \
+		"  - ['inputs/candidate.v']" \
+		"verilog_design1_top: 'cones'" \
+		"verilog_design2_top: 'cones'" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(strip $(LAYOUT_LIBERTY)))]" \
+		"registers: paired" \
+		"threads: $(THREADS)" \
+		"budget_wall_s: 600" \
+		"report_json: report.json" \
+		"log_file: eqcheck.log" \
+		> $(1)/job.yaml
+	cd $(1) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	grep -h 'Verdict' $(1)/run.log > $(4)
+endef
