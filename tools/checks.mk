@@ -261,6 +261,24 @@ worst-paths:
 		sed -n '/^WORST /,$$p' $(TIMING_REPORTS)/paths_$${mode}_$$corner.log; done; done > $(TIMING_REPORTS)/worst_paths.txt
 	$(call collect_tables,$(TIMING_REPORTS)/worst_paths.txt,^WORST ,4,WORST PATHS)
 
+# NORTH OUTPUT PATHS
+# The setup path of every north output at SS, stage by stage, on a final database (REPORT_DB), which
+# may be that of an earlier release. It is extracted afresh and timed from the views' constraints, as
+# the view timing check's flat run is.
+NORTH_PATHS       ?= $(TIMING_REPORTS)/north
+NORTH_PATHS_COUNT ?= 6
+NORTH_PATHS_PORTS ?= pu_neutral_data[29]
+
+.PHONY: north-paths
+north-paths: $(BUILD)/$(DESIGN_NAME)_views.sdc
+	$(call need_file,$(REPORT_DB),NORTH PATHS)
+	@mkdir -p $(NORTH_PATHS)
+	@LAYOUT_DB=$(REPORT_DB) PATHS_CORNER=SS PATHS_DIR=$(NORTH_PATHS) PATHS_SDC=$< \
+	PATHS_COUNT=$(NORTH_PATHS_COUNT) PATHS_PORTS='$(NORTH_PATHS_PORTS)' \
+	$(VIEW_LAYOUT) scripts/north_output_paths.tcl > $(NORTH_PATHS)/north_paths.log 2>&1 \
+		|| { tail -5 $(NORTH_PATHS)/north_paths.log; echo "NORTH PATHS FAIL: log $(NORTH_PATHS)/north_paths.log"; exit 1; }
+	@cat $(NORTH_PATHS)/north_outputs_SS.txt
+
 # FEWER OWN SLOTS
 # The bench against copies of the RTL with 6 and 7 own cluster slots. Both run to the end.
 bench-slots:
