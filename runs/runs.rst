@@ -46,3 +46,5 @@ Run                                     Stage reached    WNS, ps       TNS, ps  
 .. [#] The flow's final report gives 11,031 um2 with the tap cells, against 11,232 um2 for the layout of 16-release.
 
 :doc:`11-power-breakdown` analyses the power of run 10's layout and builds none, so it has no row.
+
+:doc:`22-north-outputs-and-power` compares the layouts of releases 1.0, 1.1 and 2.0 and builds no new one, so it has no row either.
