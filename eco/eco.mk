@@ -168,3 +168,22 @@ $(ECO_BUILD)/$(DESIGN_NAME)_final.def: $(ECO_RESULTS)/6_final.odb flow/write_def
 
 $(ECO_BUILD)/$(DESIGN_NAME)_final.v: $(ECO_RESULTS)/6_final.odb
 	cp $(ECO_RESULTS)/6_final.v $@
+
+# NEIGHBOURS OF THE NEW WIRES
+# Nets with a wire beside a wire that the ECO drew, and the worst setup slack at SS of the paths
+# through each, on 2.0's layout and on the ECO's. It reports and judges nothing.
+ECO_NEIGHBOURS = $(ECO_BUILD)/neighbours.txt
+
+.PHONY: eco-neighbours
+eco-neighbours:
+	$(call need_file,$(ECO_RESULTS)/6_final.odb,ECO NEIGHBOURS)
+	python3 -B scripts/eco_def.py neighbours $(ECO_BUILD)/$(DESIGN_NAME)_final.def --nets $(ECO_ROUTE_DIR)/nets.txt > $(ECO_NEIGHBOURS)
+	LAYOUT_DB=$(ECO_START)/6_final.odb LAYOUT_SPEF=$(ECO_START)/6_final.spef NEIGHBOUR_NETS=$(ECO_NEIGHBOURS) \
+		NEIGHBOUR_TIMING=$(ECO_BUILD)/neighbours_before.txt \
+		$(call run_layout_script,scripts/eco_neighbour_timing.tcl,$(BUILD)/logs/$(ECO)_neighbours_before.log)
+	LAYOUT_DB=$(ECO_RESULTS)/6_final.odb LAYOUT_SPEF=$(ECO_RESULTS)/6_final.spef NEIGHBOUR_NETS=$(ECO_NEIGHBOURS) \
+		NEIGHBOUR_TIMING=$(ECO_BUILD)/neighbours_after.txt \
+		$(call run_layout_script,scripts/eco_neighbour_timing.tcl,$(BUILD)/logs/$(ECO)_neighbours_after.log)
+	python3 -B scripts/eco_neighbours.py $(ECO_NEIGHBOURS) $(ECO_BUILD)/neighbours_before.txt $(ECO_BUILD)/neighbours_after.txt \
+		> $(ECO_BUILD)/neighbour_timing.txt
+	cat $(ECO_BUILD)/neighbour_timing.txt

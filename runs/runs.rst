@@ -47,4 +47,4 @@ Run                                     Stage reached    WNS, ps       TNS, ps  
 
 :doc:`11-power-breakdown` analyses the power of run 10's layout and builds none, so it has no row.
 
-:doc:`22-north-outputs-and-power` compares the layouts of releases 1.0, 1.1 and 2.0 and builds no new one, so it has no row either.
+:doc:`23-north-outputs-and-power` compares the layouts of releases 1.0, 1.1 and 2.0 and builds no new one, so it has no row either.
