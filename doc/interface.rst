@@ -236,7 +236,7 @@ Back-to-back frames at a period of 128 cycles give one MET word every 128 cycles
 Registers
 ---------
 
-The registers sit on the AHB-Lite slave at ``haddr[11:0]``. Every access is a 32-bit word (``hsize`` = 2) at an address with ``haddr[1:0]`` = 0.
+The registers sit on the AHB-Lite slave at ``haddr[11:0]``, one 32-bit word each at the address in the table. A write is a word (``hsize`` = 2) at that address. A read can be a word at that address, a halfword (``hsize`` = 1) at the address or the address + 2, or a byte (``hsize`` = 0) at any of the four addresses of the word. A read of every size returns the whole word on ``hrdata[31:0]``.
 
 .. list-table::
    :header-rows: 1
@@ -249,8 +249,8 @@ The registers sit on the AHB-Lite slave at ``haddr[11:0]``. Every access is a 32
    * - 0x000
      - ID
      - read
-     - 0x504D_0002
-     - block identity and release (1.1)
+     - 0x504D_0003
+     - block identity and release (2.1)
    * - 0x004
      - CTRL
      - read, write
@@ -316,12 +316,14 @@ A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high, so NON
 
 Fields that are not listed read as zero, and writes to them are ignored. Counters are 16 bits and saturate at 0xFFFF. A write of any value to a counter clears it.
 
+Each read of a counter takes a snapshot of its own, as described under Counters. A counter is therefore read whole only by one access of 16 bits or more, that is a word or a halfword at its address. Byte reads of one counter are separate snapshots, and an increment or a clear between them tears the value. For example, when DROPPED0 steps from 0x00FF to 0x0100 between a byte read at 0x020 and a byte read at 0x021, the first returns 0x0000_00FF and the second 0x0000_0100. Software that joins byte 0 of the first with byte 1 of the second sees 0x01FF.
+
 Responses
 ---------
 
-- An access to an address that is not in the table, a size other than a word, or an address with ``haddr[1:0]`` other than 0 gets a two-cycle ERROR response and has no effect. Writes to ID and STATUS are ignored with an OKAY response.
-- Reads and writes of ID, CTRL, WINDOW, NEUTRAL_THRESHOLD, LINK_MIN_PT and STATUS complete with no wait state.
-- A counter read or clear needs the core. It inserts wait states (``hreadyout`` low) until the core has answered, at most 16 ``hclk`` cycles with both clocks running. While the core is in reset, and after a core reset until the core has received its set, a counter access gets an ERROR response.
+- An access to an address that is not in the table gets a two-cycle ERROR response and has no effect. So do a write of a byte or a halfword, a transfer larger than a word (``hsize`` 3 and above) and a misaligned transfer (a halfword at an odd address, or a word at an address with ``haddr[1:0]`` other than 0). Writes to ID and STATUS are ignored with an OKAY response.
+- Reads of every size and writes of ID, CTRL, WINDOW, NEUTRAL_THRESHOLD, LINK_MIN_PT and STATUS complete with no wait state.
+- A counter read or clear needs the core. It inserts wait states (``hreadyout`` low) until the core has answered, at most 16 ``hclk`` cycles with both clocks running. While the core is in reset, and after a core reset until the core has received its set, a counter access gets an ERROR response. A byte or halfword read of a counter is a counter read like a word read, with the same request, wait states and ERROR cases.
 - ``hreadyout`` is high while no transfer is waiting and during ``hresetn``.
 
 Configuration
@@ -389,6 +391,11 @@ Meeting requests
 - A counter access while the core is in reset: ERROR. The bus side learns of a core reset through a synchronizer, about 2 ``clk`` cycles plus 2 to 3 ``hclk`` cycles after cycle F + 2, and STATUS[1] and the ERROR response follow that. An access whose wait is in progress when the core enters reset ends with ERROR, or, if the core had answered before the reset, with either ERROR or OKAY and the counters as they were before the reset.
 - ``in_start`` during an open frame: ignored and counted in OVERRUN. The open frame goes on.
 - A cluster candidate for both edges of its region: it is copied to both sides if each side has room, and stored once at home.
+
+Changes from release 2.0
+------------------------
+
+Release 2.1 differs from 2.0 in two points. ID reads 0x504D_0003, where 2.0 gave 0x504D_0002. A byte read, or a halfword read at an even address, inside the word of a register is answered like a word read of that word, where 2.0 gave it a two-cycle ERROR. Writes of a byte or a halfword, transfers larger than a word and misaligned transfers still get the ERROR, and every other response is as in 2.0, cycle for cycle.
 
 Changes from release 1.0
 ------------------------
