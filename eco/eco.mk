@@ -35,3 +35,11 @@ $(ECO_NETLIST): $(STAMPS)/eco-synth.sum
 	$(MAKE) --no-print-directory eco-sources
 	rm -rf $(SYNTH_DIR)
 	$(run_synthesis)
+
+# BOUND CHECKS ON BROKEN COPIES
+# The patched bench with its bound checks, on copies of the patched RTL that break them. The two
+# cases of the link slots' live flags are the mutants that sign-off's bench cannot see at the ports.
+.PHONY: eco-bench-broken
+eco-bench-broken: eco-sources
+	$(MAKE) --no-print-directory -f tb/bench.mk bench-broken BENCH_RTL_DIR=$(ECO_SOURCES)/rtl \
+		BENCH_TB_DIR=$(ECO_SOURCES)/tb BENCH_BUILD=$(ECO_BUILD)/bench
