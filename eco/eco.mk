@@ -187,6 +187,7 @@ eco-neighbours:
 	python3 -B scripts/eco_neighbours.py $(ECO_NEIGHBOURS) $(ECO_BUILD)/neighbours_before.txt $(ECO_BUILD)/neighbours_after.txt \
 		> $(ECO_BUILD)/neighbour_timing.txt
 	cat $(ECO_BUILD)/neighbour_timing.txt
+
 # BOUND CHECKS ON BROKEN COPIES
 # The patched bench with its bound checks, on copies of the patched RTL that break them. The two
 # cases of the link slots' live flags are the mutants that sign-off's bench cannot see at the ports.
