@@ -168,3 +168,21 @@ $(ECO_BUILD)/$(DESIGN_NAME)_final.def: $(ECO_RESULTS)/6_final.odb flow/write_def
 
 $(ECO_BUILD)/$(DESIGN_NAME)_final.v: $(ECO_RESULTS)/6_final.odb
 	cp $(ECO_RESULTS)/6_final.v $@
+
+# PICTURE OF THE CHANGES
+# It reads the results of make eco and never makes them, so that it also runs on a copy of them.
+# The picture is copied to doc/ for the documents.
+ECO_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+ECO_FINAL_DEF  = $(ECO_BUILD)/$(DESIGN_NAME)_final.def
+ECO_PICTURE    = $(ECO_BUILD)/images/changes.png
+
+.PHONY: eco-picture
+
+eco-picture:
+	$(call need_file,$(ECO_FINAL_DEF),ECO PICTURE)
+	$(call need_file,$(ECO_BUILD)/spares.txt,ECO PICTURE)
+	@mkdir -p $(dir $(ECO_PICTURE))
+	$(ECO_PYTHON) flow/draw_block.py changes $(ECO_FINAL_DEF) $(ECO_PICTURE) --lef $(LAYOUT_LEF) \
+		--spares $(ECO_BUILD)/spares.txt > $(ECO_PICTURE:.png=.log) 2>&1 || { cat $(ECO_PICTURE:.png=.log); exit 1; }
+	@cat $(ECO_PICTURE:.png=.log)
+	cp $(ECO_PICTURE) doc/$(ECO)_changes.png
