@@ -170,13 +170,17 @@ $(ECO_BUILD)/$(DESIGN_NAME)_final.v: $(ECO_RESULTS)/6_final.odb
 	cp $(ECO_RESULTS)/6_final.v $@
 
 # PICTURE OF THE CHANGES
-# It reads the results of make eco and never makes them, so that it also runs on a copy of them.
-# The picture is copied to doc/ for the documents.
+# Both targets read the results of make eco and the 2.0 GDS and never make them, so that they also
+# run on copies of those results. The picture is copied to doc/ for the documents.
 ECO_PYTHON    ?= $(or $(PYTHON_EXE),python3)
 ECO_FINAL_DEF  = $(ECO_BUILD)/$(DESIGN_NAME)_final.def
 ECO_PICTURE    = $(ECO_BUILD)/images/changes.png
+ECO_GDS_BEFORE = $(patsubst $(CURDIR)/%,%,$(ECO_START))/6_final.gds
+ECO_GDS_AFTER  = $(patsubst $(CURDIR)/%,%,$(ECO_RESULTS))/6_final.gds
+ECO_LAYER_MAP  = $(firstword $(wildcard $(PLATFORM_DIR)/KLayout/*.lyp))
+ECO_MASKS     ?= $(ECO_BUILD)/masks.txt
 
-.PHONY: eco-picture
+.PHONY: eco-picture eco-masks eco-masks-broken
 
 eco-picture:
 	$(call need_file,$(ECO_FINAL_DEF),ECO PICTURE)
@@ -186,3 +190,23 @@ eco-picture:
 		--spares $(ECO_BUILD)/spares.txt > $(ECO_PICTURE:.png=.log) 2>&1 || { cat $(ECO_PICTURE:.png=.log); exit 1; }
 	@cat $(ECO_PICTURE:.png=.log)
 	cp $(ECO_PICTURE) doc/$(ECO)_changes.png
+
+# Every layer of the two GDS files, shape by shape. A metal ECO should change the metal and via
+# layers of its new wires alone, and no base layer.
+eco-masks:
+	$(call need_file,$(ECO_GDS_BEFORE),MASK COMPARISON)
+	$(call need_file,$(ECO_GDS_AFTER),MASK COMPARISON)
+	@mkdir -p $(dir $(ECO_MASKS))
+	$(ECO_PYTHON) scripts/gds_layers.py $(ECO_GDS_BEFORE) $(ECO_GDS_AFTER) --jobs $(THREADS) \
+		$(addprefix --layer-map ,$(ECO_LAYER_MAP)) > $(ECO_MASKS) 2>&1 || { tail -5 $(ECO_MASKS); exit 1; }
+	@cat $(ECO_MASKS)
+
+# The same against a copy of the 2.1 GDS cut off at half its length, which must fail.
+ECO_MASKS_BROKEN = $(ECO_BUILD)/masks-broken
+
+eco-masks-broken:
+	$(call need_file,$(ECO_GDS_AFTER),MASK COMPARISON)
+	@mkdir -p $(ECO_MASKS_BROKEN)
+	head -c $$(( $$(stat -c %s $(ECO_GDS_AFTER)) / 2 )) $(ECO_GDS_AFTER) > $(ECO_MASKS_BROKEN)/truncated.gds
+	$(call expect_failure,$(MAKE) --no-print-directory eco-masks ECO_GDS_AFTER=$(ECO_MASKS_BROKEN)/truncated.gds \
+		ECO_MASKS=$(ECO_MASKS_BROKEN)/masks.txt,$(ECO_MASKS_BROKEN)/make.log,MASK COMPARISON FAIL: cannot read)
