@@ -195,3 +195,45 @@ eco-neighbours:
 eco-bench-broken: eco-sources
 	$(MAKE) --no-print-directory -f tb/bench.mk bench-broken BENCH_RTL_DIR=$(ECO_SOURCES)/rtl \
 		BENCH_TB_DIR=$(ECO_SOURCES)/tb BENCH_BUILD=$(ECO_BUILD)/bench
+
+# PICTURE OF THE CHANGES
+# Both targets read the results of make eco and the 2.0 GDS and never make them, so that they also
+# run on copies of those results. The picture is copied to doc/ for the documents.
+ECO_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+ECO_FINAL_DEF  = $(ECO_BUILD)/$(DESIGN_NAME)_final.def
+ECO_PICTURE    = $(ECO_BUILD)/images/changes.png
+ECO_GDS_BEFORE = $(patsubst $(CURDIR)/%,%,$(ECO_START))/6_final.gds
+ECO_GDS_AFTER  = $(patsubst $(CURDIR)/%,%,$(ECO_RESULTS))/6_final.gds
+ECO_LAYER_MAP  = $(firstword $(wildcard $(PLATFORM_DIR)/KLayout/*.lyp))
+ECO_MASKS     ?= $(ECO_BUILD)/masks.txt
+
+.PHONY: eco-picture eco-masks eco-masks-broken
+
+eco-picture:
+	$(call need_file,$(ECO_FINAL_DEF),ECO PICTURE)
+	$(call need_file,$(ECO_BUILD)/spares.txt,ECO PICTURE)
+	@mkdir -p $(dir $(ECO_PICTURE))
+	$(ECO_PYTHON) flow/draw_block.py changes $(ECO_FINAL_DEF) $(ECO_PICTURE) --lef $(LAYOUT_LEF) \
+		--spares $(ECO_BUILD)/spares.txt > $(ECO_PICTURE:.png=.log) 2>&1 || { cat $(ECO_PICTURE:.png=.log); exit 1; }
+	@cat $(ECO_PICTURE:.png=.log)
+	cp $(ECO_PICTURE) doc/$(ECO)_changes.png
+
+# Every layer of the two GDS files, shape by shape. A metal ECO should change the metal and via
+# layers of its new wires alone, and no base layer.
+eco-masks:
+	$(call need_file,$(ECO_GDS_BEFORE),MASK COMPARISON)
+	$(call need_file,$(ECO_GDS_AFTER),MASK COMPARISON)
+	@mkdir -p $(dir $(ECO_MASKS))
+	$(ECO_PYTHON) scripts/gds_layers.py $(ECO_GDS_BEFORE) $(ECO_GDS_AFTER) --jobs $(THREADS) \
+		$(addprefix --layer-map ,$(ECO_LAYER_MAP)) > $(ECO_MASKS) 2>&1 || { tail -5 $(ECO_MASKS); exit 1; }
+	@cat $(ECO_MASKS)
+
+# The same against a copy of the 2.1 GDS cut off at half its length, which must fail.
+ECO_MASKS_BROKEN = $(ECO_BUILD)/masks-broken
+
+eco-masks-broken:
+	$(call need_file,$(ECO_GDS_AFTER),MASK COMPARISON)
+	@mkdir -p $(ECO_MASKS_BROKEN)
+	head -c $$(( $$(stat -c %s $(ECO_GDS_AFTER)) / 2 )) $(ECO_GDS_AFTER) > $(ECO_MASKS_BROKEN)/truncated.gds
+	$(call expect_failure,$(MAKE) --no-print-directory eco-masks ECO_GDS_AFTER=$(ECO_MASKS_BROKEN)/truncated.gds \
+		ECO_MASKS=$(ECO_MASKS_BROKEN)/masks.txt,$(ECO_MASKS_BROKEN)/make.log,MASK COMPARISON FAIL: cannot read)
