@@ -101,6 +101,7 @@ def main():
     slots = max(1, len(lockups))
     lines = [
         "localparam int CHAINS = %d;" % len(chains),
+        "localparam int SPARE_FLOPS = %d;" % len(spares),
         "localparam int LONGEST = %d;" % max(lengths),
         "localparam int CHAIN_LENGTH [CHAINS] = '{%s};" % ", ".join(map(str, lengths)),
         "wire chain_qn [CHAINS][LONGEST];",

@@ -1,10 +1,11 @@
-// Shifts known patterns through every scan chain of the stitched netlist and checks each flop.
+// Shifts known patterns through every scan chain of the stitched netlist and checks each flop of the chains.
 `timescale 1ns/1ps
 module scan_shift_tb;
 
   localparam real PERIOD = 10.0;
 
-  // Chain lengths and the QN pin of every scan flop, in stitching order, from the chain report.
+  // Chain lengths and the QN pin of every scan flop, in stitching order, from the chain report, and
+  // the count of spare flops, which no chain holds.
   `include "scan_chains.svh"
 
   localparam int BUS_CHAIN = CHAINS - 1;
@@ -257,7 +258,8 @@ module scan_shift_tb;
       if (measured[chain] != CHAIN_LENGTH[chain])
         report(chain, $sformatf("measured length %0d, report %0d", measured[chain], CHAIN_LENGTH[chain]));
     end
-    if (errors == 0) $display("SCAN CHECK PASS: %0d chains shifted and every flop and %0d lockup latches checked", CHAINS, LOCKUPS);
+    if (errors == 0) $display("SCAN CHECK PASS: %0d chains shifted, all %0d chained flops and %0d lockup latches checked, %0d spare flops on no chain",
+                              CHAINS, CHAIN_LENGTH.sum(), LOCKUPS, SPARE_FLOPS);
     else $display("SCAN CHECK FAIL: %0d mismatches", errors);
     $finish;
   end
