@@ -39,7 +39,7 @@ Views
      - the sustained, quarter-occupancy and idle runs at SS with their power groups and the 30 instances that draw most, and the ratio table
      - yes
    * - spare list
-     - every spare cell with its master, place, orientation and tie cell
+     - every spare cell with its master, place, orientation, tie cell and state, and the nets of a used one
      - yes
    * - manifest
      - the commit and any uncommitted changes, and the SHA-256 of every view and of the layout files they came from
@@ -201,7 +201,7 @@ All are RVT, because a group leaks about 6.6 nW at SS in RVT against 45 nW in LV
 
 The spare cells are fixed where detailed placement put them, and the gates and tie cells are also dont_touch, so that no later stage moves, sizes or removes them. Leakage recovery leaves them in RVT. Each flop is clocked from the leaf clock of a gate that stays closed at idle, the leaf with the nearest register, four flops to a leaf at most. Gates that stay closed at every load come first: the bus registers and the configuration and counter crossings, which open only for a bus access, the counters of framing errors, overruns and weights, and the link arrays' preload gates. A leaf below the ingest, charged projection or neutral projection unit gates, which open in one cycle of each event at idle but with the load at full load, is taken only where it lies 25 um nearer. In run 20, 88 of the 120 flops sit on the first kind, and every flop lies within 35.4 um of a register of its leaf. The flops are on no scan chain. ``make scan-check`` lists them as the only flops on no chain, and the scan description counts them apart.
 
-The spare list (``punata_met_spares.txt``) has one row for each spare cell, written from the final database:
+The spare list (``punata_met_spares.txt``) has one row for each spare cell, written from the final database. Its first line counts the groups, the cells and the used cells:
 
 .. list-table::
    :header-rows: 1
@@ -218,8 +218,12 @@ The spare list (``punata_met_spares.txt``) has one row for each spare cell, writ
      - the orientation, as in the DEF
    * - tie
      - the tie cell of the group, which drives the cell's inputs, or ``-`` for the tie cell itself
+   * - state
+     - ``used`` when an input other than the flop's clock has left the group's tie net or the output drives a load, else ``free``; a tie cell is ``used`` when its net holds an input of a used cell or of a cell of another group
+   * - nets
+     - for a used cell, each signal pin with its net (``A=hwrite B=spare_5_low Y=-``), ``-`` for an open pin; ``-`` for a free cell
 
-An ECO takes the cell of the right function nearest the logic that it changes, takes the pins that it uses off the tie net, and connects them and the output in metal. The flop's clock pin must move to the clock of the logic that the flop joins, and the pins left on the tie net stay there. The spares of a used group keep their tie cell. For the top the spares are part of the block like any other cell. They have no port, sit under the LEF's obstructions and add nothing to the timing views. Their leakage is about 0.9 uW at SS by the Liberty tables, and the power breakdown gives them a row of their own: 0.021, 0.006 and 0.001 mW at full load, quarter and idle in run 20.
+Every spare cell of the 2.0 layout is free. An ECO takes the cell of the right function nearest the logic that it changes, takes the pins that it uses off the tie net, and connects them and the output in metal. The flop's clock pin must move to the clock of the logic that the flop joins, and the pins left on the tie net stay there. The spares of a used group keep their tie cell. For the top the spares are part of the block like any other cell. They have no port, sit under the LEF's obstructions and add nothing to the timing views. Their leakage is about 0.9 uW at SS by the Liberty tables, and the power breakdown gives them a row of their own: 0.021, 0.006 and 0.001 mW at full load, quarter and idle in run 20.
 
 Power
 -----
