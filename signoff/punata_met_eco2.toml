@@ -119,171 +119,199 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer, and the tester holds rst_n steady around each capture"
 
+# ECO
+# The routed 2.0 layout is the start. The ECO reconnects spare cells and routes the nets that it
+# changes on the lowest layers that reach, so the cells, the clock tree, the pins, the outline and
+# the wires and vias of M6 to M9 stay as they are.
+[frozen]
+start = "build/punata_met_final.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M6", "M7", "M8", "M9", "V6", "V7", "V8"]
+reason = "a metal-only ECO on the routed 2.0 database"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# At most the nets that the patch names. 14 is a placeholder until the ECO stage's log gives their
+# count.
+[[goal]]
+figure = "nets_rerouted"
+max = 14
+
 # HAND-OFF VIEWS
-# The committed copies under handoff/ against the views that make handoff has just built. The
-# manifest is left out, because it names the commit that it was built from.
+# The committed copies under handoff/eco2/ against the views that make handoff VARIANT=eco2 has just
+# built. The ECO keeps the 2.0 LEF, so its LEF is held to the one under handoff/. The manifest is left
+# out, because it names the commit that it was built from.
 [[rebuilt]]
 committed = "handoff/punata_met.lef"
-built = "build/handoff/punata_met.lef"
+built = "build/eco2/handoff/punata_met.lef"
 
 [[rebuilt]]
-committed = "handoff/punata_met_SS.lib"
-built = "build/handoff/punata_met_SS.lib"
+committed = "handoff/eco2/punata_met_SS.lib"
+built = "build/eco2/handoff/punata_met_SS.lib"
 
 [[rebuilt]]
-committed = "handoff/punata_met_TT.lib"
-built = "build/handoff/punata_met_TT.lib"
+committed = "handoff/eco2/punata_met_TT.lib"
+built = "build/eco2/handoff/punata_met_TT.lib"
 
 [[rebuilt]]
-committed = "handoff/punata_met_FF.lib"
-built = "build/handoff/punata_met_FF.lib"
+committed = "handoff/eco2/punata_met_FF.lib"
+built = "build/eco2/handoff/punata_met_FF.lib"
 
 [[rebuilt]]
-committed = "handoff/punata_met_func.sdc"
-built = "build/handoff/punata_met_func.sdc"
+committed = "handoff/eco2/punata_met_func.sdc"
+built = "build/eco2/handoff/punata_met_func.sdc"
 
 [[rebuilt]]
-committed = "handoff/punata_met_shift.sdc"
-built = "build/handoff/punata_met_shift.sdc"
+committed = "handoff/eco2/punata_met_shift.sdc"
+built = "build/eco2/handoff/punata_met_shift.sdc"
 
 [[rebuilt]]
-committed = "handoff/punata_met_scan.txt"
-built = "build/handoff/punata_met_scan.txt"
+committed = "handoff/eco2/punata_met_scan.txt"
+built = "build/eco2/handoff/punata_met_scan.txt"
 
 [[rebuilt]]
-committed = "handoff/punata_met_spares.txt"
-built = "build/handoff/punata_met_spares.txt"
+committed = "handoff/eco2/punata_met_spares.txt"
+built = "build/eco2/handoff/punata_met_spares.txt"
 
 [[rebuilt]]
-committed = "handoff/punata_met_power_workload.rpt"
-built = "build/handoff/punata_met_power_workload.rpt"
+committed = "handoff/eco2/punata_met_power_workload.rpt"
+built = "build/eco2/handoff/punata_met_power_workload.rpt"
 
 [[rebuilt]]
-committed = "handoff/punata_met_power_quarter.rpt"
-built = "build/handoff/punata_met_power_quarter.rpt"
+committed = "handoff/eco2/punata_met_power_quarter.rpt"
+built = "build/eco2/handoff/punata_met_power_quarter.rpt"
 
 [[rebuilt]]
-committed = "handoff/punata_met_power_idle.rpt"
-built = "build/handoff/punata_met_power_idle.rpt"
+committed = "handoff/eco2/punata_met_power_idle.rpt"
+built = "build/eco2/handoff/punata_met_power_idle.rpt"
 
 [[rebuilt]]
-committed = "handoff/punata_met_power_table.txt"
-built = "build/handoff/punata_met_power_table.txt"
+committed = "handoff/eco2/punata_met_power_table.txt"
+built = "build/eco2/handoff/punata_met_power_table.txt"
 
 [[rebuilt]]
-committed = "handoff/punata_met_power_breakdown.txt"
-built = "build/handoff/punata_met_power_breakdown.txt"
+committed = "handoff/eco2/punata_met_power_breakdown.txt"
+built = "build/eco2/handoff/punata_met_power_breakdown.txt"
 
 # FAULTS
-# Each of the project's own checks against a bad input in a copy of the project. The layout scripts
-# of tests/faults rewrite the copy's database in place.
+# Each of the project's own checks of the ECO against a bad input in a copy of the project. The
+# layout scripts of tests/faults rewrite the copy's ECO database in place. The floorplan check reads
+# the 2.0 global placement, which the ECO does not touch, so it has no fault here.
 [[fault]]
 name = "moved_die_area"
 patch = "tests/faults/moved_die_area.patch"
-command = "make check-outline"
+command = "make check-outline VARIANT=eco2"
 says = "FAIL: DIE_AREA is 0 0 175.000 109.375, not the frozen 0 0 172.141 107.588"
-needs = ["build/orfs/results/asap7/punata_met/base/1_synth.odb", "build/orfs/results/asap7/punata_met/base/6_final.odb"]
-
-[[fault]]
-name = "shifted_sram"
-build = "make fault-layout FAULT_SCRIPT=tests/faults/shifted_sram.tcl FAULT_DB=build/orfs/results/asap7/punata_met/base/3_3_place_gp.odb"
-command = "make check-floorplan"
-says = "FAIL: bank 4 does not mirror bank 0"
-needs = ["build/orfs/results/asap7/punata_met/base/1_synth.odb", "build/orfs/results/asap7/punata_met/base/3_3_place_gp.odb"]
+needs = ["build/orfs/results/asap7/punata_met/eco2/1_synth.odb", "build/orfs/results/asap7/punata_met/eco2/6_final.odb"]
 
 [[fault]]
 name = "slvt_logic"
-build = "make fault-layout FAULT_SCRIPT=tests/faults/slvt_logic.tcl"
-command = "make check-vt"
+build = "make fault-layout VARIANT=eco2 FAULT_SCRIPT=tests/faults/slvt_logic.tcl"
+command = "make check-vt VARIANT=eco2"
 says = "VT CHECK FAILED"
-needs = ["build/orfs/results/asap7/punata_met/base/6_final.odb"]
+needs = ["build/orfs/results/asap7/punata_met/eco2/6_final.odb"]
 
 [[fault]]
 name = "bypassed_gates"
-build = "make fault-layout FAULT_SCRIPT=tests/faults/bypassed_gates.tcl"
-command = "make check-gating"
+build = "make fault-layout VARIANT=eco2 FAULT_SCRIPT=tests/faults/bypassed_gates.tcl"
+command = "make check-gating VARIANT=eco2"
 says = "GATING CHECK FAILED"
-needs = ["build/orfs/results/asap7/punata_met/base/6_final.odb"]
+needs = ["build/orfs/results/asap7/punata_met/eco2/6_final.odb"]
 
 [[fault]]
 name = "trunk_delay"
-build = "make fault-layout FAULT_SCRIPT=tests/faults/trunk_delay.tcl"
-command = "make check-insertion"
+build = "make fault-layout VARIANT=eco2 FAULT_SCRIPT=tests/faults/trunk_delay.tcl"
+command = "make check-insertion VARIANT=eco2"
 says = "INSERTION CHECK FAILED"
-needs = ["build/orfs/results/asap7/punata_met/base/6_final.odb"]
+needs = ["build/orfs/results/asap7/punata_met/eco2/6_final.odb"]
 
 # The bypassed flop lies on chain 8, the bus clock's, where scan-check-broken takes chain 3.
 [[fault]]
 name = "bypassed_scan_flop"
-build = "python3 -B scripts/break_scan_chain.py build/punata_met_final.v build/orfs/results/asap7/punata_met/base/scan_chains.txt build/punata_met_final.v --chain 8"
-command = "make scan-check"
+build = "python3 -B scripts/break_scan_chain.py build/eco2/punata_met_final.v build/orfs/results/asap7/punata_met/eco2/scan_chains.txt build/eco2/punata_met_final.v --chain 8"
+command = "make scan-check VARIANT=eco2"
 says = "SCAN CHECK FAIL"
-needs = ["build/punata_met_final.v", "build/orfs/results/asap7/punata_met/base/scan_chains.txt"]
+needs = ["build/eco2/punata_met_final.v", "build/orfs/results/asap7/punata_met/eco2/scan_chains.txt"]
 
 [[fault]]
 name = "barred_cell"
-build = "python3 -B tests/faults/barred_cell.py build/punata_met_final.v build/punata_met_final.v"
-command = "make check-cells"
+build = "python3 -B tests/faults/barred_cell.py build/eco2/punata_met_final.v build/eco2/punata_met_final.v"
+command = "make check-cells VARIANT=eco2"
 says = "CELL CHECK FAIL: 1 barred cell of 1 master: INVxp33_ASAP7_75t_R"
-needs = ["build/punata_met_final.v"]
+needs = ["build/eco2/punata_met_final.v"]
 
 # A delay cell is admitted only as an input delay cell of the tree stage, so a hold cell of that
 # master fails.
 [[fault]]
 name = "delay_cell_as_hold_cell"
-build = "python3 -B tests/faults/barred_cell.py build/punata_met_final.v build/punata_met_final.v --swap 'BUFx2_ASAP7_75t_[A-Z]+' --name 'hold[0-9]+' --master HB4xp67_ASAP7_75t_R"
-command = "make check-cells"
+build = "python3 -B tests/faults/barred_cell.py build/eco2/punata_met_final.v build/eco2/punata_met_final.v --swap 'BUFx2_ASAP7_75t_[A-Z]+' --name 'hold[0-9]+' --master HB4xp67_ASAP7_75t_R"
+command = "make check-cells VARIANT=eco2"
 says = "CELL CHECK FAIL: 1 barred cell of 1 master: HB4xp67_ASAP7_75t_R"
-needs = ["build/punata_met_final.v"]
+needs = ["build/eco2/punata_met_final.v"]
 
+# The patch goes into rtl/, and the check makes the ECO's copy of the RTL again from it.
 [[fault]]
 name = "neutral_valid_reset"
 patch = "tests/faults/neutral_valid_reset.patch"
-command = "make four-state-check"
+command = "make four-state-check VARIANT=eco2"
 says = "FOUR-STATE CHECK FAIL"
-needs = ["build/synth/punata_met.v"]
+needs = ["build/eco2/synth/punata_met.v"]
 
 [[fault]]
 name = "power_lost_total"
 patch = "tests/faults/power_lost_total.patch"
-command = "make power-check"
+command = "make power-check VARIANT=eco2"
 says = "no power row for Total"
 release = true
-needs = ["build/punata_met_final.v", "build/orfs/results/asap7/punata_met/base/6_final.spef"]
+needs = ["build/eco2/punata_met_final.v", "build/orfs/results/asap7/punata_met/eco2/6_final.spef"]
 
 # HAND-OFF VIEWS
 # Each fault damages one view in the copied build, and that view's own check must report it.
 [[fault]]
 name = "optimistic_liberty_arc"
-build = "python3 tests/faults/shift_liberty_arc.py build/handoff/punata_met_SS.lib build/handoff/punata_met_SS.lib --pin 'in_clu1_data[32]' --type setup_rising --delta -20"
-command = "make view-timing-check"
+build = "python3 tests/faults/shift_liberty_arc.py build/eco2/handoff/punata_met_SS.lib build/eco2/handoff/punata_met_SS.lib --pin 'in_clu1_data[32]' --type setup_rising --delta -20"
+command = "make view-timing-check VARIANT=eco2"
 says = "VIEW TIMING CHECK FAIL: SS in_clu1_data[32] setup against clk"
-needs = ["build/handoff/punata_met.v", "build/handoff/punata_met.lef", "build/handoff/punata_met_SS.lib", "build/handoff/punata_met_FF.lib", "build/handoff/punata_met_SS.spef", "build/handoff/punata_met_FF.spef", "build/punata_met_views.sdc"]
+needs = ["build/eco2/handoff/punata_met.v", "build/eco2/handoff/punata_met.lef", "build/eco2/handoff/punata_met_SS.lib", "build/eco2/handoff/punata_met_FF.lib", "build/eco2/handoff/punata_met_SS.spef", "build/eco2/handoff/punata_met_FF.spef", "build/eco2/punata_met_views.sdc"]
 
 [[fault]]
 name = "shifted_lef_pin"
-build = "python3 tests/faults/damage_lef.py build/handoff/punata_met.lef build/handoff/punata_met.lef --shift-pin 'met_x[3]' 0 0.064"
-command = "make view-lef-check"
+build = "python3 tests/faults/damage_lef.py build/eco2/handoff/punata_met.lef build/eco2/handoff/punata_met.lef --shift-pin 'met_x[3]' 0 0.064"
+command = "make view-lef-check VARIANT=eco2"
 says = "VIEW LEF CHECK FAIL: met_x[3] has shapes"
-needs = ["build/handoff/punata_met.lef", "build/handoff/punata_met.gds", "build/punata_met_final.def"]
+needs = ["build/eco2/handoff/punata_met.lef", "build/eco2/handoff/punata_met.gds", "build/eco2/punata_met_final.def"]
 
 [[fault]]
 name = "uncovered_lef_layer"
-build = "python3 tests/faults/damage_lef.py build/handoff/punata_met.lef build/handoff/punata_met.lef --halve-obstruction M3"
-command = "make view-lef-check"
+build = "python3 tests/faults/damage_lef.py build/eco2/handoff/punata_met.lef build/eco2/handoff/punata_met.lef --halve-obstruction M3"
+command = "make view-lef-check VARIANT=eco2"
 says = "shapes on M3 lie outside the obstructions"
-needs = ["build/handoff/punata_met.lef", "build/handoff/punata_met.gds", "build/punata_met_final.def"]
+needs = ["build/eco2/handoff/punata_met.lef", "build/eco2/handoff/punata_met.gds", "build/eco2/punata_met_final.def"]
 
 [[fault]]
 name = "unreachable_lef_pin"
-build = "python3 tests/faults/damage_lef.py build/handoff/punata_met.lef build/handoff/punata_met.lef --shift-pin 'met_x[3]' -10 0"
-command = "make trial-top"
+build = "python3 tests/faults/damage_lef.py build/eco2/handoff/punata_met.lef build/eco2/handoff/punata_met.lef --shift-pin 'met_x[3]' -10 0"
+command = "make trial-top VARIANT=eco2"
 says = "TRIAL TOP FAIL"
-needs = ["build/handoff/punata_met.v", "build/handoff/punata_met.lef", "build/handoff/punata_met_SS.lib", "build/handoff/punata_met_SS.spef", "build/punata_met_views.sdc"]
+needs = ["build/eco2/handoff/punata_met.v", "build/eco2/handoff/punata_met.lef", "build/eco2/handoff/punata_met_SS.lib", "build/eco2/handoff/punata_met_SS.spef", "build/eco2/punata_met_views.sdc"]
 
 [[fault]]
 name = "moved_pin"
-build = "python3 tests/faults/damage_lef.py build/handoff/punata_met.lef build/handoff/punata_met.lef --shift-pin 'hrdata[7]' 0.048 0"
-command = "make check-pins"
+build = "python3 tests/faults/damage_lef.py build/eco2/handoff/punata_met.lef build/eco2/handoff/punata_met.lef --shift-pin 'hrdata[7]' 0.048 0"
+command = "make check-pins VARIANT=eco2"
 says = "PIN CHECK FAIL: hrdata[7] has x 99.228, not 99.18"
-needs = ["build/handoff/punata_met.lef"]
+needs = ["build/eco2/handoff/punata_met.lef"]
