@@ -145,11 +145,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# At most the nets that the patch names. 14 is a placeholder until the ECO stage's log gives their
-# count.
+# At most the nets that the patch names, the 52 "net" lines of build/eco2/spares.txt: the spare gates'
+# inputs, outputs and tie nets, the 2.0 nets that lose or gain a pin, and the two nets of each
+# bypassed north output.
 [[goal]]
 figure = "nets_rerouted"
-max = 14
+max = 52
 
 # HAND-OFF VIEWS
 # The committed copies under handoff/eco2/ against the views that make handoff VARIANT=eco2 has just
