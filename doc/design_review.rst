@@ -9,6 +9,8 @@ The plan was changed a second time for the unit gates, a second gating level ahe
 
 Release 2.0, a new layout of the 1.1 function with spare cells, only allowed cells and more idle power margin, was reviewed against the requirements and the plan before its layout work (R22 to R25). Its changes were then reviewed by one reviewer who read the specification and the changes, and worked cases on the databases of run 20 (R26 to R29).
 
+Release 2.1, a metal-only ECO on the 2.0 layout for narrow register reads, was reviewed against the requirements, the plan, the 2.0 project and the 1.1 ECO before its work (R30 to R33).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -163,3 +165,23 @@ Release 2.0, a new layout of the 1.1 function with spare cells, only allowed cel
      - low
      - A spare flop takes the leaf whose nearest register is closest, four to a leaf at most, and prefers gates that stay closed at every load (the bus registers, the configuration and counter crossings, the error counters and the preload gates) unless a busier gate lies 25 um nearer.
      - Run 20, seventh layout: 120 spare flops on 48 leaf clocks after the tree, 88 of them on quiet gates, at most 35.4 um from a register of their leaf. An ECO that needs a spare flop on another clock still rewires its clock pin
+   * - R30
+     - Every spare input is on a TIELO, and 0 controls a NAND2 input, the AND pair of an AOI21 and the B input of an OAI21. A NAND2 used as an inverter in the OR for ``hrdata[0]`` drives a constant 1, and an OAI21 used as a NOR2 with B on the tie drives 1. Equivalence fails only in the full sign-off run.
+     - medium
+     - Only an input of a NOR2, the B input or the A1 and A2 pair of an AOI21, and one of A1 and A2 of an OAI21 may stay on the tie. Every other input takes a used input of its gate or a 1 made from a spare. The mapped patch is proved equal to the patched RTL before routing.
+     - ``flow/eco_spares.tcl`` refuses any other input on the tie before it edits, and the patch leaves none there (run 22). ``make eco-proof``: the patched netlist differs from 2.0's at the six changed points alone, and the cones behind them equal those of the patched RTL's synthesis; the same proof with 2.0's cones in place of the patched ones fails. Sign-off's equivalence check passes on the routed ECO
+   * - R31
+     - The plan's IR bound, at or below 1.33% and 1.39%, fails 2.0 itself, which reads 1.3929% on VSS, and a metal-only ECO keeps every cell and the grid.
+     - medium
+     - The bound is below 1.335% on VDD and 1.395% on VSS (1.0's published 1.33% and 1.39%), and 2.1 stays within 0.001 point of 2.0's 1.3287% and 1.3929%.
+     - Sign-off's drop figures of the ECO's layout in run 22 and the README
+   * - R32
+     - Spare gates and their tie nets carry dont_touch, and the database refuses to connect or disconnect a pin of such an instance or net, so the ECO stage stops at its first reconnection.
+     - low
+     - The stage clears dont_touch on the spares that it uses and on their tie nets before the edit, and sets it again afterwards. Unused spares keep it.
+     - ``make eco-spares``: 8 spare gates of groups 8 and 10 rewired, dont_touch cleared and set again on them and on both tie nets (run 22). The spare list view of 2.1 gives those eight as used with their nets and the other 1,072 spares as free
+   * - R33
+     - Each narrow counter read is its own snapshot through the core, so DROPPED0 read as bytes at 0x020 and 0x021 while it steps from 0x00FF to 0x0100 gives 0x01FF, and a clear between the two tears it the same way. The interface did not say what software sees.
+     - low
+     - The interface states that a counter is read whole only by one access of 16 bits or more, and that byte reads are separate snapshots, with this example.
+     - Patched bench, run ``registers``: the DROPPED0 byte pair across the step, checked against the model, and halfword reads at odd addresses answered with ERROR. A copy of the patched RTL that served the second byte from a held value failed it (a one-off run, not kept)
