@@ -75,10 +75,11 @@ comma := ,
 space := $(subst ,, )
 
 # CHANGED POINTS
-# Two netlists of the synthesis script, register by register with the registers paired by name, in
-# one sweep that lists every compare point that differs. Differences are what is sought here, so the
-# checker's answer of points left (exit 2) goes on to the listing, which fails unless every point left
-# is a proved difference. Any other exit but a proof of equality stops.
+# Two netlists, register by register with the registers paired by name, in one sweep that lists every
+# compare point that differs. Differences are what is sought here, so the checker's answer of points
+# left (exit 2) goes on to the listing, which fails unless every point left is a proved difference.
+# Any other exit but a proof of equality stops. scan_en is held at 0, or at 1 when the fifth argument
+# is shift, where every scan flop takes its scan input.
 define run_point_comparison
 	rm -rf $(1) && mkdir -p $(1)/inputs
 	cp $(2) $(1)/inputs/before.v
@@ -95,7 +96,7 @@ define run_point_comparison
 		"max_reported_differences: 64" \
 		"clock: ['clk', 'hclk']" \
 		"control_rule: off" \
-		"constants: {scan_en: 0}" \
+		"constants: {scan_en: $(if $(filter shift,$(5)),1,0)}" \
 		"threads: $(THREADS)" \
 		"budget_wall_s: 600" \
 		"report_json: report.json" \
