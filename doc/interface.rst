@@ -321,7 +321,7 @@ Each read of a counter takes a snapshot of its own, as described under Counters.
 Responses
 ---------
 
-- An access to an address that is not in the table gets a two-cycle ERROR response and has no effect. So do a write of a byte or a halfword, a transfer larger than a word (``hsize`` 3 and above) and a misaligned transfer (a halfword at an odd address, or a word at an address with ``haddr[1:0]`` other than 0). Writes to ID and STATUS are ignored with an OKAY response.
+- An access to an address that is not in the table gets a two-cycle ERROR response and has no effect. So do a write of a byte or a halfword, a transfer larger than a word (``hsize`` 3 and above) and a misaligned transfer (a halfword at an odd address, or a word at an address with ``haddr[1:0]`` other than 0). Word writes to ID and STATUS are ignored with an OKAY response.
 - Reads of every size and writes of ID, CTRL, WINDOW, NEUTRAL_THRESHOLD, LINK_MIN_PT and STATUS complete with no wait state.
 - A counter read or clear needs the core. It inserts wait states (``hreadyout`` low) until the core has answered, at most 16 ``hclk`` cycles with both clocks running. While the core is in reset, and after a core reset until the core has received its set, a counter access gets an ERROR response. A byte or halfword read of a counter is a counter read like a word read, with the same request, wait states and ERROR cases.
 - ``hreadyout`` is high while no transfer is waiting and during ``hresetn``.

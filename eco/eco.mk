@@ -86,11 +86,20 @@ $(ECO_RESULTS)/5_0_spares.odb: $(STAMPS)/eco-spares.sum
 		$(call run_layout_script,flow/eco_spares.tcl,$(BUILD)/logs/$(ECO)_spares.log)
 	grep '^ECO:' $(BUILD)/logs/$(ECO)_spares.log
 
+# A patch that leaves a NAND2 input on the tie must stop the stage before any edit.
+.PHONY: eco-spares-broken
+eco-spares-broken:
+	$(call need_file,$(ECO_START)/6_final.odb,ECO SPARES)
+	$(call expect_failure,ECO_START_DB=$(ECO_START)/6_final.odb ECO_PATCH=tests/cases/eco_tie_controls.txt \
+		ECO_REPORT=$(ECO_BUILD)/spares-broken/spares.txt ECO_DB=$(ECO_BUILD)/spares-broken/spares.odb \
+		$(LAYOUT) -no_init -exit flow/eco_spares.tcl,$(ECO_BUILD)/spares-broken/stage.log,where 0 decides the output)
+
 # PROOF BEFORE ROUTING
-# The patched netlist against the patched RTL, in two parts. Register by register against 2.0's
+# The patched netlist against the patched RTL, in three parts. Register by register against 2.0's
 # netlist, it must differ at the cone's points alone, where 2.0's sign-off proved 2.0's netlist equal
-# to its synthesis. The cones behind those points must then equal, alone, the cones of the patched
-# RTL's synthesis. Routing starts only once both have passed.
+# to its synthesis. With scan_en at 1, where every flop takes its scan input, it must differ at the
+# cone's ports alone, so that no scan connection has moved. The cones behind the points must then
+# equal, alone, the cones of the patched RTL's synthesis. Routing starts only once all have passed.
 ECO_PROOF_DIR = $(if $(realpath $(BUILD)),$(realpath $(BUILD))/$(ECO)/proof,$(error the build folder is missing))
 
 $(STAMPS)/eco-proof.sum: $(ECO_RESULTS)/5_0_spares.odb $(ECO_CONE) tools/equivalence_netlist.tcl scripts/eco_cone.py FORCE
@@ -108,11 +117,17 @@ $(ECO_BUILD)/proof.txt: $(STAMPS)/eco-proof.sum
 	grep -v '^#' $(ECO_BUILD)/proof_points.txt > $(ECO_BUILD)/netlists/points.txt
 	cmp -s $(ECO_BUILD)/netlists/cone_points.txt $(ECO_BUILD)/netlists/points.txt \
 		|| { echo "ECO PROOF FAIL: the patched netlist differs from 2.0's elsewhere than at the cone's points"; exit 1; }
+	$(call run_point_comparison,$(ECO_PROOF_DIR)/shift,$(ECO_BUILD)/netlists/start.v,$(ECO_BUILD)/netlists/patched.v,$(ECO_BUILD)/proof_shift.txt,shift)
+	grep -v ' next state$$' $(ECO_BUILD)/netlists/cone_points.txt > $(ECO_BUILD)/netlists/cone_ports.txt
+	grep -v '^#' $(ECO_BUILD)/proof_shift.txt | cmp -s - $(ECO_BUILD)/netlists/cone_ports.txt \
+		|| { echo "ECO PROOF FAIL: with scan_en at 1 the patched netlist differs from 2.0's elsewhere than at the cone's ports"; \
+			cat $(ECO_BUILD)/proof_shift.txt; exit 1; }
 	python3 -B scripts/eco_cone.py extract $(ECO_BUILD)/netlists/points.txt $(ECO_NETLIST) $(ECO_BUILD)/netlists/cones_rtl.v
 	python3 -B scripts/eco_cone.py extract $(ECO_BUILD)/netlists/points.txt $(ECO_BUILD)/netlists/patched.v \
 		$(ECO_BUILD)/netlists/cones_patched.v
 	$(call run_cone_equivalence,$(ECO_PROOF_DIR)/cones,$(ECO_BUILD)/netlists/cones_rtl.v,$(ECO_BUILD)/netlists/cones_patched.v,$@.cones)
-	{ cat $(ECO_BUILD)/proof_points.txt; echo "cones: $$(cat $@.cones)"; } > $@ && rm $@.cones
+	{ cat $(ECO_BUILD)/proof_points.txt; echo "with scan_en at 1:"; cat $(ECO_BUILD)/proof_shift.txt; \
+		echo "cones: $$(cat $@.cones)"; } > $@ && rm $@.cones
 	cat $@
 
 # ROUTE

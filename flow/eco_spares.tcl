@@ -202,11 +202,13 @@ puts "ECO: [llength $free] free spare gates"
 
 # TIES
 # The groups hold a TIELO only. An input may stay on it only where 0 does not decide the output: either
-# input of a NOR2, the B input or the A1 and A2 pair of an AOI21, and one of A1 and A2 of an OAI21.
+# input of a NOR2, the B input or the A1 and A2 pair of an AOI21, and one of A1 and A2 of an OAI21. A
+# NAND2 with both inputs on it is the patch's way to a constant 1.
 proc tie_allowed {function tied} {
   set tied [lsort $tied]
   switch $function {
     NOR2x1  { return [expr {[llength $tied] <= 1}] }
+    NAND2x1 { return [expr {$tied in {{} {A B}}}] }
     AOI21x1 { return [expr {$tied in {{} B {A1 A2}}}] }
     OAI21x1 { return [expr {$tied in {{} A1 A2}}] }
     default { return [expr {[llength $tied] == 0}] }

@@ -142,11 +142,12 @@ def extract(arguments):
             out.append((name, body))
     if {name for name, _ in out} != routed:
         fail(f"routed DEF lacks {', '.join(sorted(routed - {name for name, _ in out}))}")
+    # A net of two pins or more without a wire was left open by the router.
     for name, body in out:
-        if len(body) > 1 and not any(text.startswith("+ ROUTED") for text in body):
-            pins = len(re.findall(r"\( \S+ \S+ \)", body[0]))
-            if pins > 1:
-                fail(f"net {name} has {pins} pins and no wiring")
+        connections = " ".join(text for text in body if not text.startswith(("+ ROUTED", "NEW")))
+        pins = len(re.findall(r"\( (?!-?\d+ )\S+ \S+ \)", connections))
+        if pins > 1 and not any(text.startswith("+ ROUTED") for text in body):
+            fail(f"net {name} has {pins} pins and no wiring")
     header_end = sections(lines, "COMPONENTS")[0]
     header = [line for line in lines[:header_end] if not line.startswith(("ROW ", "TRACKS ", "GCELLGRID "))]
     text = header + [f"NETS {len(out)} ;"]

@@ -1,4 +1,5 @@
-# Worst setup slack at SS of the paths through each net of a list, in the functional mode.
+# Worst setup slack at SS of the paths through each net of a list, in the functional mode, or the
+# latest clock arrival at the pins of a clock net.
 foreach library $::env(LAYOUT_LIBERTY) {
   read_liberty $library
 }
@@ -18,7 +19,7 @@ while {[gets $file line] >= 0} {
 close $file
 
 set out [open $::env(NEIGHBOUR_TIMING) w]
-puts $out "# net clock slack_ps"
+puts $out "# net clock slack_ps, or net arrival arrival_ps"
 set block [ord::get_db_block]
 foreach name $names {
   set net [get_nets -quiet [string map {\\ ""} $name]]
@@ -27,7 +28,19 @@ foreach name $names {
   }
   set paths [find_timing_paths -through $net -path_delay max -group_path_count 1]
   if {![llength $paths]} {
-    puts $out [format "%s - -" $name]
+    # A clock net carries no data path: its latest arrival at the pins that it drives stands in.
+    set latest {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival] && ![string match -nocase *inf* $arrival] && ($latest eq "" || $arrival > $latest)} {
+        set latest $arrival
+      }
+    }
+    if {$latest eq ""} {
+      puts $out [format "%s - -" $name]
+    } else {
+      puts $out [format "%s arrival %.2f" $name $latest]
+    }
     continue
   }
   set path [lindex $paths 0]

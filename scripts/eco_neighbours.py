@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""The nets beside the ECO's new wires, with their worst setup slack before and after, clk paths first."""
+"""The nets beside the ECO's new wires, with their worst setup slack before and after, clk paths first, and the
+latest arrival on the clock nets among them."""
 import sys
 
 
@@ -35,6 +36,8 @@ def main():
         old = before.get(name, ("-", None))[1]
         new = after.get(name, ("-", None))[1]
         rows.append((clock != "clk", clock, name, length, old, new))
+    clock_rows = [row for row in rows if row[1] == "arrival"]
+    rows = [row for row in rows if row[1] != "arrival"]
     rows.sort(key=lambda row: (row[0], row[4] if row[4] is not None else 1e9))
     print(f"# {len(rows)} nets within reach of the new wires; worst setup slack at SS in ps")
     print(f"{'net':44s} {'clock':6s} {'run_um':>7s} {'2.0':>8s} {'2.1':>8s} {'change':>7s}")
@@ -47,6 +50,10 @@ def main():
             worst[clock] = min(worst.get(clock, new), new)
     for clock, value in sorted(worst.items()):
         print(f"worst slack of the neighbours on {clock}: {value:.1f} ps")
+    print(f"# {len(clock_rows)} clock nets within reach; latest arrival at their pins at SS in ps")
+    for _, _, name, length, old, new in sorted(clock_rows, key=lambda row: row[2]):
+        change = "" if old is None or new is None else f"{new - old:+7.2f}"
+        print(f"{name:44s} {'clock':6s} {length:7.3f} {old:8.2f} {new:8.2f} {change:>7s}")
 
 
 if __name__ == "__main__":
