@@ -9,7 +9,7 @@ The plan was changed a second time for the unit gates, a second gating level ahe
 
 Release 2.0, a new layout of the 1.1 function with spare cells, only allowed cells and more idle power margin, was reviewed against the requirements and the plan before its layout work (R22 to R25). Its changes were then reviewed by one reviewer who read the specification and the changes, and worked cases on the databases of run 20 (R26 to R29).
 
-Release 2.1, a metal-only ECO on the 2.0 layout for narrow register reads, was reviewed against the requirements, the plan, the 2.0 project and the 1.1 ECO before its work (R30 to R33).
+Release 2.1, a metal-only ECO on the 2.0 layout for narrow register reads, was reviewed against the requirements, the plan, the 2.0 project and the 1.1 ECO before its work (R30 to R33). Its changes were then reviewed by one reviewer who read the specification, the plan and the changes, and worked cases on the ECO's databases of run 22 (R34 to R40).
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +185,38 @@ Release 2.1, a metal-only ECO on the 2.0 layout for narrow register reads, was r
      - low
      - The interface states that a counter is read whole only by one access of 16 bits or more, and that byte reads are separate snapshots, with this example.
      - Patched bench, run ``registers``: the DROPPED0 byte pair across the step, checked against the model, and halfword reads at odd addresses answered with ERROR. A copy of the patched RTL that served the second byte from a held value failed it (a one-off run, not kept)
+   * - R34
+     - The scratch copy holds the clock nets as plain special wiring and drops their non-default rule (36 nm spacing on M1 to M3, 48 nm on M4 and M5), so the router keeps only the default 18 nm from them. ``eco2_id_bit`` runs 18 nm from an M3 segment of ``clknet_leaf_0_clock_bus_trunk`` for about 1.8 um, and six pairs of a clock net and a new wire near the spares stand closer than the rule, all on the bus clock. Sign-off does not see a rule that lives only in the DEF.
+     - low
+     - Not fixed in 2.1: the fix moves the patch's wires, and the release sign-off of the routed patch had started. The bus clock's leaves beside the new wires arrive at most 0.19 ps later (``make eco-neighbours``). For the next ECO, the scratch copy keeps the rule's spacing around the shapes of a net that has one, or gives the routed nets the same rule, and a check after the route measures the spacing.
+     - ``make eco-neighbours`` on run 22's layout; the 2.1 known limitations
+   * - R35
+     - A routed net of two pins left without a wire passes the route stage: the extraction looked for missing wiring only in entries of more than one line, and an unrouted net is written on one line. The layer loop accepts a top layer on an empty violation report, and the router counts no open.
+     - medium
+     - The extraction counts the pins over the whole entry and fails on a net of two pins or more without a wire. Sign-off's routing check finds any partial open.
+     - ``scripts/eco_def.py extract`` on a DEF with such a net fails; on run 22's route it takes all 52 nets as before
+   * - R36
+     - The proof holds ``scan_en`` at 0, so a patch line that moves a scan input (the SI pin of a register) passes it, and sign-off's equivalence check also holds ``scan_en`` at 0. Only the scan check catches it, late in sign-off.
+     - low
+     - ``make eco-proof`` adds a sweep with ``scan_en`` at 1, where every flop takes its scan input, which must differ from 2.0's netlist at the cone's ports alone.
+     - Run 22's patch: ``hrdata[0]`` alone with ``scan_en`` at 1. The patch with the SI pin of ``response[2]`` or of ``read_select[1]`` also moved lists that register and fails
+   * - R37
+     - The neighbour report times paths through each net, which finds none through a clock net, so the clock nets beside the new wires showed no figure.
+     - low
+     - The report gives each clock net beside the new wires its latest arrival at the pins that it drives, before and after.
+     - ``make eco-neighbours``: 19 clock nets, arrivals moved by -0.01 to +0.19 ps
+   * - R38
+     - The bypass of 16 north output hold buffers lies outside the plan's change, which names only the spare cells' connections, and it leaves 16 buffers and the inverter ``_3122_`` driving nothing.
+     - low
+     - The bypass stays, since it moves the north outputs from 19.6 to 38.9 ps at the pins (0.70 to 21.4 ps at the trial top with 1.0's arrivals) in metal alone (run 23). The goal on rerouted nets counts its 32 nets. A metal-only ECO may remove no cell, so the 17 cells stay in place, and the spare list and integration notes name them.
+     - Run 22: frozen check 0 cells added, removed, moved or resized, 52 nets rerouted. Hold at FF on the north outputs at least 30.8 ps in the views' flat timing, as in 2.0, on an output without a bypass (``pu_neutral_data[0]``)
+   * - R39
+     - The interface answered a byte write to ID with ERROR in one sentence and OKAY in the next (writes to ID and STATUS are ignored with OKAY).
+     - low
+     - Only word writes to ID and STATUS are answered OKAY; the RTL and the bench give ERROR for a narrow write to any register.
+     - Patched bench, run ``registers``: narrow writes to every register answered ERROR
+   * - R40
+     - The stage refused a NAND2 with both inputs on the tie, which the plan names as the way to a constant 1.
+     - low
+     - The tie rule admits a NAND2 with both inputs on the tie, and still refuses a NAND2 with one.
+     - ``make eco-spares-broken``: a NAND2 used as an inverter stops the stage before any edit
