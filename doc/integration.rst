@@ -51,6 +51,8 @@ The manifest names the commit that the views were built from. That is never the 
 
 Release 1.1 is an ECO on the 1.0 layout (run 17), and its views come from the ECO's database. At commit 4132c8e, ``make handoff VARIANT=eco1`` writes them into ``build/eco1/handoff/``. The main line now keeps them in ``handoff/`` until release 2.0 replaces them. The ECO moved no cell, clock tree cell or pin and left M8 and M9 alone, so its LEF and scan description are those of 1.0. Its Liberty views and the constraints as the timer reads them differ from 1.0's where the new counter and read-data logic changes the timing. The clock tree is that of 1.0, and the port registers lie within 21.9 ps of their mean arrival, against 22.0 ps in 1.0. The block's outline, pins, clocks, budgets, resets, scan and supply below hold for both releases.
 
+Release 2.1 is a metal-only ECO on the 2.0 layout (run 22), and ``make handoff VARIANT=eco2`` writes its views into ``build/eco2/handoff/``, committed under ``handoff/eco2/``. No cell, pin, clock tree cell or fill cell moved, and M6 to M9 with their vias are those of 2.0, so the LEF is 2.0's (``handoff/punata_met.lef``) and sign-off holds the ECO's rebuilt LEF equal to it. The scan description is 2.0's as well. The Liberty views, the constraints as the timer reads them, the netlist, the SPEF, the GDS, the power reports and the spare list are new. A top built on 2.0's views takes 2.1's without change: the core clock's reference arrivals are those of 2.0 to the picosecond, and the bus clock's moved by 0.5 ps at SS and 0.3 ps at FF.
+
 ``make view-checks`` reads the views back against the layout they came from: the Liberty against flat timing of the final netlist and its SPEF, the LEF against the final DEF and GDS, and a trial top that places the block from its LEF, routes its pins to the top's edges and times them with the SS view. All three passed on the layout of commit 044d04e, as recorded in run 12, and on the final layout (run 16).
 
 Outline and pins
@@ -149,7 +151,7 @@ The Liberty arcs count from the block's clock pin, with the clock tree inside th
      - 59.8
      - 50.8
 
-With these, the SS and FF views of the final layout gave the flat slack of every input within 0.1 ps, and of every output up to 3.2 ps lower, 19.1 ps on the core scan outputs, since flat timing credits the clock path that a port register shares with the reference register (run 16). The top needs no margin on the port arcs beyond 0.5 ps, which ``make view-timing-check`` holds the views to. Two kinds of path need the block's own figures instead. ``rst_n``, and ``scan_en`` and ``test_mode`` into ``clk`` registers from ``hclk``, are bounded by set_max_delay, which no Liberty arc carries, and on the layout of run 12 the views read 83 to 155 ps more slack than the block had. A top must not take the slack of these ports from the views. The north outputs leave little to the top's wires: ``pu_neutral_data`` has 19.6 ps at the block's pins at SS in flat timing in 2.0 (1.0: 30.0 ps), and 3.7 ps at the trial top's edge, 0.70 ps with 1.0's arrivals (1.0: 19.8 ps, run 16).
+With these, the SS and FF views of the final layout gave the flat slack of every input within 0.1 ps, and of every output up to 3.2 ps lower, 19.1 ps on the core scan outputs, since flat timing credits the clock path that a port register shares with the reference register (run 16). The top needs no margin on the port arcs beyond 0.5 ps, which ``make view-timing-check`` holds the views to. Two kinds of path need the block's own figures instead. ``rst_n``, and ``scan_en`` and ``test_mode`` into ``clk`` registers from ``hclk``, are bounded by set_max_delay, which no Liberty arc carries, and on the layout of run 12 the views read 83 to 155 ps more slack than the block had. A top must not take the slack of these ports from the views. The north outputs leave little to the top's wires in 2.0: ``pu_neutral_data`` has 19.6 ps at the block's pins at SS in flat timing (1.0: 30.0 ps), and 3.7 ps at the trial top's edge, 0.70 ps with 1.0's arrivals (1.0: 19.8 ps, run 16). Release 2.1 joins 16 north output pins to their port buffers past the hold buffers that 2.0's repair had put there, and gives the north outputs 38.9 ps at the pins, 24.4 ps at the trial top's edge and 21.4 ps with 1.0's arrivals (runs 22 and 23).
 
 Resets and start-up
 -------------------
@@ -164,6 +166,11 @@ Counters in release 1.1
 Release 1.1 reads 0x504D_0002 in ID, against 0x504D_0001 in release 1.0, so software can tell the two apart. A write to a counter still clears it, but an event that reaches the counter in the cycle of the clear is now counted, where 1.0 lost it. No register moved and no other behaviour changed.
 
 There is still no read-and-clear. A read returns the count some core cycles after its address phase, and a following clear acts a few cycles after its own, so events that arrive between the two are lost in both releases. Software that must see every event takes the difference of two reads instead, which holds until the counter saturates at 0xFFFF, and clears the counter only where a lost event does not matter. The exact cycles are given in the interface note (Counters).
+
+Narrow reads in release 2.1
+---------------------------
+
+Release 2.1 reads 0x504D_0003 in ID, so software can tell it from 2.0 (0x504D_0002). A byte read at any address of a register's word, or a halfword read at an even address, returns the whole word on ``hrdata`` as a word read does, and a narrow read of a counter is a counter read with its wait states and ERROR cases. Writes stay word-only: a byte or halfword write, a transfer larger than a word and a misaligned transfer get the two-cycle ERROR as in 2.0. Each read of a counter is a snapshot of its own, so software reads a counter whole with one access of 16 bits or more. Two byte reads of one counter can tear it across an increment or a clear (interface note, Registers).
 
 Scan
 ----
@@ -223,7 +230,7 @@ The spare list (``punata_met_spares.txt``) has one row for each spare cell, writ
    * - nets
      - for a used cell, each signal pin with its net (``A=hwrite B=spare_5_low Y=-``), ``-`` for an open pin; ``-`` for a free cell
 
-Every spare cell of the 2.0 layout is free. An ECO takes the cell of the right function nearest the logic that it changes, takes the pins that it uses off the tie net, and connects them and the output in metal. The flop's clock pin must move to the clock of the logic that the flop joins, and the pins left on the tie net stay there. The spares of a used group keep their tie cell. For the top the spares are part of the block like any other cell. They have no port, sit under the LEF's obstructions and add nothing to the timing views. Their leakage is about 0.9 uW at SS by the Liberty tables, and the power breakdown gives them a row of their own: 0.021, 0.006 and 0.001 mW at full load, quarter and idle in run 20.
+Every spare cell of the 2.0 layout is free. Release 2.1 uses eight spare gates, five of group 8 and three of group 10 beside the AHB slave at the south edge (an INVx1, two NAND2x1, two NOR2x1, two AOI21x1 and an OAI21x1), and 1,072 spare cells stay free, the 120 flops among them. The spare list of 2.1 gives the used gates with their nets. The same ECO left 17 cells driving nothing: the 16 hold buffers that it bypassed on north outputs, whose inputs hang on the port nets, and the inverter that fed ``hrdata[0]`` before the ID changed. A metal-only ECO removes no cell. An ECO takes the cell of the right function nearest the logic that it changes, takes the pins that it uses off the tie net, and connects them and the output in metal. The flop's clock pin must move to the clock of the logic that the flop joins, and the pins left on the tie net stay there. The spares of a used group keep their tie cell. For the top the spares are part of the block like any other cell. They have no port, sit under the LEF's obstructions and add nothing to the timing views. Their leakage is about 0.9 uW at SS by the Liberty tables, and the power breakdown gives them a row of their own: 0.021, 0.006 and 0.001 mW at full load, quarter and idle in run 20.
 
 Power
 -----

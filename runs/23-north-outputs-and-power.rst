@@ -91,7 +91,7 @@ The flavours can't be restored in metal, since a threshold swap is a resize. The
    setup, SS:  pu_neutral_data[29]  19.58 -> 51.36   pu_neutral_data[9]  33.36 -> 81.25   worst now pu_neutral_data[35] 38.98 (no hold buffer)
    hold, FF:   bypassed outputs 34.6 ps or more, worst north output unchanged at 31.80 (pu_neutral_data[0])
 
-The worst north output would then be ``pu_neutral_data[35]``, at 39.0 ps flat and 21.5 ps at the trial top with 1.0's arrivals, where 1.0 had 19.8 ps. Flavours and register places stay as they are. The bypass reroutes 32 nets, the port net and the port buffer's net of each output, none of them on M6. We have not tried it as an ECO.
+The worst north output would then be ``pu_neutral_data[35]``, at 39.0 ps flat and 21.5 ps at the trial top with 1.0's arrivals, where 1.0 had 19.8 ps. Flavours and register places stay as they are. The bypass reroutes 32 nets, the port net and the port buffer's net of each output, none of them on M6. Release 2.1 made it in its ECO (run 22), where the north outputs came out at 38.94 ps flat at SS, worst ``pu_neutral_data[35]``, and 21.44 ps at the trial top with 1.0's arrivals.
 
 Full-load power
 ---------------
@@ -147,6 +147,6 @@ Not checked
 - No layout was built with the rule above. Its figures are those of the 2.0 database before recovery, and the trial top figure is estimated from the offset on one port.
 - The trial top was not run for 1.0 or for the what-ifs. 1.0's 19.8 ps is that of run 16.
 - Why the hold repair at global route buffered 16 north outputs in 2.0 and none in 1.0, and the 1.8 ps between run 16's flat figure for 1.0 and today's.
-- The metal bypass as an ECO, with routing, extraction, views and sign-off.
+- The metal bypass was later made as part of the 2.1 ECO and signed off with it (runs 22 and 24); the figures above are those of the what-if.
 - Setup at TT and FF, and the north inputs, which keep 28.6 ps at the trial top.
 - Which placement change made the longer wires. The power split uses the zero-delay activity of the power check's traces, and the pins' capacitance attribute in the SS Liberty.
