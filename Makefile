@@ -34,7 +34,7 @@ endif
 # The stages build the 2.0 layout alone, and a variant must never start or rebuild them. The checks of
 # the 2.0 placement have no variant, and sign-off and CI take each layout in turn.
 BASE_ONLY_GOALS = all synth floorplan global-place place cts global-route route final ci-flow check-floorplan \
-	check-placed-pins equivalence early report-placed placed-netlist pin-table ci signoff
+	check-placed-pins equivalence early report-placed placed-netlist pin-table ci signoff signoff-eco
 ifneq ($(VARIANT),base)
 ifneq ($(filter $(BASE_ONLY_GOALS),$(or $(MAKECMDGOALS),all)),)
 $(error $(filter $(BASE_ONLY_GOALS),$(or $(MAKECMDGOALS),all)) takes no VARIANT, only the checks and views of a layout do)
@@ -453,6 +453,13 @@ signoff:
 	$(MAKE) --no-print-directory handoff || { rm -rf $(HANDOFF); status=1; }; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+# The ECO's half of the above, on the 2.0 layout of the same build.
+.PHONY: signoff-eco
+signoff-eco:
+	status=0; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	$(MAKE) --no-print-directory power-check VARIANT=$(ECO) || status=1; \
 	$(MAKE) --no-print-directory handoff VARIANT=$(ECO) || { rm -rf $(ECO_BUILD)/handoff; status=1; }; \
@@ -504,7 +511,7 @@ $(VARIANT_BUILD)/images/%.png: $(VARIANT_STAMPS)/images.sum flow/draw_block.py
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/logs $(BUILD)/equivalence $(BUILD)/signoff/early \
-		$(BUILD)/$(DESIGN_NAME)_final.def $(BUILD)/$(DESIGN_NAME)_final.v $(BUILD)/handoff $(ECO_BUILD)/handoff
+		$(BUILD)/$(DESIGN_NAME)_final.def $(BUILD)/$(DESIGN_NAME)_final.v $(BUILD)/handoff $(ECO_BUILD)
 
 FORCE:
 

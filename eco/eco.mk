@@ -81,7 +81,7 @@ $(STAMPS)/eco-spares.sum: $(ECO_START)/6_final.odb $(ECO_PATCH) flow/eco_spares.
 	$(call checksum)
 
 $(ECO_RESULTS)/5_0_spares.odb: $(STAMPS)/eco-spares.sum
-	@mkdir -p $(@D) $(BUILD)/logs
+	@mkdir -p $(@D) $(BUILD)/logs $(ECO_BUILD)
 	ECO_START_DB=$(ECO_START)/6_final.odb ECO_PATCH=$(ECO_PATCH) ECO_REPORT=$(ECO_BUILD)/spares.txt ECO_DB=$@ \
 		$(call run_layout_script,flow/eco_spares.tcl,$(BUILD)/logs/$(ECO)_spares.log)
 	grep '^ECO:' $(BUILD)/logs/$(ECO)_spares.log
