@@ -17,3 +17,21 @@ punata_met,setup_slack_ns,0.01078
 punata_met,synth_cells,43951
 punata_met,timed_endpoints,47475
 punata_met,wire_length_um,294305
+punata_met_eco2,bench_event_cycles,128
+punata_met_eco2,bench_latency_cycles,176
+punata_met_eco2,bench_window_from_ns,1720
+punata_met_eco2,bench_window_to_ns,4610
+punata_met_eco2,cell_area_um2,8211.19
+punata_met_eco2,core_area_um2,17758
+punata_met_eco2,die_area_um2,18520.3
+punata_met_eco2,excepted_endpoints,349
+punata_met_eco2,exceptions,17
+punata_met_eco2,hold_slack_ns,0.013935
+punata_met_eco2,latency_spread_cycles,0
+punata_met_eco2,max_delays_ns,10.941
+punata_met_eco2,period_ns,0.941
+punata_met_eco2,power_mw,45.5819
+punata_met_eco2,setup_slack_ns,0.01078
+punata_met_eco2,synth_cells,43818
+punata_met_eco2,timed_endpoints,47475
+punata_met_eco2,wire_length_um,294390
