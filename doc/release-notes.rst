@@ -1,6 +1,30 @@
 punata-met release notes
 ========================
 
+Release 2.1
+-----------
+
+Release 2.1 is commit e597cee, a metal-only ECO on the routed 2.0 layout. Its function differs from 2.0 in two things that software sees and is otherwise that of 2.0, cycle for cycle. A byte read at any address of a register's word, or a halfword read at an even address, is answered as a word read of that word: OKAY, the whole word on ``hrdata``, and for a counter the same request to the core with its wait states and ERROR cases. Each narrow read of a counter is a snapshot of its own, so a counter is read whole only by one access of 16 bits or more. Writes of a byte or a halfword, transfers larger than a word and misaligned transfers keep the two-cycle ERROR. ID reads 0x504D_0003, where 2.0 gave 0x504D_0002. The hand-off manifest names the layout revision 2.1.
+
+The RTL and testbench changes are patches in ``eco/``, which ``make eco-sources`` applies to a copy, and ``make eco`` builds the layout from 2.0's final database (run 22):
+
+- The change. Six of 24,208 compare points of the synthesized netlist change: ``hrdata[0]`` and the next state of ``read_select[2:0]`` and ``response[1:0]``. The patch puts eight spare gates into 2.0's decode and read-data logic and moves five pins of 2.0's cells onto their outputs, and it is proved equal to the patched RTL before routing.
+- Spares used. An INVx1, two NAND2x1, two NOR2x1, two AOI21x1 and an OAI21x1, from groups 8 and 10 beside the AHB slave at the south edge. Left free: 119 INVx1, 120 INVx2, 120 BUFx2, 118 NAND2x1, 118 NOR2x1, 118 AOI21x1, 119 OAI21x1, the 120 flops and the 120 tie cells. By quarter of the die, 401 of 409 spare gates and flops stay free in the south-east, where the control logic lies, and all 161, 151 and 239 in the south-west, north-west and north-east.
+- North outputs. The ECO also joins 16 north output pins to their port buffers, past the hold buffers that 2.0's repair at global route had put there, and leaves those buffers in place with their outputs open. The north outputs then keep 38.9 ps at the block's pins at SS (2.0: 19.6 ps) and 21.4 ps at the trial top's edge with 1.0's reference arrivals (2.0: 0.70 ps, 1.0: 19.8 ps).
+- Layout. No cell added, removed, moved or resized, fill included. 52 nets wired anew, 312.5 um of wire on M2 and M3, and on M4 and M5 where the north ports reach their pins. M6 to M9 and their vias are 2.0's.
+- Masks changed. Nine of the 45 GDS layers, all of them wiring (``make eco-masks``): shapes only in 2.0 and only in 2.1 on M1 49/40, V1 49/40, M2 222/383, V2 71/184, M3 153/329, V3 22/14, M4 54/50, V4 8/6 and M5 16/16. No base layer and nothing on M6 and above.
+- Sign-off. Setup +10.8 ps at SS and hold +13.9 ps at FF, IR drop 1.3287% on VDD and 1.3929% on VSS, and power at SS (full load 13.589 mW, quarter 41.5%, idle 13.9%) as in 2.0. The ECO's configuration ``punata_met_eco2`` includes the locked limits, freezes 2.0's base layers, clock tree, pins, outline and M6 to M9, and gave SIGNOFF PASS with 31 checks on the clean build of run 24. Its release run on that build at this commit gave SIGNOFF PASS with 32 checks, the record (20 of 20) and every fault (14 of 14) included.
+
+A top built on 2.0's views takes 2.1's without change: the LEF is 2.0's, the core clock's reference arrivals are those of 2.0, and the bus clock's moved by 0.5 ps. The Liberty views, netlist, SPEF and GDS are new, and the spare list gives the eight used gates with their nets.
+
+Known limitations of 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The new wires keep the default spacing from the bus clock's nets, where those nets' non-default rule asks for double. Six such pairs lie beside the spare gates, and the bus clock's leaves there arrive at most 0.19 ps later. The next ECO should keep the rule's spacing in its scratch route (design review, R34).
+- 17 cells drive nothing: the 16 bypassed hold buffers and the inverter that fed ``hrdata[0]``. A metal-only ECO removes no cell.
+- The fixes that run 23 gives for the north outputs in an all-layer layout (no leakage recovery and no flop flavour on the output cones) are for the next layout. 2.1 keeps 2.0's flavours there.
+- Those of 2.0 below, except the thin north outputs.
+
 Release 2.0
 -----------
 

@@ -38,6 +38,7 @@ Run                                     Stage reached    WNS, ps       TNS, ps  
 :doc:`20-layout-2.0`, seventh           GDS              +10.0         0           +14.2      0            not run    8,211 (+2,889)
 :doc:`21-release-2.0`                   sign-off         +10.8         0           +13.9      0            0          8,211 (+2,889)
 :doc:`22-eco2`                          sign-off subset  +10.8         0           +13.9      0            not run    8,211 (+2,889)
+:doc:`24-release-2.1`                   sign-off         +10.8         0           +13.9      0            0          8,211 (+2,889)
 ======================================  ===============  ============  ==========  =========  ===========  =========  =====================
 
 .. [#] Only the eight paths from the core scan inputs, which the constraints now leave to shift mode.
