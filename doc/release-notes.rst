@@ -13,7 +13,7 @@ The RTL and testbench changes are patches in ``eco/``, which ``make eco-sources`
 - North outputs. The ECO also joins 16 north output pins to their port buffers, past the hold buffers that 2.0's repair at global route had put there, and leaves those buffers in place with their outputs open. The north outputs then keep 38.9 ps at the block's pins at SS (2.0: 19.6 ps) and 21.4 ps at the trial top's edge with 1.0's reference arrivals (2.0: 0.70 ps, 1.0: 19.8 ps).
 - Layout. No cell added, removed, moved or resized, fill included. 52 nets wired anew, 312.5 um of wire on M2 and M3, and on M4 and M5 where the north ports reach their pins. M6 to M9 and their vias are 2.0's.
 - Masks changed. Nine of the 45 GDS layers, all of them wiring (``make eco-masks``): shapes only in 2.0 and only in 2.1 on M1 49/40, V1 49/40, M2 222/383, V2 71/184, M3 153/329, V3 22/14, M4 54/50, V4 8/6 and M5 16/16. No base layer and nothing on M6 and above.
-- Sign-off. Setup +10.8 ps at SS and hold +13.9 ps at FF, IR drop 1.3287% on VDD and 1.3929% on VSS, and power at SS (full load 13.589 mW, quarter 41.5%, idle 13.9%) as in 2.0. The ECO's configuration ``punata_met_eco2`` includes the locked limits, freezes 2.0's base layers, clock tree, pins, outline and M6 to M9, and gave SIGNOFF PASS with 31 checks on the clean build of run 24. Its release run on that build at this commit gave SIGNOFF PASS with 32 checks, the record (20 of 20) and every fault (14 of 14) included.
+- Sign-off. Setup +10.8 ps at SS and hold +13.9 ps at FF, IR drop 1.3287% on VDD and 1.3929% on VSS, and power at SS (full load 13.589 mW, quarter 41.5%, idle 13.9%) as in 2.0. The ECO's configuration ``punata_met_eco2`` includes the locked limits, freezes 2.0's base layers, clock tree, pins, outline and M6 to M9, and gave SIGNOFF PASS with 31 checks on the clean build of run 24. Its release run on that build at e597cee gave SIGNOFF PASS with 32 checks, the record (20 of 20) and every fault (14 of 14) included.
 
 A top built on 2.0's views takes 2.1's without change: the LEF is 2.0's, the core clock's reference arrivals are those of 2.0, and the bus clock's moved by 0.5 ps. The Liberty views, netlist, SPEF and GDS are new, and the spare list gives the eight used gates with their nets.
 
