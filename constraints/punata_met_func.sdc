@@ -1,5 +1,13 @@
+# SPEED GRADES
+# One layout serves two grades of the core clock, and this table alone sets their periods: 889 ps
+# (1.125 GHz), at which the flow closes the layout, and the specification's 941 ps (1.0625 GHz).
+# SPEED_GRADE picks one; the flow leaves it unset. Nothing else in the constraints differs by grade.
+set clk_periods [dict create 1125 889 1062 941]
+set speed_grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 1125}]
+set clk_period [dict get $clk_periods $speed_grade]
+
 # CLOCKS
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period 4000 [get_ports hclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -78,7 +86,7 @@ set_input_delay {*}$bus_clock -max 0 -add_delay $test_inputs
 set_input_delay {*}$bus_clock -min 0 -add_delay $test_inputs
 
 # The core scan ports carry no data in functional use, and shift mode times them at its own
-# period. A 2 ns budget can't fit a 941 ps cycle, so setup is left out here and hold stays.
+# period. A 2 ns budget can't fit a core cycle at either grade, so setup is left out here and hold stays.
 set_false_path -setup -to $core_scan_outputs
 # The core scan inputs reach only the scan flops' SI pins, whose setup check stands whether or not
 # scan_en selects them. For the same reason as above, setup is left to shift mode.
@@ -88,7 +96,7 @@ set_false_path -setup -from $core_scan_inputs
 # rst_n is asynchronous and enters through the reset synchronizer (or the test_mode bypass), so it gets
 # a bound of one core cycle instead of a budget, and no hold check.
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # CLOCK CROSSINGS
@@ -97,7 +105,7 @@ set_false_path -hold -from [get_ports rst_n]
 # That is less than the two cycles of the receiving clock that a synchronized level takes to follow
 # a held word. Hold between the unrelated clocks is meaningless. The bounds reach only the
 # synchronizers' first stages and the registers that take the held words.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

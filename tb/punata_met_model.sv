@@ -27,7 +27,7 @@ package punata_met_model;
   localparam bit [11:0] ADDR_OVERRUN           = 12'h030;
   localparam bit [11:0] ADDR_WEIGHT_MISSING    = 12'h034;
   localparam bit [11:0] ADDR_WEIGHT_UNEXPECTED = 12'h038;
-  localparam bit [31:0] ID_VALUE               = 32'h504D_0002;
+  localparam bit [31:0] ID_VALUE               = 32'h504D_0003;
 
   // COUNTER INDICES
   localparam int COUNT_DROPPED0          = 0;

@@ -21,6 +21,7 @@ package punata_met_stimulus;
     real       address_time;    // the hclk edge that sampled the address phase
     real       request_time;    // the hclk edge that raises a counter request, or below 0 when not known
     int        expect_error;    // 0 OKAY, 1 ERROR, -1 either
+    int        min_waits;       // for an OKAY response
     int        max_waits;
     bit        check_rdata;
     bit [31:0] expect_rdata;
@@ -44,6 +45,7 @@ package punata_met_stimulus;
       this.address_time = 0.0;
       this.request_time = -1.0;
       this.expect_error = 0;
+      this.min_waits    = 0;
       this.max_waits    = 0;
       this.check_rdata  = 1'b0;
       this.expect_rdata = '0;
