@@ -1,6 +1,8 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+source $::env(PROJECT_DIR)/flow/leakage_log.tcl
+log_leakage "before the tree"
 
 # SRAM CLOCK PINS
 # The tree builder would put SRAMs on the port's net on a tree of their own and clock them well ahead

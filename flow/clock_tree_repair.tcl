@@ -1,5 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source $::env(PROJECT_DIR)/flow/leakage_log.tcl
 
 # The port or clock gate at the head of a clock net, through the buffers of the tree and the unit
 # gates, which stand ahead of the leaf gates.
@@ -206,10 +207,22 @@ foreach corner $::env(CORNERS) {
 # the swap would have met anyway. Flops with this much setup slack through D, SI and QN at the slow
 # corner take the SRAM flavour here, before the repair. The setup repair that follows takes the
 # flops of the few paths that then fail back to a faster flavour.
+# The registers that drive output pins keep their flavour, since their clock-to-output counts
+# against the port budgets (the north outputs lost 19 ps to the slow flavour and hold buffers in 2.0).
+log_leakage "after the tree"
 set flavour_slack 100.0 ;# ps
 set flavour_swaps {}
+set output_registers {}
+foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
+  if {[string match SDF* [get_property $cell ref_name]]} {
+    dict set output_registers [get_full_name $cell] 1
+  }
+}
 foreach inst [$block getInsts] {
   if {![regexp {^(SDFH\S+_ASAP7_75t_)(SL|L|R)$} [[$inst getMaster] getName] -> stem]} {
+    continue
+  }
+  if {[dict exists $output_registers [get_full_name [get_cells [$inst getName]]]]} {
     continue
   }
   set worst 1e30
@@ -226,8 +239,10 @@ foreach inst [$block getInsts] {
 foreach {inst master} $flavour_swaps {
   $inst swapMaster $master
 }
-puts [format "Flop flavour: %d flops to the SRAM flavour" [expr {[llength $flavour_swaps] / 2}]]
+puts [format "Flop flavour: %d flops to the SRAM flavour, %d output registers kept" \
+  [expr {[llength $flavour_swaps] / 2}] [dict size $output_registers]]
 report_worst_slack -max -digits 1
+log_leakage "after the flop flavour step"
 
 # DELAY CELLS
 # Two groups of registers take every value straight from a pin or a register, so their hold padding
@@ -285,6 +300,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 puts "Delay cells: $delays on [expr {[llength $delay_registers] / 2}] west data and active slot registers"
+log_leakage "after the delay cells"
 
 # TIMING REPAIR
 repair_timing_helper
@@ -292,3 +308,4 @@ detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+log_leakage "after the timing repair"

@@ -66,6 +66,8 @@ export PIN_TABLE = $(PROJECT_DIR)/flow/$(DESIGN_NAME)_pins.tsv
 export IO_PLACER_H = M6
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/leakage_hook.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/leakage_hook.tcl
 export SCAN_CHAINS = 9
 
 # CLOCK TREE
@@ -87,6 +89,10 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
 # The SRAM pins want about 50 ps of hold at every corner.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
+
+# Each stage that swaps thresholds logs the standard cells' leakage at its start and end.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/leakage_hook.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/leakage_hook.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

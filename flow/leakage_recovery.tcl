@@ -44,10 +44,12 @@ proc timing_holds {limits slow_corner fast_corner} {
 }
 
 # STARTING POINT
-# Slack may fall to the margin, or stay where it is if it starts below it.
+# Slack may fall to the margin, or stay where it is if it starts below it. Sign-off's setup slack
+# came out 0.8 to 3.5 ps above this stage's in the layouts of 2.0 and the first trials at 889 ps, so
+# the margin keeps 2 ps over the target of +10 ps.
 set slow_corner WC
 set fast_corner BC
-set setup_margin 10.0 ;# ps, slow corner
+set setup_margin 12.0 ;# ps, slow corner
 set hold_margin 5.0   ;# ps, fast corner
 lassign [timing_state $slow_corner $fast_corner] setup_before hold_before slew_before capacitance_before
 set limits [list [expr {min($setup_before, $setup_margin)}] [expr {min($hold_before, $hold_margin)}] \
@@ -71,8 +73,13 @@ proc fitting_master {db from to} {
 }
 
 # Clock buffers and inverters, clock gates, SRAMs, physical cells, dont_touch cells and spare cells
-# stay as they are. A spare keeps the master of the spare list, which an ECO relies on.
+# stay as they are. A spare keeps the master of the spare list, which an ECO relies on. So do the
+# cells from each output register to its pin, whose delay counts against the port budgets.
 set db [ord::get_db]
+set output_cone {}
+foreach cell [get_fanin -to [all_outputs] -flat -only_cells] {
+  dict set output_cone [get_full_name $cell] 1
+}
 set candidates {SL {} L {} R {}}
 set next_flavour {SL L L R R SRAM}
 set targets {}
@@ -80,7 +87,7 @@ foreach cell [get_cells *] {
   if {![regexp {^(.+_ASAP7_75t_)(SL|L|R)$} [get_property $cell ref_name] master stem flavour]} {
     continue
   }
-  if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]
+  if {[get_property $cell is_macro] || [get_property $cell is_clock_gate] || [dict exists $output_cone [get_full_name $cell]]
       || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
     continue
   }
@@ -248,6 +255,7 @@ puts [format "Slew and capacitance violations: %d and %d before, %d and %d after
 puts [format "Leakage at %s: %.4f mW before, %.4f mW after, standard cells %.4f mW before, %.4f mW after" \
   $slow_corner [expr {$leakage_before * 1e3}] [expr {$leakage_after * 1e3}] \
   [expr {($leakage_before - $macro_leakage) * 1e3}] [expr {($leakage_after - $macro_leakage) * 1e3}]]
+puts "Cells kept for the output paths: [dict size $output_cone]"
 puts "Cells by flavour before: $counts_before"
 puts "Cells by flavour after: $counts_after"
 puts [format "Leakage recovery took %d s" [expr {[clock seconds] - $start}]]

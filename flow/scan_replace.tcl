@@ -1,3 +1,5 @@
+log_leakage "after the floorplan's repair"
+
 # SCAN FLOPS
 # Every flop becomes its scan twin of the same size and flavour, under the same name, with the scan
 # enable on SE. The twin has two more pins, so the flop is made anew rather than swapped. The scan

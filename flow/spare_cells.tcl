@@ -60,11 +60,11 @@ proc in_row {x y width row_boxes} {
 }
 
 # GRID
-# One group in each bin of about 12 um, and four in a bin where control makes a twentieth or more of
+# One group in each bin of about 10.8 um, and four in a bin where control makes a twentieth or more of
 # the cells. Control here is every cell under u_control (the AHB slave, the crossings and the event
 # counters) and the port buffers of the AHB pins, which carry the read path to the south edge.
 set core [$block getCoreArea]
-set pitch 12.0 ;# um
+set pitch 10.8 ;# um
 set columns [expr {max(1, round([$core dx] / ($pitch * $dbu)))}]
 set rows [expr {max(1, round([$core dy] / ($pitch * $dbu)))}]
 set bin_width [expr {[$core dx] / double($columns)}]
