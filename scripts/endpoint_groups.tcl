@@ -41,6 +41,18 @@ proc clock_source {pin} {
   }
 }
 
+# Clock arrival and clock source of the register that owns a pin, or dashes for a port
+proc register_clock {pin} {
+  set cell [get_cells -quiet -of_objects [get_pins -quiet $pin]]
+  if {$cell ne ""} {
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin ne ""} {
+      return [list [format %.1f [get_property $clock_pin arrival_max_rise]] [clock_source $clock_pin]]
+    }
+  }
+  return {- -}
+}
+
 proc register_group {pin} {
   if {[get_pins -quiet $pin] eq ""} {
     regsub -all {\[[0-9]+\]$} $pin {} pin
@@ -64,26 +76,8 @@ foreach path $paths {
   set group [register_group $end]
   if {![dict exists $groups $group]} {
     set points [get_property $path points]
-    set launch "-"
-    set launch_source "-"
-    set start_cell [get_cells -quiet -of_objects [get_pins -quiet $start]]
-    if {$start_cell ne ""} {
-      set clock_pin [get_pins -quiet [get_full_name $start_cell]/CLK]
-      if {$clock_pin ne ""} {
-        set launch [format %.1f [get_property $clock_pin arrival_max_rise]]
-        set launch_source [clock_source $clock_pin]
-      }
-    }
-    set capture "-"
-    set capture_source "-"
-    set end_cell [get_cells -quiet -of_objects [get_pins -quiet $end]]
-    if {$end_cell ne ""} {
-      set clock_pin [get_pins -quiet [get_full_name $end_cell]/CLK]
-      if {$clock_pin ne ""} {
-        set capture [format %.1f [get_property $clock_pin arrival_max_rise]]
-        set capture_source [clock_source $clock_pin]
-      }
-    }
+    lassign [register_clock $start] launch launch_source
+    lassign [register_clock $end] capture capture_source
     dict set groups $group [dict create slack [get_property $path slack] count 0 start [register_group $start] \
       launch $launch capture $capture launch_source $launch_source capture_source $capture_source \
       stages [expr {[llength $points] / 2}]]
