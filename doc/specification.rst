@@ -1,7 +1,7 @@
 punata-met specification
 ========================
 
-punata-met forms the missing-momentum sums of a Level-1 correlator trigger. Six correlator chips take crossings in rotation, so the block receives one event every 150 ns and must finish with it in a fixed time. Each event comes as a frame of 128 core cycles on two lanes. We buffer the frame in SRAM, link every track to the nearest calorimeter cluster, send the unlinked energy of each cluster to the pileup stage as a neutral, and project the weighted charged and neutral momenta onto x and y. The block is hardened flat on ASAP7 at 941 ps (1.0625 GHz), with eight 128x64 SRAMs and about 50,000 placed cells.
+punata-met forms the missing-momentum sums of a Level-1 correlator trigger. Six correlator chips take crossings in rotation, so the block receives one event every 150 ns and must finish with it in a fixed time. Each event comes as a frame of 128 core cycles on two lanes. We buffer the frame in SRAM, link every track to the nearest calorimeter cluster, send the unlinked energy of each cluster to the pileup stage as a neutral, and project the weighted charged and neutral momenta onto x and y. The block is hardened flat on ASAP7 with eight 128x64 SRAMs and about 50,000 placed cells. Its core clock runs at 941 ps (1.0625 GHz), the grade that this specification sets, and the same layout also serves a 1.125 GHz grade (889 ps), at which it is closed.
 
 What is seen at the ports and registers is given in the interface note. This note is the plan behind it: units, pipeline, memories, budgets, clocking, floorplan and power.
 
@@ -152,16 +152,23 @@ Clocks, modes and scan
 
    * - clock
      - port
-     - ``func``
+     - ``func``, 1.0625 GHz
+     - ``func``, 1.125 GHz
      - ``shift``
    * - core
      - ``clk``
      - 941 ps
+     - 889 ps
      - 10 ns
    * - fabric
      - ``hclk``
      - 4 ns, asynchronous to ``clk``
+     - 4 ns, asynchronous to ``clk``
      - 10 ns
+
+From release 3.0 on, one layout serves both speed grades. The flow builds and closes it at 889 ps, and sign-off times the same build at each grade, in the configurations ``punata_met`` (941 ps) and ``punata_met_1125`` (889 ps). The functional constraints set the period of ``clk`` for each grade in one table, picked by SPEED_GRADE (1125 or 1062), and are otherwise the same. The clock uncertainty (30 ps for setup, 8 ps for hold) and the 5% on-chip variation derate do not change with the grade. Nor do the port budgets of the integration notes (Port budgets), which stay the same in picoseconds, so the block keeps 52 ps less of every ``clk`` port path at 1.125 GHz.
+
+The layout is closed at 889 ps by the flow's own timing repair, which moves cells to faster flavours and larger sizes, with the flow otherwise as for 2.0 (run 27). It needed no clock skew and no RTL change. Timed at 889 ps before leakage recovery, the 2.1 layout had 153 endpoints short of the +10 ps target, by at most 41 ps, and the launch and capture clocks of each worst path arrived within 15 ps of each other, nearly all on gated branches of one unit (run 25). Skewing one branch would move its neighbours' paths with it, and the port registers may not move.
 
 - Full scan with synchronous resets. Nine chains, eight on ``clk`` and one on ``hclk``, so that no chain mixes clocks. Flops are swapped for scan flops after the floorplan. No chain ends on a synchronizer's first stage.
 - Chains follow the clock tree. A shift link within one leaf keeps about 23 ps of hold slack at FF before repair (37 ps clock-to-QN, less 6 ps of SI hold time and 8 ps of uncertainty), enough for the flow's 15 ps margin. Between tap tiles the capture clock arrives 17 ps after the launch clock on average (27 ps at the ninth decile, derates included), and almost every such link needs hold buffers.
@@ -171,12 +178,12 @@ Clocks, modes and scan
 - Clock gates are a wrapper around the kit's integrated clock gate, with the test enable on ``scan_en``. ``test_mode`` takes the core reset straight from ``rst_n`` for scan capture.
 - Gating has two levels in most units (Unit gates, below). ``scan_en`` opens both levels in shift. In capture a unit gate passes the clock only if its busy flop was loaded with 1, and test patterns must allow for that.
 - Each SRAM's clock pin runs behind a clock gate in the SRAM wrapper, enabled by the bank's chip enable or the reset, with the test enable on ``scan_en``. A bank that is neither read nor written in a cycle gets no edge, and its read data hold.
-- Every ``clk`` port register (west inputs, north pileup, east MET) is a flop with nothing between it and its pin. The valid and start registers are ungated. The data registers behind them load through a clock gate: the west data by their own valid pin, the tag by ``in_start``, the weight when a neutral falls due (from the scheduler's delay line, so that no north pin reaches a gate), the neutral word when a word is due or was sent in the cycle before, and the MET word when a new word is ready. Each of these enables is forced on in reset, as every other. Sign-off holds port registers within 30 ps of their mean clock arrival, and the tree balances gated and ungated branches to one arrival (below), so a gate stage does not open that window. The pileup ports keep only 329 ps (941 - 612) inside the block, and the gates add nothing to those paths.
+- Every ``clk`` port register (west inputs, north pileup, east MET) is a flop with nothing between it and its pin. The valid and start registers are ungated. The data registers behind them load through a clock gate: the west data by their own valid pin, the tag by ``in_start``, the weight when a neutral falls due (from the scheduler's delay line, so that no north pin reaches a gate), the neutral word when a word is due or was sent in the cycle before, and the MET word when a new word is ready. Each of these enables is forced on in reset, as every other. Sign-off holds port registers within 30 ps of their mean clock arrival, and the tree balances gated and ungated branches to one arrival (below), so a gate stage does not open that window. The pileup ports keep only 329 ps (941 - 612) inside the block at 1.0625 GHz and 277 ps (889 - 612) at 1.125 GHz, and the gates add nothing to those paths.
 
 Unit gates
   In the units of the table below, the leaf gates take their clock from one gate of the unit, ``u_unit_gate`` (the layout flow finds the unit gates by this name), enabled by ``unit_busy | rst`` with the test enable on ``scan_en``. ``unit_busy`` is a flop of the unit on the ungated clock, reset to 0. Its D input is high whenever a leaf gate below the unit gate can be enabled in the next cycle, and it is the OR of the next values of the leaf enables or of the registers that form them. For an ungated register that is its D input. A register behind a gate keeps its value while the gate is closed, so it enters with its D input while the gate is open and with its own value while it is closed. Qualifiers held for the whole event (thresholds, lane enables, filled bits, the residual's pair roles) are left out, which only widens the set. The testbench checks at every clock edge that no leaf gate below a unit gate is enabled while the unit gate's enable is low.
 
-  A leaf gate stays on the tap, with one gating level as before, when it loads a port register, so that the port registers keep a single gate stage and nothing is added to the north ports' 329 ps. It also stays on the tap when it is open through most of every event, whether the event holds data or not, because it would then hold its unit gate open at idle. Ungated registers stay ungated, the busy flops among them. Frame control, control and the crossings have no unit gate, since their few gates are busy in every frame.
+  A leaf gate stays on the tap, with one gating level as before, when it loads a port register, so that the port registers keep a single gate stage and nothing is added to the north port paths. It also stays on the tap when it is open through most of every event, whether the event holds data or not, because it would then hold its unit gate open at idle. Ungated registers stay ungated, the busy flops among them. Frame control, control and the crossings have no unit gate, since their few gates are busy in every frame.
 
   .. list-table::
      :header-rows: 1
@@ -223,21 +230,21 @@ The picture shows the clock tree of the final layout (run 15), drawn by ``make i
 Floorplan
 ---------
 
-The die is a rectangle 1.6 times as wide as it is tall, from the synthesized area at 53% utilization (standard cells and macros over the core), fixed at RTL freeze. The first estimate was 5,500 um2 of cells and 2,889 um2 of SRAM (8 x 16.72 x 21.6), so a core of about 15,830 um2, 159 by 100 um. Synthesis of the frozen RTL gave 9,426 um2 of cells and SRAMs (43,089 cells), so the core is 168.642 by 105.300 um (17,758 um2) and the die 172.141 by 107.588 um (18,520 um2), with the SRAM groups' halos and the rows' margins on each side. The flow now takes these two boxes as they are, so that later RTL changes do not move the outline.
+The die is a rectangle 1.6 times as wide as it is tall, from the synthesized area at 53% utilization (standard cells and macros over the core), fixed at RTL freeze. The first estimate was 5,500 um2 of cells and 2,889 um2 of SRAM (8 x 16.72 x 21.6), so a core of about 15,830 um2, 159 by 100 um. Synthesis of the frozen RTL gave 9,426 um2 of cells and SRAMs (43,089 cells), so the core is 168.642 by 105.300 um (17,758 um2) and the die 172.141 by 107.588 um (18,520 um2), with the SRAM groups' halos and the rows' margins on each side. The flow now takes these two boxes as they are, so that later RTL changes do not move the outline. The second grade does not move it either. Synthesis at 889 ps gave 44,067 cells, and the synthesized cells and SRAMs fill 53.7% of the core (run 27), inside the band of the outline check, which ends at 54.06%.
 
 - Lane 0 takes the north half and lane 1 the south half, mirrored about the horizontal centre line. Copies and credits cross at that line through their single register stage.
 - Each lane's four SRAMs stand as a 2 by 2 group at the west end of its half, upright (R0 or MY only, since the M4 pins need horizontal access), with pins facing the lane's logic and a routing channel between the columns. Two stacked SRAMs take 43.2 um of the 50 um half-height, so halos of about 2 um fit with about 4 um to spare, and the platform's default 10 um halo does not.
 - From west to east: ingest, link array with its slot registers, residual and charged projection, then the MET close against the east edge.
 - The neutral scheduler sits at the centre line in the east half, the neutral projection unit and the pileup port registers at the north edge above it.
 - The AHB slave, the bus-side registers and the crossings sit at the south edge, where ``clk`` enters at the middle.
-- Signals use M1 to M7. M8 and M9 carry only the power grid, with block power pins on M9, and the SRAMs' M4 rails are strapped by M5 over the macros.
+- Signals use M1 to M7. M8 and M9 carry only the power grid, with block power pins on M9, and the SRAMs' M4 rails are strapped by M5 over the macros. Below M8 the grid has straps added over and around the SRAM banks, and run 26 records them.
 - From release 2.0 on, every signal pin stands where release 1.0 put it, fixed from a table taken from the 1.0 LEF before global placement, so that a top wired to 1.0 takes any later layout. The pileup port registers stay in a region 8 um deep along the north edge over their pins, since with fixed pins the first placement no longer pulls them there.
-- Spare cells for metal-only ECOs lie on a grid of 12.0 by 11.7 um over the rows, one group of eight gates and a flop with a tie cell in each bin and four where control cells are a twentieth of the cells or more, about 1.4% of the standard-cell area. The integration notes describe them and their list.
+- Spare cells for metal-only ECOs lie on a grid of about 10.8 um over the rows (16 by 10 bins of 10.5 um), one group of seven gates, a flop and a tie cell in each bin and four where control cells are a twentieth of the cells or more. They are meant to take about 1.5% of the standard-cell area, against 1.3% on the 12 um grid of 2.0 (run 20). The integration notes describe them and their list.
 
 Power
 -----
 
-- Three workloads give the power figures, all at the sustained period of 128 cycles per event: full occupancy, quarter occupancy (4 tracks and 2 clusters per region) and idle (empty frames). Standard-cell power at idle must be at most 15% of full load, and at quarter occupancy at most 45%. The SRAMs are left out of these ratios and counted at 1.5 mW each for IR drop.
+- Three workloads give the power figures, all at the sustained period of 128 cycles per event: full occupancy, quarter occupancy (4 tracks and 2 clusters per region) and idle (empty frames). Standard-cell power at idle must be at most 15% of full load, and at quarter occupancy at most 45%. The SRAMs are left out of these ratios and counted at 1.5 mW each for IR drop. The ratios are limits at 1.0625 GHz, and the layout is checked against them at that clock. At 1.125 GHz, at SS, we aim at no more than 14.5% at idle and 44.0% at quarter occupancy, and at no more than 15.0 mW of standard-cell power at full load.
 - At least 85% of the flops sit behind clock gates. Gating is fine-grained and driven by valid signals, and multiplier and distance inputs come from enabled registers, so an idle frame stops the datapath clocks and its operands.
 - The unit gates stop a unit's leaf gates and the clock nets that feed them in every cycle in which none of its leaf gates is enabled, and the SRAM gates stop a bank's clock pin when it is not accessed. The table gives the share of cycles in which each of these gates is open, over the activity window of the testbench's sustained, quarter and idle runs (``make -f tb/bench.mk bench-duty``). In these runs each busy signal is high exactly when some leaf gate below it is enabled, except for one cycle per event in the residuals, where the pair roles are left out.
 
@@ -283,10 +290,12 @@ Power
 
   At idle the unit gates open only in the cycles that every event needs: 1 of 128 for the ingest and projections, 2 for the MET close, 8 for the residuals, 9 for the link arrays and 10 for the scheduler. At full load almost every unit is busy in every cycle, so the unit gates save little there.
 - The built tree of the final layout (run 15) reaches its last register 283.3 ps after the ``clk`` pin at SS, and the port registers at 238.1 ps on average (225.3 to 248.7 ps).
-- At most 28% of the cells are SLVT, kept for the clock tree and for paths that need it after placement.
-- Hold padding is built for the layout's final thresholds and with few cells. Before the tree stage's hold repair, flops with 100 ps of setup slack take the SRAM flavour that leakage recovery would give them later, and delay cells sized to the missing hold slack stand at the D pins of the west data port registers and the active slot registers, which load straight from a pin or through a multiplexer alone. The west pins change in idle frames, where a delay cell draws about a fifth of the internal power of the chain of buffers that it replaces. These are the only cells of the dont-use list in the layout, besides the SRAM flavour of the threshold swaps.
-- Leakage is recovered on the routed layout. Logic cells and flops with setup slack to spare move from SLVT to LVT, from LVT to RVT and from RVT to the kit's SRAM flavour, its highest threshold, in batches from the most slack down, as long as the flow's timer keeps 10 ps of setup slack at the slow corner and 5 ps of hold at the fast one. The flavours share footprint and pins, so the wiring stays as it is. Clock cells, gates and SRAMs are left alone.
-- The grid feeds every rail from M9 block pins through M8, M7, M6 and M5 straps to the M1 and M2 rails. The static drop must stay within 2% per rail.
+- At most 28% of the cells are SLVT, kept for the clock tree and for paths that need it after placement. That limit is far from binding (3.1% in run 27), and the bound that the layout works to is a leakage budget. Standard-cell leakage at idle at SS must stay at or below 0.425 mW, against 0.305 mW in 2.1 (run 27). A cone that would need more than a few hundred faster cells is restructured instead of swapped.
+- Each stage that swaps thresholds or adds cells logs the leakage of the standard cells at SS, from the Liberty, at its start and after each of these steps: the floorplan repair, the placement repair, the tree, the flop flavour step, the delay cells, the tree stage's repair, the global route repair and leakage recovery.
+- Hold padding is built for the layout's final thresholds and with few cells. Before the tree stage's hold repair, flops with 100 ps of setup slack take the SRAM flavour that leakage recovery would give them later. Delay cells sized to the missing hold slack stand at the D pins of the west data port registers and the active slot registers, which load straight from a pin or through a multiplexer alone. The west pins change in idle frames, where a delay cell draws about a fifth of the internal power of the chain of buffers that it replaces. These are the only cells of the dont-use list in the layout, besides the SRAM flavour of the threshold swaps. We aim at 2,900 hold-fix cells or fewer, and the run record names each class of them with its cause.
+- Leakage is recovered on the routed layout. Logic cells and flops with setup slack to spare move from SLVT to LVT, from LVT to RVT and from RVT to the kit's SRAM flavour, its highest threshold, in batches from the most slack down, as long as the flow's timer keeps 12 ps of setup slack at the slow corner and 5 ps of hold at the fast one. The target in sign-off is +10 ps. Sign-off's setup slack came out 0.8 to 3.5 ps above the flow's figure at recovery (runs 20, 21 and 27), and the 12 ps keep about 2 ps over the target for a spread of that size. The flavours share footprint and pins, so the wiring stays as it is. Clock cells, gates and SRAMs are left alone.
+- Neither threshold step slows the output paths. The flop flavour step leaves out the output registers (those that drive output pins), and leakage recovery the cells from each output register to its pin (695 in run 27), because their delay counts against the port budgets. Hold buffers and slower flavours on these paths cost 2.0's north outputs 19 ps against 1.0 at the trial top (run 23).
+- The grid feeds every rail from M9 block pins through M8, M7, M6 and M5 straps to the M1 and M2 rails. The static drop must stay within 2% per rail. The block's share of the chip's budget is the drop that 1.0 published, 1.33% on VDD and 1.39% on VSS (run 16), and we hold it below 1.335% and 1.395% at 1.125 GHz.
 
 Size
 ----
