@@ -39,6 +39,7 @@ Run                                     Stage reached    WNS, ps       TNS, ps  
 :doc:`21-release-2.0`                   sign-off         +10.8         0           +13.9      0            0          8,211 (+2,889)
 :doc:`22-eco2`                          sign-off subset  +10.8         0           +13.9      0            not run    8,211 (+2,889)
 :doc:`24-release-2.1`                   sign-off         +10.8         0           +13.9      0            0          8,211 (+2,889)
+:doc:`26-grid-near-srams`               floorplan        -16.7 [#]_    -61.6       not run    not run      not run    7,482 (+2,889)
 ======================================  ===============  ============  ==========  =========  ===========  =========  =====================
 
 .. [#] Only the eight paths from the core scan inputs, which the constraints now leave to shift mode.
@@ -46,7 +47,10 @@ Run                                     Stage reached    WNS, ps       TNS, ps  
 .. [#] As above.
 .. [#] Port slack at the trial top's pins at SS, with the block's SS view.
 .. [#] The flow's final report gives 11,031 um2 with the tap cells, against 11,232 um2 for the layout of 16-release.
+.. [#] The floorplan stage's own repair at 889 ps, before placement. The grid takes no part in it.
 
 :doc:`11-power-breakdown` analyses the power of run 10's layout and builds none, so it has no row.
 
 :doc:`23-north-outputs-and-power` compares the layouts of releases 1.0, 1.1 and 2.0 and builds no new one, so it has no row either.
+
+The row of :doc:`26-grid-near-srams` is its floorplan with the new grid. Its trials laid grids over the routed 2.1 layout, which they left otherwise as it was, so they have no row of their own.
