@@ -2,14 +2,12 @@
 # Scan shift, four-state reset, power ratios and the bench at fewer own slots, and two timing reports.
 # Each check prints one PASS or FAIL line and fails on anything but a pass, a missing input or tool
 # included, and a report fails on any input that it can't read. Flow results are never prerequisites
-# here, so that a check does not start a layout run. Every check reads the layout that VARIANT names,
-# and the ECO's checks also take its patched sources, copied afresh for each check.
+# here, so that a check does not start a layout run.
 
-CHECKS         = $(VARIANT_BUILD)/checks
+CHECKS         = $(BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_TIMEOUT ?= 3600
-CHECK_NETLIST ?= $(VARIANT_BUILD)/$(DESIGN_NAME)_final.v
-ECO_INPUTS     = $(if $(filter-out base,$(VARIANT)),eco-sources)
+CHECK_NETLIST ?= $(BUILD)/$(DESIGN_NAME)_final.v
 
 .PHONY: checks scan-check four-state-check power-check bench-slots placed-netlist \
 	scan-check-broken scan-check-unchained scan-reset-broken four-state-check-broken power-check-broken \
@@ -70,7 +68,7 @@ placed-netlist:
 # SCAN SHIFT
 # Every chain of the stitched netlist, in the order and length that the stitching reported.
 # The check fails when the netlist is older than the report.
-SCAN_REPORT ?= $(VARIANT_RESULTS)/scan_chains.txt
+SCAN_REPORT ?= $(RESULTS)/scan_chains.txt
 
 scan_arguments = -nospecify +incdir+$(2) --top scan_shift_tb tests/scan_shift_tb.sv $(1) $(SIM_MODELS)
 
@@ -123,12 +121,11 @@ scan-reset-broken: $(CELL_MODELS)
 		$(SCAN_RESET_BROKEN)/bypass.log,after the reset capture met_valid)
 
 # FOUR-STATE RESET
-# From unknown registers through both resets, on the RTL and on the synthesized netlist. The ECO's
-# check takes the patched RTL copy and its synthesis.
-FOUR_STATE_NETLIST ?= $(if $(filter base,$(VARIANT)),$(SYNTH_DIR),$(VARIANT_BUILD)/synth)/$(DESIGN_NAME).v
-FOUR_STATE_RTL     ?= $(if $(filter base,$(VARIANT)),$(RTL_FILES),$(ECO_RTL))
+# From unknown registers through both resets, on the RTL and on the synthesized netlist.
+FOUR_STATE_NETLIST ?= $(SYNTH_DIR)/$(DESIGN_NAME).v
+FOUR_STATE_RTL     ?= $(RTL_FILES)
 
-four-state-check: $(CELL_MODELS) $(ECO_INPUTS)
+four-state-check: $(CELL_MODELS)
 	$(call need_file,$(FOUR_STATE_NETLIST),FOUR-STATE CHECK)
 	@echo "Four-state reset of the RTL, log in $(CHECKS)/four-state/rtl.log"
 	$(call simulate,--top four_state_tb tests/four_state_tb.sv $(FOUR_STATE_RTL) $(SIM_MODELS),$(CHECKS)/four-state/rtl.log,FOUR-STATE CHECK)
@@ -148,11 +145,10 @@ four-state-check-broken: $(CELL_MODELS)
 
 # POWER RATIOS
 # The bench's sustained, quarter and idle runs on the netlist, traced over the window that each run
-# prints, and analysed with the SDC, the parasitics and the Liberty of one corner. The ECO's netlist
-# runs with its patched testbench.
-POWER_DIR           = $(VARIANT_BUILD)/power
+# prints, and analysed with the SDC, the parasitics and the Liberty of one corner.
+POWER_DIR           = $(BUILD)/power
 POWER_NETLIST      ?= $(CHECK_NETLIST)
-POWER_SPEF         ?= $(VARIANT_RESULTS)/6_final.spef
+POWER_SPEF         ?= $(RESULTS)/6_final.spef
 POWER_CORNER       ?= SS
 POWER_PERIOD_NS    ?= 0.941
 POWER_IDLE_LIMIT    = 15
@@ -160,8 +156,7 @@ POWER_QUARTER_LIMIT = 45
 POWER_LIBERTY       = $(foreach vt,$(LAYOUT_VTS),$(filter-out %FAKE.lib,\
 	$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(POWER_CORNER)_nldm_*.lib*)))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
-POWER_BENCH_DIR     = $(if $(filter base,$(VARIANT)),tb,$(ECO_SOURCES)/tb)
-POWER_BENCH         = $(addprefix $(POWER_BENCH_DIR)/,punata_met_model.sv punata_met_stimulus.sv tb_punata_met.sv)
+POWER_BENCH         = $(addprefix tb/,punata_met_model.sv punata_met_stimulus.sv tb_punata_met.sv)
 
 # One bench run on the netlist, traced by the simulator. It must pass before its activity counts, and
 # only the window that it prints is kept.
@@ -189,7 +184,7 @@ endef
 
 # Every run starts afresh from a copy of the netlist and its parasitics, so that a layout run that
 # ends meanwhile cannot mix two databases in one table.
-power-check: $(CELL_MODELS) $(ECO_INPUTS)
+power-check: $(CELL_MODELS)
 	$(call need_file,$(POWER_NETLIST),POWER CHECK)
 	$(if $(POWER_SPEF),$(call need_file,$(POWER_SPEF),POWER CHECK))
 	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
@@ -226,9 +221,9 @@ power-check-broken:
 # The exceptions of each mode with the endpoints that each one covers, and the five worst setup paths
 # at SS and hold paths at FF of each mode. Both read the final database and its parasitics, with the
 # test inputs held as sign-off holds them, in one session for each mode and corner.
-TIMING_REPORTS = $(VARIANT_BUILD)/timing
-REPORT_DB     ?= $(VARIANT_RESULTS)/6_final.odb
-REPORT_SPEF   ?= $(VARIANT_RESULTS)/6_final.spef
+TIMING_REPORTS = $(BUILD)/timing
+REPORT_DB     ?= $(RESULTS)/6_final.odb
+REPORT_SPEF   ?= $(RESULTS)/6_final.spef
 TIMING_MODES   = func shift
 
 define need_layout
@@ -284,20 +279,13 @@ north-paths: $(BUILD)/$(DESIGN_NAME)_views.sdc
 	@cat $(NORTH_PATHS)/north_outputs_SS.txt
 
 # FEWER OWN SLOTS
-# The bench against copies of the RTL with 6 and 7 own cluster slots. Both run to the end. The ECO's
-# copies start from its patched RTL and testbench.
-bench-slots: $(ECO_INPUTS)
-	@mkdir -p $(VARIANT_BUILD)
-	@$(MAKE) --no-print-directory -k -f tb/bench.mk bench-own6 bench-own7 > $(VARIANT_BUILD)/bench-slots.log 2>&1; status=$$?; \
+# The bench against copies of the RTL with 6 and 7 own cluster slots. Both run to the end.
+bench-slots:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory -k -f tb/bench.mk bench-own6 bench-own7 > $(BUILD)/bench-slots.log 2>&1; status=$$?; \
 	for slots in 6 7; do cat $(BENCH_BUILD)-own$$slots/obj/*.result 2>/dev/null | sed "s/^/$$slots own slots, /"; done; \
 	if [ $$status -eq 0 ]; then echo "BENCH SLOTS PASS: 6 and 7 own slots"; \
-	else echo "BENCH SLOTS FAIL: log $(VARIANT_BUILD)/bench-slots.log"; exit 1; fi
-
-ifneq ($(VARIANT),base)
-bench-slots: export BENCH_BUILD = $(VARIANT_BUILD)/bench
-bench-slots: export BENCH_RTL_DIR = $(ECO_SOURCES)/rtl
-bench-slots: export BENCH_TB_DIR = $(ECO_SOURCES)/tb
-endif
+	else echo "BENCH SLOTS FAIL: log $(BUILD)/bench-slots.log"; exit 1; fi
 
 # TESTBENCH IN FOUR STATES
 # The twelve runs of the testbench on the RTL, from unknown registers.
@@ -316,11 +304,11 @@ bench-four-state-%: $(BENCH_BUILD)/files.f
 # HAND-OFF VIEWS
 # The Liberty views against flat timing of the final netlist, the LEF against the final DEF and GDS,
 # and a trial top that places, routes and times the block from its views alone. They read the views
-# that make handoff wrote for the same VARIANT and never make them.
+# that make handoff wrote and never make them.
 VIEWS             = $(HANDOFF)
 VIEW_LIBERTY_DIR ?= $(VIEWS)
 VIEW_LEF         ?= $(VIEWS)/$(DESIGN_NAME).lef
-VIEW_SDC          = $(VARIANT_BUILD)/$(DESIGN_NAME)_views.sdc
+VIEW_SDC          = $(BUILD)/$(DESIGN_NAME)_views.sdc
 VIEW_CORNERS     ?= SS FF
 VIEW_TIMING      ?= $(CHECKS)/views
 VIEW_PYTHON      ?= $(or $(PYTHON_EXE),python3)
