@@ -15,34 +15,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	WORK_HOME=$(ORFS_WORK) OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
-# LAYOUT VARIANT
-# The checks, reports, views and pictures read the layout that VARIANT names: base, the 2.0 layout of
-# the stages below, or eco2, the 2.1 layout that the ECO stage writes into the flow's variant folder
-# from the routed base. The files of eco2 go under build/eco2.
-VARIANTS = base eco2
-VARIANT ?= base
-VARIANT_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(VARIANT)
-VARIANT_BUILD = $(BUILD)$(if $(filter-out base,$(VARIANT)),/$(VARIANT))
-VARIANT_STAMPS = $(VARIANT_BUILD)/stamps
-VARIANT_LAYOUT_GOAL = $(if $(filter base,$(VARIANT)),final,eco)
-VARIANT_SETTING = $(if $(filter-out base,$(VARIANT)), VARIANT=$(VARIANT))
-
-ifneq ($(words $(filter $(VARIANTS),$(VARIANT))),1)
-$(error VARIANT is one of $(VARIANTS), not '$(VARIANT)')
-endif
-
-# The stages build the 2.0 layout alone, and a variant must never start or rebuild them. The checks of
-# the 2.0 placement have no variant, and sign-off and CI take each layout in turn.
-BASE_ONLY_GOALS = all synth floorplan global-place place cts global-route route final ci-flow check-floorplan \
-	check-placed-pins equivalence early report-placed placed-netlist pin-table ci signoff signoff-eco
-ifneq ($(VARIANT),base)
-ifneq ($(filter $(BASE_ONLY_GOALS),$(or $(MAKECMDGOALS),all)),)
-$(error $(filter $(BASE_ONLY_GOALS),$(or $(MAKECMDGOALS),all)) takes no VARIANT, only the checks and views of a layout do)
-endif
-endif
-
-FINAL_DB = $(VARIANT_RESULTS)/6_final.odb
-FINAL_DEF = $(VARIANT_BUILD)/$(DESIGN_NAME)_final.def
+FINAL_DB = $(RESULTS)/6_final.odb
+FINAL_DEF = $(BUILD)/$(DESIGN_NAME)_final.def
 
 # A stage of the layout flow, with its log under build/logs.
 define run_stage
@@ -150,23 +124,18 @@ $(BUILD)/$(DESIGN_NAME)_final.v: $(RESULTS)/6_final.odb
 	cp $(RESULTS)/6_final.v $@
 
 # HAND-OFF VIEWS
-# The block's views for chip integration, in build/handoff, or build/eco2/handoff for the ECO. They
-# are made from the final database alone, and if it is missing the target stops instead of starting
-# a layout run.
-HANDOFF = $(VARIANT_BUILD)/handoff
-HANDOFF_SOURCES = $(addprefix $(VARIANT_RESULTS)/,6_final.odb 6_final.gds 6_final.v scan_chains.txt)
+# The block's views for chip integration, in build/handoff. They are made from the final database
+# alone, and if it is missing the target stops instead of starting a layout run.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_SOURCES = $(addprefix $(RESULTS)/,6_final.odb 6_final.gds 6_final.v scan_chains.txt)
 HANDOFF_POWER_RUNS = workload quarter idle
 HANDOFF_POWER = $(foreach run,$(HANDOFF_POWER_RUNS),$(HANDOFF)/$(DESIGN_NAME)_power_$(run).rpt) \
 	$(HANDOFF)/$(DESIGN_NAME)_power_table.txt $(HANDOFF)/$(DESIGN_NAME)_power_breakdown.txt
 
-# The text views are committed under handoff/, the ECO's under handoff/eco2/, and sign-off holds each
-# equal to the one just built. The ECO keeps the 2.0 LEF, so it commits no LEF of its own, and its
-# sign-off holds the LEF that it builds equal to handoff/punata_met.lef. The netlist, GDS and SPEF are
-# not committed, and the manifest names them by checksum.
+# The text views are committed under handoff/, and sign-off holds each equal to the one just built.
+# The netlist, GDS and SPEF are not committed, and the manifest names them by checksum.
 HANDOFF_TEXT = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.lef $(foreach corner,SS TT FF,_$(corner).lib) \
 	_func.sdc _shift.sdc _scan.txt) $(HANDOFF_POWER)
-HANDOFF_KEPT = $(if $(filter-out base,$(VARIANT)),$(HANDOFF)/$(DESIGN_NAME).lef)
-HANDOFF_COMMITTED = $(filter-out $(HANDOFF_KEPT),$(HANDOFF_TEXT))
 HANDOFF_VIEWS = $(HANDOFF_TEXT) \
 	$(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .v $(foreach corner,SS TT FF,_$(corner).spef))
 HANDOFF_MANIFEST = $(HANDOFF)/$(DESIGN_NAME)_manifest.txt
@@ -178,13 +147,8 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_MANIFEST)
 
 # The manifest is committed with the views but has no place in sign-off's comparison, because it
 # names the commit that it was built from, and that is never the commit that holds it.
-HANDOFF_COMMIT = handoff$(if $(filter-out base,$(VARIANT)),/$(VARIANT))
-
 handoff-commit: handoff
-	@for view in $(HANDOFF_KEPT); do cmp -s $$view handoff/$$(basename $$view) || { \
-		echo "$$view differs from handoff/$$(basename $$view), which $(VARIANT) must keep"; exit 1; }; done
-	@mkdir -p $(HANDOFF_COMMIT)
-	cp $(HANDOFF_COMMITTED) $(HANDOFF_MANIFEST) $(HANDOFF_COMMIT)/
+	cp $(HANDOFF_TEXT) $(HANDOFF_MANIFEST) handoff/
 
 define check_view
 	@test -s $(1) || { echo "Hand-off view $(1) is missing or empty"; rm -f $(1); exit 1; }
@@ -192,42 +156,42 @@ endef
 
 # The views follow the checksum of the final results. The results are no prerequisite, so that their
 # rules never run from here.
-$(VARIANT_STAMPS)/handoff.sum: FORCE
+$(STAMPS)/handoff.sum: FORCE
 	@for file in $(HANDOFF_SOURCES); do \
-		test -s $$file || { echo "$$file is missing, run make $(VARIANT_LAYOUT_GOAL) first"; exit 1; }; done
+		test -s $$file || { echo "$$file is missing, run make final first"; exit 1; }; done
 	@mkdir -p $(@D)
 	@new=$@.$$$$; sha256sum $(HANDOFF_SOURCES) > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
 
-$(HANDOFF)/$(DESIGN_NAME).gds: $(VARIANT_STAMPS)/handoff.sum
+$(HANDOFF)/$(DESIGN_NAME).gds: $(STAMPS)/handoff.sum
 	@mkdir -p $(@D)
-	cp $(VARIANT_RESULTS)/6_final.gds $@
+	cp $(RESULTS)/6_final.gds $@
 	$(call check_view,$@)
 
-$(HANDOFF)/$(DESIGN_NAME).v: $(VARIANT_STAMPS)/handoff.sum
+$(HANDOFF)/$(DESIGN_NAME).v: $(STAMPS)/handoff.sum
 	@mkdir -p $(@D)
-	cp $(VARIANT_RESULTS)/6_final.v $@
+	cp $(RESULTS)/6_final.v $@
 	$(call check_view,$@)
 
-$(HANDOFF)/$(DESIGN_NAME).lef: $(VARIANT_STAMPS)/handoff.sum flow/handoff_lef.tcl
-	@mkdir -p $(@D) $(VARIANT_BUILD)/logs
-	LAYOUT_DB=$(VARIANT_RESULTS)/6_final.odb LAYOUT_LEF=$@ \
-		$(call run_layout_script,flow/handoff_lef.tcl,$(VARIANT_BUILD)/logs/handoff_lef.log)
+$(HANDOFF)/$(DESIGN_NAME).lef: $(STAMPS)/handoff.sum flow/handoff_lef.tcl
+	@mkdir -p $(@D) $(BUILD)/logs
+	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_LEF=$@ \
+		$(call run_layout_script,flow/handoff_lef.tcl,$(BUILD)/logs/handoff_lef.log)
 	$(call drop_tool_header,$@)
 	$(call check_view,$@)
 
 # Timing views are written without the input driving cells, which write_timing_model would count
 # into every arc.
-$(VARIANT_BUILD)/$(DESIGN_NAME)_views.sdc: $(SDC_FILE)
+$(BUILD)/$(DESIGN_NAME)_views.sdc: $(SDC_FILE)
 	sed '/set_driving_cell/d' $< > $@
 
 # Extraction and timing view of one corner, in a session of its own. With several corners loaded,
 # every view gets the slow clock-to-output.
-$(HANDOFF)/$(DESIGN_NAME)_%.lib $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(VARIANT_STAMPS)/handoff.sum \
-		$(VARIANT_BUILD)/$(DESIGN_NAME)_views.sdc flow/handoff.tcl
-	@mkdir -p $(@D) $(VARIANT_BUILD)/logs
-	LAYOUT_DB=$(VARIANT_RESULTS)/6_final.odb HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) \
-		HANDOFF_SDC=$(VARIANT_BUILD)/$(DESIGN_NAME)_views.sdc \
-		$(call run_layout_script,flow/handoff.tcl,$(VARIANT_BUILD)/logs/handoff_$*.log)
+$(HANDOFF)/$(DESIGN_NAME)_%.lib $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(STAMPS)/handoff.sum \
+		$(BUILD)/$(DESIGN_NAME)_views.sdc flow/handoff.tcl
+	@mkdir -p $(@D) $(BUILD)/logs
+	LAYOUT_DB=$(RESULTS)/6_final.odb HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) \
+		HANDOFF_SDC=$(BUILD)/$(DESIGN_NAME)_views.sdc \
+		$(call run_layout_script,flow/handoff.tcl,$(BUILD)/logs/handoff_$*.log)
 	$(call drop_tool_header,$(HANDOFF)/$(DESIGN_NAME)_$*.lib)
 	$(call check_view,$(HANDOFF)/$(DESIGN_NAME)_$*.lib)
 	$(call check_view,$(HANDOFF)/$(DESIGN_NAME)_$*.spef)
@@ -235,18 +199,18 @@ $(HANDOFF)/$(DESIGN_NAME)_%.lib $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(VARIANT_STAM
 # Each mode's constraints as the timer reads them, written at the slow corner with the test inputs held.
 $(HANDOFF)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc $(HANDOFF)/$(DESIGN_NAME)_SS.spef \
 		flow/handoff_sdc.tcl
-	@mkdir -p $(VARIANT_BUILD)/logs
-	LAYOUT_DB=$(VARIANT_RESULTS)/6_final.odb LAYOUT_SPEF=$(HANDOFF)/$(DESIGN_NAME)_SS.spef SIGNOFF_MODE=$* LAYOUT_SDC=$@ \
-		$(call run_layout_script,flow/handoff_sdc.tcl,$(VARIANT_BUILD)/logs/handoff_$*_sdc.log)
+	@mkdir -p $(BUILD)/logs
+	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_SPEF=$(HANDOFF)/$(DESIGN_NAME)_SS.spef SIGNOFF_MODE=$* LAYOUT_SDC=$@ \
+		$(call run_layout_script,flow/handoff_sdc.tcl,$(BUILD)/logs/handoff_$*_sdc.log)
 	$(call drop_tool_header,$@)
 	$(call check_view,$@)
 
 # SCAN DESCRIPTION
 # The chains of the scan report, each link traced in the final database from scan_in to scan_out.
-$(HANDOFF)/$(DESIGN_NAME)_scan.txt: $(VARIANT_STAMPS)/handoff.sum constraints/$(DESIGN_NAME)_shift.sdc flow/handoff_scan.tcl
-	@mkdir -p $(@D) $(VARIANT_BUILD)/logs
-	LAYOUT_DB=$(VARIANT_RESULTS)/6_final.odb SCAN_REPORT=$(VARIANT_RESULTS)/scan_chains.txt SCAN_DESCRIPTION=$@ SIGNOFF_MODE=shift \
-		$(call run_layout_script,flow/handoff_scan.tcl,$(VARIANT_BUILD)/logs/handoff_scan.log)
+$(HANDOFF)/$(DESIGN_NAME)_scan.txt: $(STAMPS)/handoff.sum constraints/$(DESIGN_NAME)_shift.sdc flow/handoff_scan.tcl
+	@mkdir -p $(@D) $(BUILD)/logs
+	LAYOUT_DB=$(RESULTS)/6_final.odb SCAN_REPORT=$(RESULTS)/scan_chains.txt SCAN_DESCRIPTION=$@ SIGNOFF_MODE=shift \
+		$(call run_layout_script,flow/handoff_scan.tcl,$(BUILD)/logs/handoff_scan.log)
 	$(call check_view,$@)
 
 # POWER REPORTS
@@ -255,11 +219,11 @@ $(HANDOFF)/$(DESIGN_NAME)_scan.txt: $(VARIANT_STAMPS)/handoff.sum constraints/$(
 HANDOFF_POWER_INPUTS = $(addprefix $(POWER_DIR)/,netlist.v parasitics.spef power_table.txt breakdown.txt \
 	$(foreach run,$(HANDOFF_POWER_RUNS),$(run).rpt $(run).vcd $(run).instances.json))
 
-$(VARIANT_STAMPS)/handoff_power.sum: FORCE
+$(STAMPS)/handoff_power.sum: FORCE
 	@for file in $(HANDOFF_POWER_INPUTS); do \
-		test -s $$file || { echo "$$file is missing, run make power-check$(VARIANT_SETTING) first"; exit 1; }; done
-	@cmp -s $(POWER_DIR)/netlist.v $(VARIANT_RESULTS)/6_final.v && cmp -s $(POWER_DIR)/parasitics.spef $(VARIANT_RESULTS)/6_final.spef \
-		|| { echo "$(POWER_DIR) is not of the final netlist and parasitics, run make power-check$(VARIANT_SETTING) again"; exit 1; }
+		test -s $$file || { echo "$$file is missing, run make power-check first"; exit 1; }; done
+	@cmp -s $(POWER_DIR)/netlist.v $(RESULTS)/6_final.v && cmp -s $(POWER_DIR)/parasitics.spef $(RESULTS)/6_final.spef \
+		|| { echo "$(POWER_DIR) is not of the final netlist and parasitics, run make power-check again"; exit 1; }
 	@mkdir -p $(@D)
 	@new=$@.$$$$; sha256sum $(HANDOFF_POWER_INPUTS) > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
 
@@ -267,7 +231,7 @@ $(VARIANT_STAMPS)/handoff_power.sum: FORCE
 # check's instance table of the same run.
 HANDOFF_POWER_INSTANCES = 30
 
-$(HANDOFF)/$(DESIGN_NAME)_power_%.rpt: $(VARIANT_STAMPS)/handoff_power.sum scripts/power_instances.py
+$(HANDOFF)/$(DESIGN_NAME)_power_%.rpt: $(STAMPS)/handoff_power.sum scripts/power_instances.py
 	@mkdir -p $(@D)
 	@sed -n '/^Annotated/,$$p' $(POWER_DIR)/$*.rpt | grep -v STA-1212 > $@.groups
 	@grep -q '^Total ' $@.groups || { rm -f $@.groups; echo "No power groups in $(POWER_DIR)/$*.rpt"; exit 1; }
@@ -280,29 +244,26 @@ $(HANDOFF)/$(DESIGN_NAME)_power_%.rpt: $(VARIANT_STAMPS)/handoff_power.sum scrip
 
 # The table gives the date of the simulated netlist and the folder of the parasitics, which would
 # set apart two equal runs.
-$(HANDOFF)/$(DESIGN_NAME)_power_table.txt: $(VARIANT_STAMPS)/handoff_power.sum
+$(HANDOFF)/$(DESIGN_NAME)_power_table.txt: $(STAMPS)/handoff_power.sum
 	@mkdir -p $(@D)
 	sed -e 's/, written [0-9-]* [0-9:]*$$//' -e 's#$(CURDIR)/##' $(POWER_DIR)/power_table.txt > $@
 	$(call check_view,$@)
 
-$(HANDOFF)/$(DESIGN_NAME)_power_breakdown.txt: $(VARIANT_STAMPS)/handoff_power.sum
+$(HANDOFF)/$(DESIGN_NAME)_power_breakdown.txt: $(STAMPS)/handoff_power.sum
 	@mkdir -p $(@D)
 	cp $(POWER_DIR)/breakdown.txt $@
 	$(call check_view,$@)
 
 # MANIFEST
-# The layout revision of each variant. The function's revision is the ID register's, which a new
-# layout of the same function leaves as it is.
-LAYOUT_REVISION_base = 2.0
-LAYOUT_REVISION_eco2 = 2.1
-LAYOUT_REVISION = $(LAYOUT_REVISION_$(VARIANT))
+# The function's revision is the ID register's, which a new layout of the same function leaves as it is.
+LAYOUT_REVISION = 3.0
 
 # Made on every call, because the state of the work tree can change while the views do not.
 $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --design $(DESIGN_NAME) --revision $(LAYOUT_REVISION) --output $@ \
-		--committed-dir $(HANDOFF_COMMIT) --committed $(HANDOFF_COMMITTED) $(if $(HANDOFF_KEPT),--kept $(HANDOFF_KEPT)) \
+		--committed $(HANDOFF_TEXT) \
 		--uncommitted $(filter-out $(HANDOFF_TEXT),$(HANDOFF_VIEWS)) \
-		--inputs $(HANDOFF_SOURCES) $(VARIANT_RESULTS)/6_final.spef $(foreach run,$(HANDOFF_POWER_RUNS),$(POWER_DIR)/$(run).vcd)
+		--inputs $(HANDOFF_SOURCES) $(RESULTS)/6_final.spef $(foreach run,$(HANDOFF_POWER_RUNS),$(POWER_DIR)/$(run).vcd)
 
 # SPARE CELLS
 # The spares are made after global placement, fixed after detailed placement and clocked again
@@ -316,10 +277,10 @@ HANDOFF_TEXT += $(SPARE_LIST)
 
 handoff $(HANDOFF_MANIFEST): $(SPARE_LIST)
 
-$(SPARE_LIST): $(VARIANT_STAMPS)/handoff.sum flow/handoff_spares.tcl
-	@mkdir -p $(@D) $(VARIANT_BUILD)/logs
-	LAYOUT_DB=$(VARIANT_RESULTS)/6_final.odb SPARE_LIST=$@ \
-		$(call run_layout_script,flow/handoff_spares.tcl,$(VARIANT_BUILD)/logs/handoff_spares.log)
+$(SPARE_LIST): $(STAMPS)/handoff.sum flow/handoff_spares.tcl
+	@mkdir -p $(@D) $(BUILD)/logs
+	LAYOUT_DB=$(RESULTS)/6_final.odb SPARE_LIST=$@ \
+		$(call run_layout_script,flow/handoff_spares.tcl,$(BUILD)/logs/handoff_spares.log)
 	$(call check_view,$@)
 
 # CHECKS
@@ -353,7 +314,7 @@ equivalence: $(RESULTS)/3_3_place_gp.odb
 # EARLY SIGN-OFF
 # Constraints and taps on the DEF of the placement that CI makes.
 EARLY_DB ?= $(RESULTS)/3_3_place_gp.odb
-SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME)$(if $(filter-out base,$(VARIANT)),_$(VARIANT)).toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 
 early: $(EARLY_DB)
 	LAYOUT_DB=$< LAYOUT_DEF=$(BUILD)/$(DESIGN_NAME)_early.def \
@@ -369,11 +330,11 @@ report-placed: $(RESULTS)/3_place.odb
 # each link hang on the clock tree. Every link is listed in build/scan_links.tsv.
 report-scan:
 	$(call need_file,$(FINAL_DB),SCAN REPORT)
-	$(call need_file,$(VARIANT_RESULTS)/6_final.spef,SCAN REPORT)
-	LAYOUT_DB=$(FINAL_DB) LAYOUT_SPEF=$(VARIANT_RESULTS)/6_final.spef CLOCK_CORNER=FF SCAN_REPORT=$(VARIANT_RESULTS)/scan_chains.txt \
-		LINK_TABLE=$(VARIANT_BUILD)/scan_links.tsv \
-		$(call run_layout_script,scripts/report_scan_links.tcl,$(VARIANT_BUILD)/report_scan_links.log)
-	sed -n '/^class/,$$p' $(VARIANT_BUILD)/report_scan_links.log
+	$(call need_file,$(RESULTS)/6_final.spef,SCAN REPORT)
+	LAYOUT_DB=$(FINAL_DB) LAYOUT_SPEF=$(RESULTS)/6_final.spef CLOCK_CORNER=FF SCAN_REPORT=$(RESULTS)/scan_chains.txt \
+		LINK_TABLE=$(BUILD)/scan_links.tsv \
+		$(call run_layout_script,scripts/report_scan_links.tcl,$(BUILD)/report_scan_links.log)
+	sed -n '/^class/,$$p' $(BUILD)/report_scan_links.log
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 # SLVT share, clock gating and core clock insertion on the final layout, and its outline and
@@ -382,37 +343,34 @@ targets: check-vt check-gating check-insertion check-outline
 
 check-vt:
 	$(call need_file,$(FINAL_DB),VT CHECK)
-	@mkdir -p $(VARIANT_BUILD)
-	LAYOUT_DB=$(FINAL_DB) $(call run_layout_script,scripts/check_vt_share.tcl,$(VARIANT_BUILD)/check_vt_share.log)
-	tail -n 1 $(VARIANT_BUILD)/check_vt_share.log
+	@mkdir -p $(BUILD)
+	LAYOUT_DB=$(FINAL_DB) $(call run_layout_script,scripts/check_vt_share.tcl,$(BUILD)/check_vt_share.log)
+	tail -n 1 $(BUILD)/check_vt_share.log
 
 check-gating:
 	$(call need_file,$(FINAL_DB),GATING CHECK)
-	@mkdir -p $(VARIANT_BUILD)
-	LAYOUT_DB=$(FINAL_DB) $(call run_layout_script,scripts/check_clock_gating.tcl,$(VARIANT_BUILD)/check_clock_gating.log)
-	tail -n 1 $(VARIANT_BUILD)/check_clock_gating.log
+	@mkdir -p $(BUILD)
+	LAYOUT_DB=$(FINAL_DB) $(call run_layout_script,scripts/check_clock_gating.tcl,$(BUILD)/check_clock_gating.log)
+	tail -n 1 $(BUILD)/check_clock_gating.log
 
 check-insertion:
 	$(call need_file,$(FINAL_DB),INSERTION CHECK)
-	@mkdir -p $(VARIANT_BUILD)
+	@mkdir -p $(BUILD)
 	LAYOUT_DB=$(FINAL_DB) CLOCK_CORNER=FF \
-		$(call run_layout_script,scripts/check_insertion.tcl,$(VARIANT_BUILD)/clock_fast.log)
+		$(call run_layout_script,scripts/check_insertion.tcl,$(BUILD)/clock_fast.log)
 	LAYOUT_DB=$(FINAL_DB) CLOCK_CORNER=SS \
-		$(call run_layout_script,scripts/check_insertion.tcl,$(VARIANT_BUILD)/check_insertion.log)
-	tail -n 2 $(VARIANT_BUILD)/clock_fast.log $(VARIANT_BUILD)/check_insertion.log
+		$(call run_layout_script,scripts/check_insertion.tcl,$(BUILD)/check_insertion.log)
+	tail -n 2 $(BUILD)/clock_fast.log $(BUILD)/check_insertion.log
 
-# The ECO keeps the 2.0 outline, which came from the synthesized area of the frozen RTL. Its results
-# folder holds a copy of the 2.0 synthesis database for that reason, and the ECO's own synthesis
-# never enters this check.
 check-outline:
-	$(call need_file,$(VARIANT_RESULTS)/1_synth.odb,FLOORPLAN CHECK)
+	$(call need_file,$(RESULTS)/1_synth.odb,FLOORPLAN CHECK)
 	$(call need_file,$(FINAL_DB),FLOORPLAN CHECK)
-	@mkdir -p $(VARIANT_BUILD)
-	LAYOUT_DB=$(VARIANT_RESULTS)/1_synth.odb AREA_FILE=$(VARIANT_BUILD)/synth_area.txt \
-		$(call run_layout_script,scripts/design_area.tcl,$(VARIANT_BUILD)/synth_area.log)
-	LAYOUT_DB=$(FINAL_DB) SYNTH_AREA_FILE=$(VARIANT_BUILD)/synth_area.txt \
-		$(call run_layout_script,scripts/check_floorplan.tcl,$(VARIANT_BUILD)/check_outline.log)
-	grep -E '^(Die|Synthesized|FLOORPLAN)' $(VARIANT_BUILD)/check_outline.log
+	@mkdir -p $(BUILD)
+	LAYOUT_DB=$(RESULTS)/1_synth.odb AREA_FILE=$(BUILD)/synth_area.txt \
+		$(call run_layout_script,scripts/design_area.tcl,$(BUILD)/synth_area.log)
+	LAYOUT_DB=$(FINAL_DB) SYNTH_AREA_FILE=$(BUILD)/synth_area.txt \
+		$(call run_layout_script,scripts/check_floorplan.tcl,$(BUILD)/check_outline.log)
+	grep -E '^(Die|Synthesized|FLOORPLAN)' $(BUILD)/check_outline.log
 
 # LAYOUT CELLS
 # The floorplan stage's repair reads the dont-use list through its hook.
@@ -420,29 +378,24 @@ $(STAMPS)/floorplan.sum: flow/dont_use.tcl
 
 # The cells of the final netlist against the dont-use list, and the hold-fix cells by what they
 # protect. Both read the netlist alone and never start a layout run.
-CELLS_NETLIST ?= $(VARIANT_BUILD)/$(DESIGN_NAME)_final.v
+CELLS_NETLIST ?= $(BUILD)/$(DESIGN_NAME)_final.v
 
 .PHONY: check-cells report-hold
 check-cells:
 	@python3 -B scripts/check_cells.py $(CELLS_NETLIST) --dont-use $(foreach pattern,$(LAYOUT_DONT_USE),'$(pattern)')
 
 report-hold:
-	@mkdir -p $(VARIANT_BUILD)
-	@python3 -B scripts/report_hold.py $(CELLS_NETLIST) --lef $(LAYOUT_LEF) --output $(VARIANT_BUILD)/hold_classes.txt
+	@mkdir -p $(BUILD)
+	@python3 -B scripts/report_hold.py $(CELLS_NETLIST) --lef $(LAYOUT_LEF) --output $(BUILD)/hold_classes.txt
 
 # SIGN-OFF
-# SIGNOFF_ARGUMENTS=--record makes the run of the 2.0 layout the one of record, which renews
-# runs/signoff.csv. ECO_SIGNOFF_ARGUMENTS go to the ECO's run.
+# SIGNOFF_ARGUMENTS=--record makes the run the one of record, which renews runs/signoff.csv.
 SIGNOFF_ARGUMENTS ?=
-ECO_SIGNOFF_ARGUMENTS ?=
-SIGNOFF_RUN_ARGUMENTS = $(if $(filter base,$(VARIANT)),$(SIGNOFF_ARGUMENTS),$(ECO_SIGNOFF_ARGUMENTS))
-SIGNOFF_RUN = $(if $(filter base,$(VARIANT)),full,$(VARIANT))
 OWN_CHECKS = targets scan-check four-state-check bench-slots view-checks check-pins check-cells
 
 # From a clean build to GDS, then the power check and the hand-off views, so that sign-off compares
 # the committed views with fresh ones, then the sign-off command, the targets above, the other
-# project checks and the view checks. The ECO follows on its own layout, with its sign-off results
-# under build/signoff/eco2. All run to the end, and any failing fails the target. A power check that
+# project checks and the view checks. All run to the end, and any failing fails the target. A power check that
 # fails on a ratio still leaves the reports that the hand-off needs.
 # Each sign-off run is a target of its own, because make -n runs every line that calls make, and
 # would otherwise start a real sign-off.
@@ -453,23 +406,11 @@ signoff:
 	$(MAKE) --no-print-directory handoff || { rm -rf $(HANDOFF); status=1; }; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	exit $$status
-
-# The ECO's half of the above, on the 2.0 layout of the same build.
-.PHONY: signoff-eco
-signoff-eco:
-	status=0; \
-	$(MAKE) --no-print-directory eco || status=1; \
-	$(MAKE) --no-print-directory power-check VARIANT=$(ECO) || status=1; \
-	$(MAKE) --no-print-directory handoff VARIANT=$(ECO) || { rm -rf $(ECO_BUILD)/handoff; status=1; }; \
-	$(MAKE) --no-print-directory signoff-run VARIANT=$(ECO) || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) VARIANT=$(ECO) || status=1; \
 	exit $$status
 
 .PHONY: signoff-run
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGUMENTS) --out $(BUILD)/signoff/$(SIGNOFF_RUN)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGUMENTS) --out $(BUILD)/signoff/full
 
 # TEST FAULTS
 # A layout script of tests/faults, which damages a database of the build in place. Sign-off runs it
@@ -480,30 +421,28 @@ FAULT_DB ?= $(FINAL_DB)
 fault-layout:
 	$(call need_file,$(FAULT_SCRIPT),FAULT)
 	$(call need_file,$(FAULT_DB),FAULT)
-	@mkdir -p $(VARIANT_BUILD)
-	LAYOUT_DB=$(FAULT_DB) $(call run_layout_script,$(FAULT_SCRIPT),$(VARIANT_BUILD)/fault_layout.log)
-	tail -n 1 $(VARIANT_BUILD)/fault_layout.log
+	@mkdir -p $(BUILD)
+	LAYOUT_DB=$(FAULT_DB) $(call run_layout_script,$(FAULT_SCRIPT),$(BUILD)/fault_layout.log)
+	tail -n 1 $(BUILD)/fault_layout.log
 
 # PICTURES
-# Drawn from the final DEF into build/images and copied to doc/, where the documents show them. The
-# ECO's go to build/eco2/images and doc/eco2_*.png. Like the views, they follow the checksum of the
-# DEF, which is never made from here.
+# Drawn from the final DEF into build/images and copied to doc/, where the documents show them. Like
+# the views, they follow the checksum of the DEF, which is never made from here.
 PICTURES := placement clock_tree layout
-PICTURE_PREFIX = $(if $(filter-out base,$(VARIANT)),$(VARIANT)_)
 
-images: $(addprefix doc/$(PICTURE_PREFIX),$(addsuffix .png,$(PICTURES)))
+images: $(addprefix doc/,$(addsuffix .png,$(PICTURES)))
 
-.PRECIOUS: $(VARIANT_BUILD)/images/%.png
+.PRECIOUS: $(BUILD)/images/%.png
 
-doc/$(PICTURE_PREFIX)%.png: $(VARIANT_BUILD)/images/%.png
+doc/%.png: $(BUILD)/images/%.png
 	cp $< $@
 
-$(VARIANT_STAMPS)/images.sum: FORCE
-	@test -s $(FINAL_DEF) || { echo "$(FINAL_DEF) is missing, run make $(VARIANT_LAYOUT_GOAL) first"; exit 1; }
+$(STAMPS)/images.sum: FORCE
+	@test -s $(FINAL_DEF) || { echo "$(FINAL_DEF) is missing, run make final first"; exit 1; }
 	@mkdir -p $(@D)
 	@new=$@.$$$$; sha256sum $(FINAL_DEF) > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
 
-$(VARIANT_BUILD)/images/%.png: $(VARIANT_STAMPS)/images.sum flow/draw_block.py
+$(BUILD)/images/%.png: $(STAMPS)/images.sum flow/draw_block.py
 	@mkdir -p $(@D)
 	python3 flow/draw_block.py $* $(FINAL_DEF) $@ --lef $(LAYOUT_LEF) > $(@D)/$*.log 2>&1 \
 		|| { cat $(@D)/$*.log; exit 1; }
@@ -511,18 +450,15 @@ $(VARIANT_BUILD)/images/%.png: $(VARIANT_STAMPS)/images.sum flow/draw_block.py
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/logs $(BUILD)/equivalence $(BUILD)/signoff/early \
-		$(BUILD)/$(DESIGN_NAME)_final.def $(BUILD)/$(DESIGN_NAME)_final.v $(BUILD)/handoff $(ECO_BUILD)
+		$(BUILD)/$(DESIGN_NAME)_final.def $(BUILD)/$(DESIGN_NAME)_final.v $(BUILD)/handoff
 
 FORCE:
 
 # CONTINUOUS INTEGRATION
-# Sign-off's function checks on the sources, and on the ECO's patched copy of them, the flow through
-# global placement with its checks, the equivalence proof of that netlist against the RTL, and the
-# early sign-off run on its layout.
+# Sign-off's function checks on the sources, the flow through global placement with its checks, the
+# equivalence proof of that netlist against the RTL, and the early sign-off run on its layout.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) --no-print-directory eco-sources
-	signoff run signoff/$(DESIGN_NAME)_$(ECO).toml --only lock,design,bench --out $(BUILD)/signoff/ci-$(ECO)
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
@@ -547,8 +483,7 @@ $(BUILD)/$(DESIGN_NAME)_1.0.lef:
 pin-table: $(PIN_TABLE_LEF)
 	python3 scripts/pin_table.py $< $(PIN_TABLE) --origin "$(PIN_TABLE_ORIGIN)"
 
-# Every pin of a LEF against the table, by default the hand-off LEF that make handoff wrote for the
-# same VARIANT.
+# Every pin of a LEF against the table, by default the hand-off LEF that make handoff wrote.
 PIN_LEF ?= $(HANDOFF)/$(DESIGN_NAME).lef
 
 check-pins:
@@ -568,4 +503,3 @@ check-placed-pins: $(RESULTS)/3_3_place_gp.odb
 # TESTBENCH AND PROJECT CHECKS
 include tb/bench.mk
 include tools/checks.mk
-include eco/eco.mk

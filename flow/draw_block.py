@@ -125,19 +125,14 @@ class Picture:
     def box(self, layer, box):
         self.top.shapes(layer).insert(box)
 
-    def path(self, layer, points, width, clip=None):
-        if clip is None:
-            self.top.shapes(layer).insert(db.DPath(points, width))
-            return
-        shape = db.Region(db.DPath(points, width).to_itype(self.layout.dbu))
-        self.top.shapes(layer).insert(shape & db.Region(clip.to_itype(self.layout.dbu)))
+    def path(self, layer, points, width):
+        self.top.shapes(layer).insert(db.DPath(points, width))
 
     def text(self, layer, string, x, y, height, align="left"):
         glyphs = db.TextGenerator.default_generator().text(string, self.layout.dbu, height / 0.8)
         width = glyphs.bbox().width() * self.layout.dbu
         x -= {"left": 0.0, "centre": width / 2, "right": width}[align]
         self.top.shapes(layer).insert(glyphs.moved(round(x / self.layout.dbu), round(y / self.layout.dbu)))
-        return db.DBox(x, y, x + width, y + height)
 
     def ports(self, layer, text_layer, pins, die, groups, height=2.4):
         for pattern, label in groups:
@@ -481,167 +476,14 @@ def draw_layout(design, lef_files, path, width):
     picture.save(path, db.DBox(die.left - 11, die.bottom - 13, die.right + 10, die.top + 5), width)
 
 
-# CHANGES OF A METAL ECO
-# The final layout of an ECO with the spare gates that it used, the hold buffers that it bypassed and
-# the wires of the nets that it wired anew. A second panel below the die magnifies the used spares.
-CHANGE_WIRES = ROUTING + [("M1", 0x9a9a9a)]
-GATE_COLOUR = 0x000000
-HOLD_COLOUR = 0xc51b7d
-INSET_MARGIN = (4.0, 3.0)  # um around the used spares
-
-
-def read_changes(path):
-    changes = {"gates": [], "bypasses": [], "nets": []}
-    with open(path) as report:
-        for number, line in enumerate(report, 1):
-            words = line.split()
-            if not words or words[0].startswith("#") or words[0] == "load":
-                continue
-            if words[0] == "gate" and len(words) == 7:
-                changes["gates"].append((words[1], words[2], words[3]))
-            elif words[0] == "bypass" and len(words) == 4:
-                changes["bypasses"].append((words[1], words[2], words[3]))
-            elif words[0] == "net" and len(words) == 2:
-                changes["nets"].append(words[1])
-            else:
-                sys.exit(f"{path}:{number}: unknown line: {line.strip()}")
-    if not changes["gates"] or not changes["nets"]:
-        sys.exit(f"No gates or nets in {path}")
-    return changes
-
-
-def draw_changes(design, changes, path, width, caption):
-    picture = Picture()
-    text = picture.layer(0x000000)
-    label_ground = picture.layer(0xffffff)
-    leader = picture.layer(0x000000)
-    gate = picture.layer(GATE_COLOUR, 0xffffff)
-    gate_mark = picture.layer(None, GATE_COLOUR, 2)
-    hold_mark = picture.layer(None, HOLD_COLOUR, 2)
-    wires = {name: picture.layer(colour) for name, colour in CHANGE_WIRES}
-    ends = picture.layer(None, 0x969696)
-    spare = picture.layer(0xd4d4d4)
-    sram = picture.layer(0xf0f0f0, 0xb4b4b4)
-    frame = picture.layer(None, 0x000000)
-
-    instances = design["instances"]
-    nets = design["nets"]
-    missing = [name for _, _, name in changes["gates"] if name not in instances]
-    missing += [name for _, name, _ in changes["bypasses"] if name not in instances]
-    missing += [name for name in changes["nets"] if name not in nets]
-    if missing:
-        sys.exit(f"Not in {design['file']}: {' '.join(missing)}")
-    used = {spare_name: gate_name for gate_name, _, spare_name in changes["gates"]}
-    holds = {buffer for _, buffer, _ in changes["bypasses"]}
-    on_nets = {instance for name in changes["nets"] for instance, _ in nets[name][0]
-               if instance in instances and not instance.startswith("spare_") and instance not in holds}
-    groups = collections.defaultdict(db.DBox)
-    for name, (_, box) in instances.items():
-        group = re.match(r"spare_(\d+)_", name)
-        if group:
-            groups[group.group(1)] += box
-    segments = [(layer, points) for name in changes["nets"] for layer, points in design["routes"].get(name, [])]
-    unknown = sorted({layer for layer, _ in segments} - set(wires))
-    if unknown:
-        sys.exit(f"Wires on layers {' '.join(unknown)}, which the view has no colour for")
-
-    # Whole die
-    die = design["die"]
-    picture.box(frame, die)
-    for master, box in instances.values():
-        if master.startswith("fakeram"):
-            picture.box(sram, box)
-    for box in groups.values():
-        picture.box(spare, box)
-    for layer, points in segments:
-        picture.path(wires[layer], points, 0.5)
-    used_box = db.DBox()
-    for name in used:
-        used_box += instances[name][1]
-        picture.box(gate, instances[name][1])
-    for name in holds:
-        centre = instances[name][1].center()
-        picture.box(hold_mark, db.DBox(centre.x - 1.2, centre.y - 1.2, centre.x + 1.2, centre.y + 1.2))
-    picture.ports(text, text, design["pins"], die, PORTS)
-
-    # Used spares magnified
-    window = used_box.enlarged(*INSET_MARGIN) & die
-    picture.box(gate_mark, window)
-    scale = die.width() / window.width()
-    inset_top = die.bottom - 8.0
-    inset = db.DBox(die.left, inset_top - window.height() * scale, die.right, inset_top)
-    to_inset = db.DCplxTrans(scale, 0, False, inset.left - window.left * scale, inset.bottom - window.bottom * scale)
-    picture.box(frame, inset)
-    for name, (master, box) in instances.items():
-        if not box.overlaps(window) or name in used:
-            continue
-        if name.startswith("spare_"):
-            picture.box(spare, to_inset * (box & window))
-        elif name in on_nets:
-            picture.box(ends, to_inset * (box & window))
-    for layer, points in segments:
-        picture.path(wires[layer], [to_inset * point for point in points], 0.5, inset)
-    for name in used:
-        picture.box(gate, to_inset * instances[name][1])
-
-    # Gate names in a column on either side of the used spares, each led to its cell.
-    height = 2.4
-    cells = [(gate_name, to_inset * instances[name][1]) for name, gate_name in used.items()]
-    middle = inset.center().x
-    for side in ("left", "right"):
-        column = [(name, box) for name, box in cells if (box.center().x < middle) == (side == "left")]
-        if not column:
-            continue
-        column.sort(key=lambda cell: (-cell[1].center().y, cell[1].center().x * (1 if side == "right" else -1)))
-        if side == "left":
-            x = min(box.left for _, box in column) - 8.0
-        else:
-            x = max(box.right for _, box in column) + 8.0
-        top = max(box.center().y for _, box in column) + height * 1.8 * (len(column) - 1) / 2 + height
-        for index, (name, box) in enumerate(column):
-            y = top - index * height * 1.8 - height
-            bound = picture.text(text, name, x, y, height, "right" if side == "left" else "left")
-            picture.box(label_ground, bound.enlarged(0.5, 0.4))
-            start = db.DPoint(bound.right + 0.5 if side == "left" else bound.left - 0.5, bound.center().y)
-            picture.path(leader, [start, box.center()], 0.3)
-    bar = 1.0 * scale
-    picture.box(text, db.DBox(inset.right - 4.0 - bar, inset.bottom + 3.0, inset.right - 4.0, inset.bottom + 3.5))
-    picture.text(text, "1 um", inset.right - 4.0 - bar / 2, inset.bottom + 4.5, height, "centre")
-    picture.text(text, f"spares used, x {window.left:.0f} to {window.right:.0f} um", inset.left + 2.0,
-                 inset.top - 2.0 - height, height)
-
-    entries = [([gate], "spare gates used"), ([hold_mark], "hold buffers bypassed"),
-               ([ends], "other cells on the nets"), ([spare], "spare cells"), ([sram], "SRAM")]
-    layers = sorted({layer for layer, _ in segments}, key=lambda layer: int(layer[1:]))
-    entries += [([wires[layer]], f"{layer} wires") for layer in layers]
-    rows = 3
-    legend_top = inset.bottom - 4.0
-    picture.legend(entries, text, die.left, legend_top, die.width() / 3, rows)
-    caption_y = legend_top - rows * height * 1.8 - 2.0
-    picture.text(text, caption, die.left, caption_y, 2.0)
-    picture.save(path, db.DBox(die.left - 11, caption_y - 2.0, die.right + 10, die.top + 5), width)
-
-    lengths = collections.Counter()
-    for layer, points in segments:
-        lengths[layer] += sum(points[index].distance(points[index + 1]) for index in range(len(points) - 1))
-    wired = sum(1 for name in changes["nets"] if design["routes"].get(name))
-    print(f"{len(used)} spare gates, {len(holds)} hold buffers bypassed, {len(changes['nets'])} nets, "
-          f"{wired} with wires")
-    for layer in layers:
-        print(f"{layer:4s} {lengths[layer]:9.3f} um")
-
-
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("view", choices=["placement", "clock_tree", "layout", "changes"])
+    parser.add_argument("view", choices=["placement", "clock_tree", "layout"])
     parser.add_argument("def_file")
     parser.add_argument("image")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=800)
-    parser.add_argument("--spares", help="spare gate report of a metal ECO, for the changes view")
     arguments = parser.parse_args()
-    if arguments.view == "changes" and not arguments.spares:
-        parser.error("the changes view needs --spares")
 
     sizes, outputs = read_lef(arguments.lef)
     if not sizes:
@@ -658,12 +500,6 @@ def main():
 
         design = read_def(arguments.def_file, sizes, clock_net)
         draw_clock_tree(design, arguments.image, arguments.width)
-    elif arguments.view == "changes":
-        changes = read_changes(arguments.spares)
-        wired = set(changes["nets"])
-        design = read_def(arguments.def_file, sizes, lambda name, pins: name in wired)
-        caption = f"drawn from {arguments.def_file} and {arguments.spares}"
-        draw_changes(design, changes, arguments.image, arguments.width, caption)
     else:
         design = read_def(arguments.def_file, sizes, lambda name, pins: False)
         draw_layout(design, arguments.lef, arguments.image, arguments.width)

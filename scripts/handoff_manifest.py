@@ -38,9 +38,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--revision", required=True, help="the layout revision, which the ID register doesn't show")
     parser.add_argument("--output", required=True)
-    parser.add_argument("--committed-dir", default=COMMITTED_DIR, help="where the committed views are kept")
     parser.add_argument("--committed", nargs="+", required=True)
-    parser.add_argument("--kept", nargs="*", default=[], help="views equal to the base layout's, committed with it")
     parser.add_argument("--uncommitted", nargs="+", required=True)
     parser.add_argument("--inputs", nargs="+", required=True)
     args = parser.parse_args()
@@ -63,20 +61,17 @@ def main():
     lines.append("Changes under %s/ are not counted, since the files there are copies of these views." % COMMITTED_DIR)
     lines.append("Each file is listed with its SHA-256 and size in bytes.")
     for heading, paths, name in (
-        ("Committed under %s/" % args.committed_dir, args.committed, os.path.basename),
-        ("Kept from the base layout under %s/" % COMMITTED_DIR, args.kept, os.path.basename),
+        ("Committed under %s/" % COMMITTED_DIR, args.committed, os.path.basename),
         ("Not committed", args.uncommitted, os.path.basename),
         ("Made from", args.inputs, os.path.relpath),
     ):
-        if not paths:
-            continue
         lines.extend(["", heading, "-" * len(heading), ""])
         lines.extend(rows(paths, name))
 
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("Manifest of %d views from commit %s%s" % (
-        len(args.committed) + len(args.kept) + len(args.uncommitted), commit[:12], ", work tree dirty" if changed else ""))
+        len(args.committed) + len(args.uncommitted), commit[:12], ", work tree dirty" if changed else ""))
 
 
 if __name__ == "__main__":
