@@ -18,8 +18,54 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 FINAL_DB = $(RESULTS)/6_final.odb
 FINAL_DEF = $(BUILD)/$(DESIGN_NAME)_final.def
 
+# SPEED GRADES
+# One layout serves both grades of the core clock. It is built at 1.125 GHz, the default of the period
+# table in the functional constraints, and signed off there and at the specification's 1.0625 GHz.
+# Every period comes from that table. What depends on the clock is made for SPEED_GRADE, with its
+# reports under build/GRADE.
+LAYOUT_GRADE := 1125
+SPEC_GRADE := 1062
+SPEED_GRADE ?= $(LAYOUT_GRADE)
+SPEED_GRADES := $(shell tclsh scripts/speed_grades.tcl $(SDC_FILE))
+
+ifneq ($(sort $(LAYOUT_GRADE) $(SPEC_GRADE)),$(sort $(SPEED_GRADES)))
+$(error the period table of $(SDC_FILE) holds grades '$(SPEED_GRADES)', not $(LAYOUT_GRADE) and $(SPEC_GRADE))
+endif
+ifneq ($(words $(SPEED_GRADE)) $(filter $(SPEED_GRADES),$(SPEED_GRADE)),1 $(SPEED_GRADE))
+$(error SPEED_GRADE is one of $(SPEED_GRADES), not '$(SPEED_GRADE)')
+endif
+export SPEED_GRADE
+
+# $(1) grade: its period in ps and in ns, its build folder, and the name of its sign-off
+# configuration, which its hand-off views share. The specification's grade keeps the design's name.
+grade_period = $(shell tclsh scripts/speed_grades.tcl $(SDC_FILE) $(1))
+grade_build = $(BUILD)/$(1)
+grade_name = $(DESIGN_NAME)$(if $(filter-out $(SPEC_GRADE),$(1)),_$(1))
+
+CLOCK_PERIOD := $(call grade_period,$(SPEED_GRADE))
+CLOCK_PERIOD_PS = $(word 1,$(CLOCK_PERIOD))
+CLOCK_PERIOD_NS = $(word 2,$(CLOCK_PERIOD))
+CONFIGURATION = $(call grade_name,$(SPEED_GRADE))
+GRADE_BUILD = $(call grade_build,$(SPEED_GRADE))
+
+# The stages, and the goals that take both grades in turn, run at the layout grade alone, so that
+# no grade but the layout's can start or change a layout run.
+LAYOUT_GOALS = all synth floorplan global-place place cts global-route route final ci-flow check-floorplan \
+	check-placed-pins equivalence early report-placed placed-netlist ci signoff release
+ifneq ($(SPEED_GRADE),$(LAYOUT_GRADE))
+ifneq ($(filter $(LAYOUT_GOALS),$(or $(MAKECMDGOALS),all)),)
+$(error $(filter $(LAYOUT_GOALS),$(or $(MAKECMDGOALS),all)) runs at grade $(LAYOUT_GRADE) alone, not at SPEED_GRADE=$(SPEED_GRADE))
+endif
+endif
+
+# A stage's recipe stops at any other grade too, for a target that names a flow result.
+define layout_grade_only
+$(if $(filter-out $(LAYOUT_GRADE),$(SPEED_GRADE)),$(error $@ is a layout result, built at grade $(LAYOUT_GRADE) alone, not at $(SPEED_GRADE)))
+endef
+
 # A stage of the layout flow, with its log under build/logs.
 define run_stage
+	$(layout_grade_only)
 	@mkdir -p $(BUILD)/logs
 	@echo "Layout stage $(1), log in $(BUILD)/logs/$(1).log"
 	@$(ORFS) $(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
@@ -68,6 +114,7 @@ $(STAMPS)/final.sum: $(RESULTS)/5_route.odb flow/leakage_recovery.tcl FORCE
 synth: $(SYNTH_DIR)/$(DESIGN_NAME).v
 
 $(SYNTH_DIR)/$(DESIGN_NAME).v: $(STAMPS)/synth.sum
+	$(layout_grade_only)
 	rm -rf $(SYNTH_DIR)
 	$(run_synthesis)
 
@@ -125,17 +172,24 @@ $(BUILD)/$(DESIGN_NAME)_final.v: $(RESULTS)/6_final.odb
 
 # HAND-OFF VIEWS
 # The block's views for chip integration, in build/handoff. They are made from the final database
-# alone, and if it is missing the target stops instead of starting a layout run.
+# alone, and if it is missing the target stops instead of starting a layout run. The layout views
+# serve both grades. The constraints of each mode and the power reports follow the clock, so there is
+# a set for each grade, named after its sign-off configuration: punata_met_func.sdc at the
+# specification's grade and punata_met_1125_func.sdc at 1.125 GHz, for example.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_SOURCES = $(addprefix $(RESULTS)/,6_final.odb 6_final.gds 6_final.v scan_chains.txt)
+HANDOFF_MODES = func shift
 HANDOFF_POWER_RUNS = workload quarter idle
-HANDOFF_POWER = $(foreach run,$(HANDOFF_POWER_RUNS),$(HANDOFF)/$(DESIGN_NAME)_power_$(run).rpt) \
-	$(HANDOFF)/$(DESIGN_NAME)_power_table.txt $(HANDOFF)/$(DESIGN_NAME)_power_breakdown.txt
+
+# $(1) grade
+grade_sdc_views = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(call grade_name,$(1))_$(mode).sdc)
+grade_power_views = $(foreach run,$(HANDOFF_POWER_RUNS),$(HANDOFF)/$(call grade_name,$(1))_power_$(run).rpt) \
+	$(addprefix $(HANDOFF)/$(call grade_name,$(1))_power_,table.txt breakdown.txt)
 
 # The text views are committed under handoff/, and sign-off holds each equal to the one just built.
 # The netlist, GDS and SPEF are not committed, and the manifest names them by checksum.
-HANDOFF_TEXT = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.lef $(foreach corner,SS TT FF,_$(corner).lib) \
-	_func.sdc _shift.sdc _scan.txt) $(HANDOFF_POWER)
+HANDOFF_TEXT = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.lef $(foreach corner,SS TT FF,_$(corner).lib) _scan.txt) \
+	$(foreach grade,$(SPEED_GRADES),$(call grade_sdc_views,$(grade)) $(call grade_power_views,$(grade)))
 HANDOFF_VIEWS = $(HANDOFF_TEXT) \
 	$(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .v $(foreach corner,SS TT FF,_$(corner).spef))
 HANDOFF_MANIFEST = $(HANDOFF)/$(DESIGN_NAME)_manifest.txt
@@ -180,30 +234,38 @@ $(HANDOFF)/$(DESIGN_NAME).lef: $(STAMPS)/handoff.sum flow/handoff_lef.tcl
 	$(call check_view,$@)
 
 # Timing views are written without the input driving cells, which write_timing_model would count
-# into every arc.
-$(BUILD)/$(DESIGN_NAME)_views.sdc: $(SDC_FILE)
-	sed '/set_driving_cell/d' $< > $@
+# into every arc. Each grade's copy fixes its grade in place of the environment's, and stops if the
+# constraints no longer choose the grade in one line.
+VIEW_SDC_FILES = $(foreach grade,$(SPEED_GRADES),$(call grade_build,$(grade))/$(DESIGN_NAME)_views.sdc)
+
+$(VIEW_SDC_FILES): $(BUILD)/%/$(DESIGN_NAME)_views.sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	sed -e '/set_driving_cell/d' -e 's/^set speed_grade .*/set speed_grade $*/' $< > $@
+	@test $$(grep -c '^set speed_grade ' $@) -eq 1 && grep -qx 'set speed_grade $*' $@ \
+		|| { rm -f $@; echo "No single line 'set speed_grade' in $<"; exit 1; }
 
 # Extraction and timing view of one corner, in a session of its own. With several corners loaded,
-# every view gets the slow clock-to-output.
-$(HANDOFF)/$(DESIGN_NAME)_%.lib $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(STAMPS)/handoff.sum \
-		$(BUILD)/$(DESIGN_NAME)_views.sdc flow/handoff.tcl
+# every view gets the slow clock-to-output. The arcs count from the clock pin and do not depend on
+# the period, so both grades take the views written at the layout's.
+LIBERTY_VIEW_SDC = $(call grade_build,$(LAYOUT_GRADE))/$(DESIGN_NAME)_views.sdc
+
+$(HANDOFF)/$(DESIGN_NAME)_%.lib $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(STAMPS)/handoff.sum $(LIBERTY_VIEW_SDC) flow/handoff.tcl
 	@mkdir -p $(@D) $(BUILD)/logs
-	LAYOUT_DB=$(RESULTS)/6_final.odb HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) \
-		HANDOFF_SDC=$(BUILD)/$(DESIGN_NAME)_views.sdc \
+	LAYOUT_DB=$(RESULTS)/6_final.odb HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(LIBERTY_VIEW_SDC) \
 		$(call run_layout_script,flow/handoff.tcl,$(BUILD)/logs/handoff_$*.log)
 	$(call drop_tool_header,$(HANDOFF)/$(DESIGN_NAME)_$*.lib)
 	$(call check_view,$(HANDOFF)/$(DESIGN_NAME)_$*.lib)
 	$(call check_view,$(HANDOFF)/$(DESIGN_NAME)_$*.spef)
 
-# Each mode's constraints as the timer reads them, written at the slow corner with the test inputs held.
-$(HANDOFF)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc $(HANDOFF)/$(DESIGN_NAME)_SS.spef \
-		flow/handoff_sdc.tcl
-	@mkdir -p $(BUILD)/logs
-	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_SPEF=$(HANDOFF)/$(DESIGN_NAME)_SS.spef SIGNOFF_MODE=$* LAYOUT_SDC=$@ \
-		$(call run_layout_script,flow/handoff_sdc.tcl,$(BUILD)/logs/handoff_$*_sdc.log)
+# Each mode's constraints as the timer reads them at one grade, written at the slow corner with the
+# test inputs held. $(1) grade, $(2) mode
+define handoff_sdc
+	@mkdir -p $(call grade_build,$(1))/logs
+	SPEED_GRADE=$(1) LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_SPEF=$(HANDOFF)/$(DESIGN_NAME)_SS.spef SIGNOFF_MODE=$(2) LAYOUT_SDC=$@ \
+		$(call run_layout_script,flow/handoff_sdc.tcl,$(call grade_build,$(1))/logs/handoff_$(2)_sdc.log)
 	$(call drop_tool_header,$@)
 	$(call check_view,$@)
+endef
 
 # SCAN DESCRIPTION
 # The chains of the scan report, each link traced in the final database from scan_in to scan_out.
@@ -214,45 +276,73 @@ $(HANDOFF)/$(DESIGN_NAME)_scan.txt: $(STAMPS)/handoff.sum constraints/$(DESIGN_N
 	$(call check_view,$@)
 
 # POWER REPORTS
-# Taken from the power check, which runs for about 20 minutes and is never started from here. Its
-# copies of the netlist and parasitics must equal the final ones, or its reports are of another layout.
-HANDOFF_POWER_INPUTS = $(addprefix $(POWER_DIR)/,netlist.v parasitics.spef power_table.txt breakdown.txt \
+# Taken from the power check of each grade, which runs for about 20 minutes and is never started
+# from here. Its copies of the netlist and parasitics must equal the final ones, or its reports are
+# of another layout. $(1) grade
+power_inputs = $(addprefix $(call grade_build,$(1))/power/,netlist.v parasitics.spef power_table.txt breakdown.txt \
 	$(foreach run,$(HANDOFF_POWER_RUNS),$(run).rpt $(run).vcd $(run).instances.json))
 
-$(STAMPS)/handoff_power.sum: FORCE
-	@for file in $(HANDOFF_POWER_INPUTS); do \
-		test -s $$file || { echo "$$file is missing, run make power-check first"; exit 1; }; done
-	@cmp -s $(POWER_DIR)/netlist.v $(RESULTS)/6_final.v && cmp -s $(POWER_DIR)/parasitics.spef $(RESULTS)/6_final.spef \
-		|| { echo "$(POWER_DIR) is not of the final netlist and parasitics, run make power-check again"; exit 1; }
+define power_stamp
+	@for file in $(call power_inputs,$(1)); do \
+		test -s $$file || { echo "$$file is missing, run make power-check SPEED_GRADE=$(1) first"; exit 1; }; done
+	@cmp -s $(call grade_build,$(1))/power/netlist.v $(RESULTS)/6_final.v \
+		&& cmp -s $(call grade_build,$(1))/power/parasitics.spef $(RESULTS)/6_final.spef \
+		|| { echo "$(call grade_build,$(1))/power is not of the final netlist and parasitics, run make power-check SPEED_GRADE=$(1) again"; exit 1; }
 	@mkdir -p $(@D)
-	@new=$@.$$$$; sha256sum $(HANDOFF_POWER_INPUTS) > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
+	@new=$@.$$$$; sha256sum $(call power_inputs,$(1)) > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
+endef
 
 # Each run's power groups as the check reported them, and the instances that draw most, from the
-# check's instance table of the same run.
+# check's instance table of the same run. $(1) grade, $(2) run
 HANDOFF_POWER_INSTANCES = 30
 
-$(HANDOFF)/$(DESIGN_NAME)_power_%.rpt: $(STAMPS)/handoff_power.sum scripts/power_instances.py
+define power_report
 	@mkdir -p $(@D)
-	@sed -n '/^Annotated/,$$p' $(POWER_DIR)/$*.rpt | grep -v STA-1212 > $@.groups
-	@grep -q '^Total ' $@.groups || { rm -f $@.groups; echo "No power groups in $(POWER_DIR)/$*.rpt"; exit 1; }
-	@python3 scripts/power_instances.py $(POWER_DIR)/$*.instances.json --count $(HANDOFF_POWER_INSTANCES) > $@.instances \
-		|| { rm -f $@.groups $@.instances; exit 1; }
-	@{ echo "Power of bench run $* at $(POWER_CORNER), in W"; echo; cat $@.groups; echo; \
-		echo "The $(HANDOFF_POWER_INSTANCES) instances that draw most"; echo; cat $@.instances; } > $@
+	@sed -n '/^Annotated/,$$p' $(call grade_build,$(1))/power/$(2).rpt | grep -v STA-1212 > $@.groups
+	@grep -q '^Total ' $@.groups || { rm -f $@.groups; echo "No power groups in $(call grade_build,$(1))/power/$(2).rpt"; exit 1; }
+	@python3 scripts/power_instances.py $(call grade_build,$(1))/power/$(2).instances.json --count $(HANDOFF_POWER_INSTANCES) \
+		> $@.instances || { rm -f $@.groups $@.instances; exit 1; }
+	@{ echo "Power of bench run $(2) at $(POWER_CORNER) with the core clock at $(word 1,$(call grade_period,$(1))) ps, in W"; echo; \
+		cat $@.groups; echo; echo "The $(HANDOFF_POWER_INSTANCES) instances that draw most"; echo; cat $@.instances; } > $@
 	@rm -f $@.groups $@.instances
 	$(call check_view,$@)
+endef
 
 # The table gives the date of the simulated netlist and the folder of the parasitics, which would
-# set apart two equal runs.
-$(HANDOFF)/$(DESIGN_NAME)_power_table.txt: $(STAMPS)/handoff_power.sum
+# set apart two equal runs. $(1) grade
+define power_table
 	@mkdir -p $(@D)
-	sed -e 's/, written [0-9-]* [0-9:]*$$//' -e 's#$(CURDIR)/##' $(POWER_DIR)/power_table.txt > $@
+	sed -e 's/, written [0-9-]* [0-9:]*$$//' -e 's#$(CURDIR)/##' $(call grade_build,$(1))/power/power_table.txt > $@
 	$(call check_view,$@)
+endef
 
-$(HANDOFF)/$(DESIGN_NAME)_power_breakdown.txt: $(STAMPS)/handoff_power.sum
+define power_breakdown
 	@mkdir -p $(@D)
-	cp $(POWER_DIR)/breakdown.txt $@
+	cp $(call grade_build,$(1))/power/breakdown.txt $@
 	$(call check_view,$@)
+endef
+
+# The rules of one grade's views. $(1) grade
+define grade_view_rules
+$(call grade_sdc_views,$(1)): $(HANDOFF)/$(call grade_name,$(1))_%.sdc: constraints/$(DESIGN_NAME)_%.sdc \
+		$(HANDOFF)/$(DESIGN_NAME)_SS.spef flow/handoff_sdc.tcl
+	$$(call handoff_sdc,$(1),$$*)
+
+$(STAMPS)/handoff_power_$(1).sum: FORCE
+	$$(call power_stamp,$(1))
+
+$(filter %.rpt,$(call grade_power_views,$(1))): $(HANDOFF)/$(call grade_name,$(1))_power_%.rpt: \
+		$(STAMPS)/handoff_power_$(1).sum scripts/power_instances.py
+	$$(call power_report,$(1),$$*)
+
+$(HANDOFF)/$(call grade_name,$(1))_power_table.txt: $(STAMPS)/handoff_power_$(1).sum
+	$$(call power_table,$(1))
+
+$(HANDOFF)/$(call grade_name,$(1))_power_breakdown.txt: $(STAMPS)/handoff_power_$(1).sum
+	$$(call power_breakdown,$(1))
+endef
+
+$(foreach grade,$(SPEED_GRADES),$(eval $(call grade_view_rules,$(grade))))
 
 # MANIFEST
 # The function's revision is the ID register's, which a new layout of the same function leaves as it is.
@@ -263,7 +353,8 @@ $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --design $(DESIGN_NAME) --revision $(LAYOUT_REVISION) --output $@ \
 		--committed $(HANDOFF_TEXT) \
 		--uncommitted $(filter-out $(HANDOFF_TEXT),$(HANDOFF_VIEWS)) \
-		--inputs $(HANDOFF_SOURCES) $(RESULTS)/6_final.spef $(foreach run,$(HANDOFF_POWER_RUNS),$(POWER_DIR)/$(run).vcd)
+		--inputs $(HANDOFF_SOURCES) $(RESULTS)/6_final.spef \
+		$(foreach grade,$(SPEED_GRADES),$(foreach run,$(HANDOFF_POWER_RUNS),$(call grade_build,$(grade))/power/$(run).vcd))
 
 # SPARE CELLS
 # The spares are made after global placement, fixed after detailed placement and clocked again
@@ -312,9 +403,8 @@ equivalence: $(RESULTS)/3_3_place_gp.odb
 	$(call run_equivalence,$(BUILD)/$(DESIGN_NAME)_global_place.v)
 
 # EARLY SIGN-OFF
-# Constraints and taps on the DEF of the placement that CI makes.
+# Constraints and taps on the DEF of the placement that CI makes, at the layout grade.
 EARLY_DB ?= $(RESULTS)/3_3_place_gp.odb
-SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 
 early: $(EARLY_DB)
 	LAYOUT_DB=$< LAYOUT_DEF=$(BUILD)/$(DESIGN_NAME)_early.def \
@@ -389,28 +479,59 @@ report-hold:
 	@python3 -B scripts/report_hold.py $(CELLS_NETLIST) --lef $(LAYOUT_LEF) --output $(BUILD)/hold_classes.txt
 
 # SIGN-OFF
-# SIGNOFF_ARGUMENTS=--record makes the run the one of record, which renews runs/signoff.csv.
-SIGNOFF_ARGUMENTS ?=
-OWN_CHECKS = targets scan-check four-state-check bench-slots view-checks check-pins check-cells
+# Each grade has its configuration, signoff/punata_met.toml at the specification's grade and
+# signoff/punata_met_1125.toml at 1.125 GHz, with its results in build/signoff/NAME.
+# SIGNOFF_ARGUMENTS go to both runs. With the default, --record, each run becomes the one of record
+# and renews its rows of runs/signoff.csv; SIGNOFF_ARGUMENTS= compares with the record instead.
+SIGNOFF_ARGUMENTS ?= --record
+SIGNOFF_CONFIG ?= signoff/$(CONFIGURATION).toml
+CLOCK_CHECKS = view-timing-check trial-top trial-top-1.0
+OWN_CHECKS = check-vt check-gating check-insertion check-outline scan-check four-state-check bench-slots \
+	view-lef-check check-pins check-cells
 
-# From a clean build to GDS, then the power check and the hand-off views, so that sign-off compares
-# the committed views with fresh ones, then the sign-off command, the targets above, the other
-# project checks and the view checks. All run to the end, and any failing fails the target. A power check that
-# fails on a ratio still leaves the reports that the hand-off needs.
+# From a clean build to GDS at the layout grade, then the power check of each grade and the hand-off
+# views, so that sign-off compares the committed views with fresh ones. Then, grade by grade, the
+# sign-off command and the checks that follow the clock, and last the checks that read the layout
+# alone, once. All run to the end, any failing fails the target, and the last lines name what failed
+# at each grade. A power check that fails on a ratio still leaves the reports that the hand-off needs.
 # Each sign-off run is a target of its own, because make -n runs every line that calls make, and
 # would otherwise start a real sign-off.
 signoff:
 	$(MAKE) --no-print-directory clean
-	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory power-check; status=$$?; \
-	$(MAKE) --no-print-directory handoff || { rm -rf $(HANDOFF); status=1; }; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory final SPEED_GRADE=$(LAYOUT_GRADE)
+	@failed=; \
+	for grade in $(SPEED_GRADES); do \
+		$(MAKE) --no-print-directory power-check SPEED_GRADE=$$grade || failed="$$failed $$grade:power-check"; \
+	done; \
+	$(MAKE) --no-print-directory handoff || { rm -rf $(HANDOFF); failed="$$failed both:handoff"; }; \
+	for grade in $(SPEED_GRADES); do \
+		$(MAKE) --no-print-directory signoff-run SPEED_GRADE=$$grade || failed="$$failed $$grade:signoff-run"; \
+		for check in $(CLOCK_CHECKS); do \
+			$(MAKE) --no-print-directory $$check SPEED_GRADE=$$grade || failed="$$failed $$grade:$$check"; \
+		done; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed both:$$check"; \
+	done; \
+	echo "SIGN-OFF OF BOTH GRADES"; \
+	for entry in $(foreach grade,$(SPEED_GRADES),$(grade):$(call grade_name,$(grade))) both:; do \
+		grade=$${entry%%:*}; name=$${entry#*:}; \
+		items=$$(for item in $$failed; do case $$item in ($$grade:*) printf ' %s' $${item#*:};; esac; done); \
+		if [ -n "$$name" ]; then name="grade $$grade ($$name)"; else name="checks of the layout alone"; fi; \
+		if [ -n "$$items" ]; then echo "$$name: failed$$items"; else echo "$$name: nothing failed"; fi; \
+	done; \
+	test -z "$$failed"
 
-.PHONY: signoff-run
+.PHONY: signoff-run release
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGUMENTS) --out $(BUILD)/signoff/full
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGUMENTS) --out $(BUILD)/signoff/$(CONFIGURATION)
+
+# The release bars of each configuration on the build that make signoff left, with nothing open.
+release:
+	@failed=; \
+	$(foreach grade,$(SPEED_GRADES),signoff run signoff/$(call grade_name,$(grade)).toml --release \
+		--out $(BUILD)/signoff/$(call grade_name,$(grade))-release || failed="$$failed $(call grade_name,$(grade))";) \
+	test -z "$$failed" || { echo "RELEASE FAIL:$$failed"; exit 1; }
 
 # TEST FAULTS
 # A layout script of tests/faults, which damages a database of the build in place. Sign-off runs it
@@ -450,15 +571,19 @@ $(BUILD)/images/%.png: $(STAMPS)/images.sum flow/draw_block.py
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/logs $(BUILD)/equivalence $(BUILD)/signoff/early \
-		$(BUILD)/$(DESIGN_NAME)_final.def $(BUILD)/$(DESIGN_NAME)_final.v $(BUILD)/handoff
+		$(BUILD)/$(DESIGN_NAME)_final.def $(BUILD)/$(DESIGN_NAME)_final.v $(BUILD)/handoff \
+		$(foreach grade,$(SPEED_GRADES),$(call grade_build,$(grade)))
 
 FORCE:
 
 # CONTINUOUS INTEGRATION
-# Sign-off's function checks on the sources, the flow through global placement with its checks, the
-# equivalence proof of that netlist against the RTL, and the early sign-off run on its layout.
+# Sign-off's function checks on the sources, with the lock and design checks of the specification's
+# configuration too, the flow through global placement with its checks, the equivalence proof of that
+# netlist against the RTL, and the early sign-off run on its layout. All but the second run take the
+# layout grade's configuration.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/$(call grade_name,$(SPEC_GRADE)).toml --only lock,design --out $(BUILD)/signoff/ci-$(SPEC_GRADE)
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early

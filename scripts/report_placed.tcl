@@ -80,11 +80,13 @@ foreach inst [$block getInsts] {
 puts [format "CLOCK GATING\n  %d of %d flops behind clock gates, %.1f%%" $gated $flops [expr {100.0 * $gated / $flops}]]
 
 # WORST PATHS BY UNIT
+# Paths within 3% of the core clock's period.
 puts "WORST PATHS"
+set core_period [get_property [get_clocks clk] period]
 set seen {}
 foreach path [find_timing_paths -path_group clk -sort_by_slack -group_path_count 2000 -endpoint_path_count 1] {
   set slack [get_property $path slack]
-  if {$slack > 0.03 * 941} {
+  if {$slack > 0.03 * $core_period} {
     break
   }
   set start [get_full_name [get_property $path startpoint]]

@@ -1,5 +1,8 @@
 # CLOCKS
-create_clock -name clk -period 941 [get_ports clk]
+# The core clock runs at the period of the speed grade timed, which the caller takes from the block's
+# functional constraints.
+set clk_period $::env(TOP_CLOCK_PERIOD)
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period 4000 [get_ports hclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -62,8 +65,8 @@ budget_inputs clk $core_late $core_early 0 $test_inputs
 set_input_delay -clock hclk -max $bus_late -add_delay $test_inputs
 set_input_delay -clock hclk -min $bus_early -add_delay $test_inputs
 
-# The block leaves setup of the core scan ports to shift mode, whose 2 ns budget can't fit a 941 ps
-# cycle.
+# The block leaves setup of the core scan ports to shift mode, whose 2 ns budget can't fit a core
+# cycle at either grade.
 set_false_path -setup -to $core_scan_outputs
 set_false_path -setup -from $core_scan_inputs
 
@@ -72,13 +75,13 @@ set_false_path -setup -from $core_scan_inputs
 # check, as in the block. The Liberty view can't carry that bound, since its setup arc holds the
 # capture latency, so its slack here reads too high and the block's flat figure stands.
 set_input_delay -clock clk $core_late [get_ports rst_n]
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # CLOCK CROSSINGS
 # clk and hclk are asynchronous. Crossings are bounded by one core cycle as in the block, and hold
 # between them is meaningless.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
