@@ -2,9 +2,11 @@
 # Scan shift, four-state reset, power ratios and the bench at fewer own slots, and two timing reports.
 # Each check prints one PASS or FAIL line and fails on anything but a pass, a missing input or tool
 # included, and a report fails on any input that it can't read. Flow results are never prerequisites
-# here, so that a check does not start a layout run.
+# here, so that a check does not start a layout run. The checks and reports that follow the core
+# clock run at SPEED_GRADE and write under its folder.
 
 CHECKS         = $(BUILD)/checks
+GRADE_CHECKS   = $(GRADE_BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_TIMEOUT ?= 3600
 CHECK_NETLIST ?= $(BUILD)/$(DESIGN_NAME)_final.v
@@ -145,12 +147,13 @@ four-state-check-broken: $(CELL_MODELS)
 
 # POWER RATIOS
 # The bench's sustained, quarter and idle runs on the netlist, traced over the window that each run
-# prints, and analysed with the SDC, the parasitics and the Liberty of one corner.
-POWER_DIR           = $(BUILD)/power
+# prints, and analysed with the SDC, the parasitics and the Liberty of one corner. The bench and the
+# analysis both take the grade's clock.
+POWER_DIR           = $(GRADE_BUILD)/power
 POWER_NETLIST      ?= $(CHECK_NETLIST)
 POWER_SPEF         ?= $(RESULTS)/6_final.spef
 POWER_CORNER       ?= SS
-POWER_PERIOD_NS    ?= 0.941
+POWER_PERIOD_NS    ?= $(CLOCK_PERIOD_NS)
 POWER_IDLE_LIMIT    = 15
 POWER_QUARTER_LIMIT = 45
 POWER_LIBERTY       = $(foreach vt,$(LAYOUT_VTS),$(filter-out %FAKE.lib,\
@@ -221,7 +224,7 @@ power-check-broken:
 # The exceptions of each mode with the endpoints that each one covers, and the five worst setup paths
 # at SS and hold paths at FF of each mode. Both read the final database and its parasitics, with the
 # test inputs held as sign-off holds them, in one session for each mode and corner.
-TIMING_REPORTS = $(BUILD)/timing
+TIMING_REPORTS = $(GRADE_BUILD)/timing
 REPORT_DB     ?= $(RESULTS)/6_final.odb
 REPORT_SPEF   ?= $(RESULTS)/6_final.spef
 TIMING_MODES   = func shift
@@ -269,7 +272,7 @@ NORTH_PATHS_COUNT ?= 6
 NORTH_PATHS_PORTS ?= pu_neutral_data[29]
 
 .PHONY: north-paths
-north-paths: $(BUILD)/$(DESIGN_NAME)_views.sdc
+north-paths: $(VIEW_SDC)
 	$(call need_file,$(REPORT_DB),NORTH PATHS)
 	@mkdir -p $(NORTH_PATHS)
 	@LAYOUT_DB=$(REPORT_DB) PATHS_CORNER=SS PATHS_DIR=$(NORTH_PATHS) PATHS_SDC=$< \
@@ -308,13 +311,13 @@ bench-four-state-%: $(BENCH_BUILD)/files.f
 VIEWS             = $(HANDOFF)
 VIEW_LIBERTY_DIR ?= $(VIEWS)
 VIEW_LEF         ?= $(VIEWS)/$(DESIGN_NAME).lef
-VIEW_SDC          = $(BUILD)/$(DESIGN_NAME)_views.sdc
+VIEW_SDC          = $(GRADE_BUILD)/$(DESIGN_NAME)_views.sdc
 VIEW_CORNERS     ?= SS FF
-VIEW_TIMING      ?= $(CHECKS)/views
+VIEW_TIMING      ?= $(GRADE_CHECKS)/views
 VIEW_PYTHON      ?= $(or $(PYTHON_EXE),python3)
 VIEW_LAYOUT       = timeout $(CHECK_TIMEOUT) $(LAYOUT) -no_init -exit -threads $(CHECK_THREADS)
 TOP_DIR           = flow/trial_top
-TOP_CHECKS       ?= $(CHECKS)/trial_top
+TOP_CHECKS       ?= $(GRADE_CHECKS)/trial_top
 TOP_REFERENCE    ?= $(TOP_CHECKS)/reference_SS.tcl
 
 # The view may be optimistic by the rounding of its tables and their interpolation, 0.5 ps at most.
@@ -356,7 +359,7 @@ view_files = $(VIEWS)/$(DESIGN_NAME).v $(VIEW_SDC) $(VIEW_LEF) \
 define view_port_timing
 	@VIEW_LEF=$(VIEW_LEF) VIEW_LIBERTY=$(VIEW_LIBERTY_DIR)/$(DESIGN_NAME)_$(1).lib TECH_LEF=$(firstword $(LAYOUT_LEF)) \
 	TOP_NETLIST=$(TOP_DIR)/$(DESIGN_NAME)_top.v TOP_NAME=$(DESIGN_NAME)_top TOP_SDC=$(TOP_DIR)/$(DESIGN_NAME)_top.sdc \
-	VIEW_REFERENCE=$(VIEW_TIMING)/reference_$(1).tcl VIEW_SLACKS=$(VIEW_TIMING)/liberty_$(1).txt \
+	TOP_CLOCK_PERIOD=$(CLOCK_PERIOD_PS) VIEW_REFERENCE=$(VIEW_TIMING)/reference_$(1).tcl VIEW_SLACKS=$(VIEW_TIMING)/liberty_$(1).txt \
 	$(VIEW_LAYOUT) scripts/view_port_timing.tcl > $(VIEW_TIMING)/liberty_$(1).log 2>&1 \
 		|| { tail -5 $(VIEW_TIMING)/liberty_$(1).log; echo "VIEW TIMING CHECK FAIL: view timing at $(1)"; exit 1; }
 endef
@@ -366,7 +369,7 @@ define newline
 
 endef
 
-view-timing-check:
+view-timing-check: $(VIEW_SDC)
 	$(foreach file,$(view_files),$(call need_file,$(file),VIEW TIMING CHECK)$(newline))
 	@rm -rf $(VIEW_TIMING) && mkdir -p $(VIEW_TIMING)
 	$(foreach corner,$(VIEW_CORNERS),$(call flat_port_timing,$(corner),$(VIEW_TIMING),VIEW TIMING CHECK)$(newline))
@@ -376,7 +379,7 @@ view-timing-check:
 		$(addprefix $(VIEW_TIMING)/,flat_$(corner).txt liberty_$(corner).txt reference_$(corner).tcl)),$(VIEW_TIMING)/compare.log,VIEW TIMING CHECK)
 
 # The same on a copy of the SS view in which the setup arc of one west input is 20 ps shorter.
-VIEW_BROKEN = $(CHECKS)/views-broken
+VIEW_BROKEN = $(GRADE_CHECKS)/views-broken
 
 view-timing-check-broken:
 	$(call need_file,$(VIEWS)/$(DESIGN_NAME)_SS.lib,VIEW TIMING CHECK)
@@ -418,14 +421,14 @@ view-lef-check-broken:
 # negative port slack.
 top_files = $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME)_SS.spef $(VIEW_SDC) $(VIEW_LEF) $(VIEWS)/$(DESIGN_NAME)_SS.lib
 
-trial-top:
+trial-top: $(VIEW_SDC)
 	$(foreach file,$(top_files),$(call need_file,$(file),TRIAL TOP)$(newline))
 	@rm -rf $(TOP_CHECKS) && mkdir -p $(TOP_CHECKS)
 	$(call flat_port_timing,SS,$(TOP_CHECKS),TRIAL TOP)
 	@echo "Trial top, log in $(TOP_CHECKS)/trial_top.log"
 	@TOP_RESULTS=$(TOP_CHECKS) VIEW_LEF=$(VIEW_LEF) VIEW_LIBERTY=$(VIEWS)/$(DESIGN_NAME)_SS.lib \
 	TOP_NETLIST=$(TOP_DIR)/$(DESIGN_NAME)_top.v TOP_NAME=$(DESIGN_NAME)_top TOP_SDC=$(TOP_DIR)/$(DESIGN_NAME)_top.sdc \
-	VIEW_REFERENCE=$(TOP_REFERENCE) VIEW_SLACKS=$(TOP_CHECKS)/top_SS.txt \
+	TOP_CLOCK_PERIOD=$(CLOCK_PERIOD_PS) VIEW_REFERENCE=$(TOP_REFERENCE) VIEW_SLACKS=$(TOP_CHECKS)/top_SS.txt \
 	$(VIEW_LAYOUT) $(TOP_DIR)/trial_top.tcl > $(TOP_CHECKS)/trial_top.log 2>&1 \
 		|| { grep -m3 -E '^\[ERROR|^Error' $(TOP_CHECKS)/trial_top.log; echo "TRIAL TOP FAIL: the layout run stopped, log $(TOP_CHECKS)/trial_top.log"; exit 1; }
 	@VIEW_LEF=$(VIEW_LEF) TOP_DEF=$(TOP_CHECKS)/$(DESIGN_NAME)_top.def $(VIEW_LAYOUT) tools/check_wiring.tcl \
@@ -448,13 +451,13 @@ trial-top:
 # tops were built. A later layout must close there too, so that a top takes it without change.
 .PHONY: trial-top-1.0
 trial-top-1.0:
-	$(MAKE) --no-print-directory trial-top TOP_REFERENCE=$(TOP_DIR)/reference_1.0_SS.tcl TOP_CHECKS=$(CHECKS)/trial_top_1.0
+	$(MAKE) --no-print-directory trial-top TOP_REFERENCE=$(TOP_DIR)/reference_1.0_SS.tcl TOP_CHECKS=$(GRADE_CHECKS)/trial_top_1.0
 
 # The same with one east pin moved 10 um into the block, under its obstructions.
 trial-top-broken:
 	$(call need_file,$(VIEWS)/$(DESIGN_NAME).lef,TRIAL TOP)
-	@mkdir -p $(CHECKS)/trial-top-broken
-	python3 tests/faults/damage_lef.py $(VIEWS)/$(DESIGN_NAME).lef $(CHECKS)/trial-top-broken/inner_pin.lef \
+	@mkdir -p $(GRADE_CHECKS)/trial-top-broken
+	python3 tests/faults/damage_lef.py $(VIEWS)/$(DESIGN_NAME).lef $(GRADE_CHECKS)/trial-top-broken/inner_pin.lef \
 		--shift-pin 'met_x[3]' -10 0
-	$(call expect_failure,$(MAKE) --no-print-directory trial-top VIEW_LEF=$(CHECKS)/trial-top-broken/inner_pin.lef \
-		TOP_CHECKS=$(CHECKS)/trial-top-broken/top,$(CHECKS)/trial-top-broken/trial_top.log,TRIAL TOP FAIL)
+	$(call expect_failure,$(MAKE) --no-print-directory trial-top VIEW_LEF=$(GRADE_CHECKS)/trial-top-broken/inner_pin.lef \
+		TOP_CHECKS=$(GRADE_CHECKS)/trial-top-broken/top,$(GRADE_CHECKS)/trial-top-broken/trial_top.log,TRIAL TOP FAIL)
