@@ -2,9 +2,10 @@ include = ["signoff/punata_met.limits.toml", "signoff/punata_met_common.toml"]
 name = "punata_met"
 
 # MODES
-# The specification's grade, 1.0625 GHz, on the layout built at 1.125 GHz. SPEED_GRADE has the functional constraints take this grade's core clock period from
-# their table. Functional mode is the main mode. Both files hold scan_en and test_mode by case
-# analysis when SIGNOFF_MODE is set, and leave them free in the flow.
+# The specification's grade, 1.0625 GHz, on the layout built at 1.125 GHz. SPEED_GRADE has the
+# functional constraints take this grade's core clock period from their table. Functional mode is
+# the main mode. Both files hold scan_en and test_mode by case analysis when SIGNOFF_MODE is set,
+# and leave them free in the flow.
 [[mode]]
 name = "func"
 sdc = ["constraints/punata_met_func.sdc"]

@@ -2,9 +2,10 @@ include = ["signoff/punata_met_1125.limits.toml", "signoff/punata_met_common.tom
 name = "punata_met_1125"
 
 # MODES
-# The 1.125 GHz speed grade, at which the layout is built. SPEED_GRADE has the functional constraints take this grade's core clock period from
-# their table. Functional mode is the main mode. Both files hold scan_en and test_mode by case
-# analysis when SIGNOFF_MODE is set, and leave them free in the flow.
+# The 1.125 GHz speed grade, at which the layout is built. SPEED_GRADE has the functional
+# constraints take this grade's core clock period from their table. Functional mode is the main
+# mode. Both files hold scan_en and test_mode by case analysis when SIGNOFF_MODE is set, and leave
+# them free in the flow.
 [[mode]]
 name = "func"
 sdc = ["constraints/punata_met_func.sdc"]

@@ -107,9 +107,10 @@ modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer, and the tester holds rst_n steady around each capture"
 
 # HAND-OFF VIEWS
-# The committed copies under handoff/ against the views that make handoff has just built. The layout's
-# views serve both grades, and each configuration compares the constraints and power reports of its
-# own grade. The manifest is left out, because it names the commit that it was built from.
+# The committed copies under handoff/ against the views that make handoff has just built. The
+# layout's views serve both grades, and each configuration compares the constraints and power
+# reports of its own grade. The manifest is left out, because it names the commit that it was built
+# from.
 [[rebuilt]]
 committed = "handoff/punata_met.lef"
 built = "build/handoff/punata_met.lef"
