@@ -8,6 +8,8 @@ Views
 
 ``make handoff`` writes the views from the final layout into ``build/handoff/``. ``make handoff-commit`` copies the text views into ``handoff/``, where they are committed, and sign-off holds each committed view equal to the one just built (Liberty figures within 1%). ``make signoff`` builds the views before sign-off runs.
 
+One layout serves two speed grades of the core clock, the specification's 1.0625 GHz (941 ps) and 1.125 GHz (889 ps). The layout views below serve both. The SDC of each mode and the power reports depend on the clock, so there is a set for each grade. The specification's set keeps the names of earlier releases (``punata_met_func.sdc``), and the 1.125 GHz set carries the name of that grade's sign-off configuration (``punata_met_1125_func.sdc``, ``punata_met_1125_power_idle.rpt``). The Liberty views are written once, from the 1.125 GHz constraints, because their arcs count from the clock pin and do not depend on the period.
+
 .. list-table::
    :header-rows: 1
 
@@ -45,13 +47,13 @@ Views
      - the commit and any uncommitted changes, and the SHA-256 of every view and of the layout files they came from
      - yes, but not compared by sign-off
 
-The power reports come from ``make power-check``, which runs for about 20 minutes and is never started by the hand-off. The hand-off stops when those results are missing or were made from another netlist or other parasitics than the final ones. The power groups and the thirty instances that draw most come from the check's own reports and instance tables, and the breakdown by unit and clock-tree level (``punata_met_power_breakdown.txt``) from the same tables.
+The power reports come from ``make power-check`` at each grade (``SPEED_GRADE=1125`` or ``1062``), which runs for about 20 minutes and is never started by the hand-off. The hand-off stops when those results are missing or were made from another netlist or other parasitics than the final ones. The power groups and the thirty instances that draw most come from the check's own reports and instance tables, and the breakdown by unit and clock-tree level (``punata_met_power_breakdown.txt``) from the same tables.
 
 The manifest names the commit that the views were built from. That is never the commit that holds them, so sign-off does not compare it.
 
 Release 1.1 is an ECO on the 1.0 layout (run 17), and its views come from the ECO's database. At commit 4132c8e, ``make handoff VARIANT=eco1`` writes them into ``build/eco1/handoff/``. The main line now keeps them in ``handoff/`` until release 2.0 replaces them. The ECO moved no cell, clock tree cell or pin and left M8 and M9 alone, so its LEF and scan description are those of 1.0. Its Liberty views and the constraints as the timer reads them differ from 1.0's where the new counter and read-data logic changes the timing. The clock tree is that of 1.0, and the port registers lie within 21.9 ps of their mean arrival, against 22.0 ps in 1.0. The block's outline, pins, clocks, budgets, resets, scan and supply below hold for both releases.
 
-Release 2.1 is a metal-only ECO on the 2.0 layout (run 22), and ``make handoff VARIANT=eco2`` writes its views into ``build/eco2/handoff/``, committed under ``handoff/eco2/``. No cell, pin, clock tree cell or fill cell moved, and M6 to M9 with their vias are those of 2.0, so the LEF is 2.0's (``handoff/punata_met.lef``) and sign-off holds the ECO's rebuilt LEF equal to it. The scan description is 2.0's as well. The Liberty views, the constraints as the timer reads them, the netlist, the SPEF, the GDS, the power reports and the spare list are new. A top built on 2.0's views takes 2.1's without change: the core clock's reference arrivals are those of 2.0 to the picosecond, and the bus clock's moved by 0.5 ps at SS and 0.3 ps at FF.
+Release 2.1 is a metal-only ECO on the 2.0 layout (run 22). Its views are committed under ``handoff/eco2/`` at commit c4485a3, which also holds the ECO stage and rebuilds them (``make eco``, then ``make handoff VARIANT=eco2``). No cell, pin, clock tree cell or fill cell moved, and M6 to M9 with their vias are those of 2.0, so the LEF is 2.0's (``handoff/punata_met.lef``) and sign-off holds the ECO's rebuilt LEF equal to it. The scan description is 2.0's as well. The Liberty views, the constraints as the timer reads them, the netlist, the SPEF, the GDS, the power reports and the spare list are new. A top built on 2.0's views takes 2.1's without change: the core clock's reference arrivals are those of 2.0 to the picosecond, and the bus clock's moved by 0.5 ps at SS and 0.3 ps at FF.
 
 ``make view-checks`` reads the views back against the layout they came from: the Liberty against flat timing of the final netlist and its SPEF, the LEF against the final DEF and GDS, and a trial top that places the block from its LEF, routes its pins to the top's edges and times them with the SS view. All three passed on the layout of commit 044d04e, as recorded in run 12, and on the final layout (run 16).
 
@@ -71,7 +73,7 @@ The picture is the final routed layout (run 15), drawn by ``make images`` from t
 Clocks
 ------
 
-- ``clk`` runs at 941 ps and ``hclk`` at 4 ns, asynchronous to each other. In the shift mode both run at 10 ns.
+- ``clk`` runs at 941 ps in the specification's grade or 889 ps in the 1.125 GHz grade, and ``hclk`` at 4 ns, asynchronous to each other. In the shift mode both run at 10 ns.
 - The clock tree is inside the block, with two gating levels in most units (unit gates ahead of the leaf gates) and a gate on each SRAM clock. Insertion delay from the ``clk`` pin to the last register is 283.3 ps at SS and 171.9 ps at FF. The port registers see ``clk`` at 238.1 ps on average at SS (225.3 to 248.7 ps) and 146.7 ps at FF (137.8 to 153.3 ps, run 16).
 - Port budgets count from that mean arrival. The top must therefore launch and capture against the block's mean port-register arrival, and not against the clock pin. The Liberty views count from the clock pin, so a top that times the block from them adds the reference arrivals given under Timing from the views.
 
@@ -254,7 +256,7 @@ Caveats
 What the top provides
 ---------------------
 
-- ``clk`` at 941 ps and ``hclk`` at 4 ns at the pins in the middle of the south edge, with the port budgets above counted from the block's mean port-register arrival.
+- ``clk`` at the period of the chip's grade, 941 ps or 889 ps, and ``hclk`` at 4 ns at the pins in the middle of the south edge, with the port budgets above counted from the block's mean port-register arrival.
 - ``rst_n`` asynchronous in functional use; in test mode a tester input within the scan budget, steady for a whole ``clk`` cycle on each side of every capture edge.
 - ``scan_en`` and ``test_mode`` held at 0 in functional use.
 - VDD and VSS on the M9 straps, with the drop to them inside what the chip's per-rail budget leaves after the block's share, and signals to the pins on M1 to M7 only.

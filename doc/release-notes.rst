@@ -6,7 +6,7 @@ Release 2.1
 
 Release 2.1 is commit e597cee, a metal-only ECO on the routed 2.0 layout. Its function differs from 2.0 in two things that software sees and is otherwise that of 2.0, cycle for cycle. A byte read at any address of a register's word, or a halfword read at an even address, is answered as a word read of that word: OKAY, the whole word on ``hrdata``, and for a counter the same request to the core with its wait states and ERROR cases. Each narrow read of a counter is a snapshot of its own, so a counter is read whole only by one access of 16 bits or more. Writes of a byte or a halfword, transfers larger than a word and misaligned transfers keep the two-cycle ERROR. ID reads 0x504D_0003, where 2.0 gave 0x504D_0002. The hand-off manifest names the layout revision 2.1.
 
-The RTL and testbench changes are patches in ``eco/``, which ``make eco-sources`` applies to a copy, and ``make eco`` builds the layout from 2.0's final database (run 22):
+At that commit the RTL and testbench changes are patches in ``eco/``, which ``make eco-sources`` applies to a copy, and ``make eco`` builds the layout from 2.0's final database (run 22). The main line has since merged the patches into its sources and left the ECO stage out, and commit c4485a3 is the last that rebuilds 2.1. The ECO in detail:
 
 - The change. Six of 24,208 compare points of the synthesized netlist change: ``hrdata[0]`` and the next state of ``read_select[2:0]`` and ``response[1:0]``. The patch puts eight spare gates into 2.0's decode and read-data logic and moves five pins of 2.0's cells onto their outputs, and it is proved equal to the patched RTL before routing.
 - Spares used. An INVx1, two NAND2x1, two NOR2x1, two AOI21x1 and an OAI21x1, from groups 8 and 10 beside the AHB slave at the south edge. Left free: 119 INVx1, 120 INVx2, 120 BUFx2, 118 NAND2x1, 118 NOR2x1, 118 AOI21x1, 119 OAI21x1, the 120 flops and the 120 tie cells. By quarter of the die, 401 of 409 spare gates and flops stay free in the south-east, where the control logic lies, and all 161, 151 and 239 in the south-west, north-west and north-east.
