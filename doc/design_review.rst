@@ -9,7 +9,7 @@ The plan was changed a second time for the unit gates, a second gating level ahe
 
 Release 2.0, a new layout of the 1.1 function with spare cells, only allowed cells and more idle power margin, was reviewed against the requirements and the plan before its layout work (R22 to R25). Its changes were then reviewed by one reviewer who read the specification and the changes, and worked cases on the databases of run 20 (R26 to R29).
 
-Release 2.1, a metal-only ECO on the 2.0 layout for narrow register reads, was reviewed against the requirements, the plan, the 2.0 project and the 1.1 ECO before its work (R30 to R33). Its changes were then reviewed by one reviewer who read the specification, the plan and the changes, and worked cases on the ECO's databases of run 22 (R34 to R40).
+Release 2.1, a metal-only ECO on the 2.0 layout for narrow register reads, was reviewed against the requirements, the plan, the 2.0 project and the 1.1 ECO before its work (R30 to R33). Its changes were then reviewed by one reviewer who read the specification, the plan and the changes, and worked cases on the ECO's databases of run 22 (R34 to R40). The ECO's targets and scripts that these rows name left the main line with the merge of 2.1's patches, and commit c4485a3 holds them.
 
 .. list-table::
    :header-rows: 1
