@@ -272,7 +272,7 @@ NORTH_PATHS_COUNT ?= 6
 NORTH_PATHS_PORTS ?= pu_neutral_data[29]
 
 .PHONY: north-paths
-north-paths: $(VIEW_SDC)
+north-paths: $(GRADE_BUILD)/$(DESIGN_NAME)_views.sdc
 	$(call need_file,$(REPORT_DB),NORTH PATHS)
 	@mkdir -p $(NORTH_PATHS)
 	@LAYOUT_DB=$(REPORT_DB) PATHS_CORNER=SS PATHS_DIR=$(NORTH_PATHS) PATHS_SDC=$< \
