@@ -48,10 +48,11 @@ CLOCK_PERIOD_NS = $(word 2,$(CLOCK_PERIOD))
 CONFIGURATION = $(call grade_name,$(SPEED_GRADE))
 GRADE_BUILD = $(call grade_build,$(SPEED_GRADE))
 
-# The stages, and the goals that take both grades in turn, run at the layout grade alone, so that
-# no grade but the layout's can start or change a layout run.
-LAYOUT_GOALS = all synth floorplan global-place place cts global-route route final ci-flow check-floorplan \
-	check-placed-pins equivalence early report-placed placed-netlist ci signoff release
+# The stages, the goals that may start them, and those that take both grades in turn run at the
+# layout grade alone, so that no grade but the layout's can start or change a layout run. Checks that
+# only read the layout take any grade.
+LAYOUT_GOALS = all synth floorplan global-place place cts global-route route final ci-flow \
+	check-placed-pins equivalence early report-placed ci signoff release
 ifneq ($(SPEED_GRADE),$(LAYOUT_GRADE))
 ifneq ($(filter $(LAYOUT_GOALS),$(or $(MAKECMDGOALS),all)),)
 $(error $(filter $(LAYOUT_GOALS),$(or $(MAKECMDGOALS),all)) runs at grade $(LAYOUT_GRADE) alone, not at SPEED_GRADE=$(SPEED_GRADE))
