@@ -15,37 +15,58 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	WORK_HOME=$(ORFS_WORK) OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
-# LAYOUT VARIANT
-# The checks, reports, views and pictures read the layout that VARIANT names: base, the 2.0 layout of
-# the stages below, or eco2, the 2.1 layout that the ECO stage writes into the flow's variant folder
-# from the routed base. The files of eco2 go under build/eco2.
-VARIANTS = base eco2
-VARIANT ?= base
-VARIANT_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(VARIANT)
-VARIANT_BUILD = $(BUILD)$(if $(filter-out base,$(VARIANT)),/$(VARIANT))
-VARIANT_STAMPS = $(VARIANT_BUILD)/stamps
-VARIANT_LAYOUT_GOAL = $(if $(filter base,$(VARIANT)),final,eco)
-VARIANT_SETTING = $(if $(filter-out base,$(VARIANT)), VARIANT=$(VARIANT))
+FINAL_DB = $(RESULTS)/6_final.odb
+FINAL_DEF = $(BUILD)/$(DESIGN_NAME)_final.def
 
-ifneq ($(words $(filter $(VARIANTS),$(VARIANT))),1)
-$(error VARIANT is one of $(VARIANTS), not '$(VARIANT)')
+# SPEED GRADES
+# One layout serves both grades of the core clock. It is built at 1.125 GHz, the default of the period
+# table in the functional constraints, and signed off there and at the specification's 1.0625 GHz.
+# Every period comes from that table. What depends on the clock is made for SPEED_GRADE, with its
+# reports under build/GRADE.
+LAYOUT_GRADE := 1125
+SPEC_GRADE := 1062
+SPEED_GRADE ?= $(LAYOUT_GRADE)
+SPEED_GRADES := $(shell tclsh scripts/speed_grades.tcl $(SDC_FILE))
+
+ifneq ($(sort $(LAYOUT_GRADE) $(SPEC_GRADE)),$(sort $(SPEED_GRADES)))
+$(error the period table of $(SDC_FILE) holds grades '$(SPEED_GRADES)', not $(LAYOUT_GRADE) and $(SPEC_GRADE))
+endif
+ifneq ($(words $(SPEED_GRADE)) $(filter $(SPEED_GRADES),$(SPEED_GRADE)),1 $(SPEED_GRADE))
+$(error SPEED_GRADE is one of $(SPEED_GRADES), not '$(SPEED_GRADE)')
+endif
+export SPEED_GRADE
+
+# $(1) grade: its period in ps and in ns, its build folder, and the name of its sign-off
+# configuration, which its hand-off views share. The specification's grade keeps the design's name.
+grade_period = $(shell tclsh scripts/speed_grades.tcl $(SDC_FILE) $(1))
+grade_build = $(BUILD)/$(1)
+grade_name = $(DESIGN_NAME)$(if $(filter-out $(SPEC_GRADE),$(1)),_$(1))
+
+CLOCK_PERIOD := $(call grade_period,$(SPEED_GRADE))
+CLOCK_PERIOD_PS = $(word 1,$(CLOCK_PERIOD))
+CLOCK_PERIOD_NS = $(word 2,$(CLOCK_PERIOD))
+CONFIGURATION = $(call grade_name,$(SPEED_GRADE))
+GRADE_BUILD = $(call grade_build,$(SPEED_GRADE))
+
+# The stages, the goals that may start them, and those that take both grades in turn run at the
+# layout grade alone, so that no grade but the layout's can start or change a layout run. Checks that
+# only read the layout take any grade.
+LAYOUT_GOALS = all synth floorplan global-place place cts global-route route final ci-flow \
+	check-placed-pins equivalence early report-placed ci signoff release
+ifneq ($(SPEED_GRADE),$(LAYOUT_GRADE))
+ifneq ($(filter $(LAYOUT_GOALS),$(or $(MAKECMDGOALS),all)),)
+$(error $(filter $(LAYOUT_GOALS),$(or $(MAKECMDGOALS),all)) runs at grade $(LAYOUT_GRADE) alone, not at SPEED_GRADE=$(SPEED_GRADE))
+endif
 endif
 
-# The stages build the 2.0 layout alone, and a variant must never start or rebuild them. The checks of
-# the 2.0 placement have no variant, and sign-off and CI take each layout in turn.
-BASE_ONLY_GOALS = all synth floorplan global-place place cts global-route route final ci-flow check-floorplan \
-	check-placed-pins equivalence early report-placed placed-netlist pin-table ci signoff signoff-eco
-ifneq ($(VARIANT),base)
-ifneq ($(filter $(BASE_ONLY_GOALS),$(or $(MAKECMDGOALS),all)),)
-$(error $(filter $(BASE_ONLY_GOALS),$(or $(MAKECMDGOALS),all)) takes no VARIANT, only the checks and views of a layout do)
-endif
-endif
-
-FINAL_DB = $(VARIANT_RESULTS)/6_final.odb
-FINAL_DEF = $(VARIANT_BUILD)/$(DESIGN_NAME)_final.def
+# A stage's recipe stops at any other grade too, for a target that names a flow result.
+define layout_grade_only
+$(if $(filter-out $(LAYOUT_GRADE),$(SPEED_GRADE)),$(error $@ is a layout result, built at grade $(LAYOUT_GRADE) alone, not at $(SPEED_GRADE)))
+endef
 
 # A stage of the layout flow, with its log under build/logs.
 define run_stage
+	$(layout_grade_only)
 	@mkdir -p $(BUILD)/logs
 	@echo "Layout stage $(1), log in $(BUILD)/logs/$(1).log"
 	@$(ORFS) $(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
@@ -94,6 +115,7 @@ $(STAMPS)/final.sum: $(RESULTS)/5_route.odb flow/leakage_recovery.tcl FORCE
 synth: $(SYNTH_DIR)/$(DESIGN_NAME).v
 
 $(SYNTH_DIR)/$(DESIGN_NAME).v: $(STAMPS)/synth.sum
+	$(layout_grade_only)
 	rm -rf $(SYNTH_DIR)
 	$(run_synthesis)
 
@@ -150,23 +172,25 @@ $(BUILD)/$(DESIGN_NAME)_final.v: $(RESULTS)/6_final.odb
 	cp $(RESULTS)/6_final.v $@
 
 # HAND-OFF VIEWS
-# The block's views for chip integration, in build/handoff, or build/eco2/handoff for the ECO. They
-# are made from the final database alone, and if it is missing the target stops instead of starting
-# a layout run.
-HANDOFF = $(VARIANT_BUILD)/handoff
-HANDOFF_SOURCES = $(addprefix $(VARIANT_RESULTS)/,6_final.odb 6_final.gds 6_final.v scan_chains.txt)
+# The block's views for chip integration, in build/handoff. They are made from the final database
+# alone, and if it is missing the target stops instead of starting a layout run. The layout views
+# serve both grades. The constraints of each mode and the power reports follow the clock, so there is
+# a set for each grade, named after its sign-off configuration: punata_met_func.sdc at the
+# specification's grade and punata_met_1125_func.sdc at 1.125 GHz, for example.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_SOURCES = $(addprefix $(RESULTS)/,6_final.odb 6_final.gds 6_final.v scan_chains.txt)
+HANDOFF_MODES = func shift
 HANDOFF_POWER_RUNS = workload quarter idle
-HANDOFF_POWER = $(foreach run,$(HANDOFF_POWER_RUNS),$(HANDOFF)/$(DESIGN_NAME)_power_$(run).rpt) \
-	$(HANDOFF)/$(DESIGN_NAME)_power_table.txt $(HANDOFF)/$(DESIGN_NAME)_power_breakdown.txt
 
-# The text views are committed under handoff/, the ECO's under handoff/eco2/, and sign-off holds each
-# equal to the one just built. The ECO keeps the 2.0 LEF, so it commits no LEF of its own, and its
-# sign-off holds the LEF that it builds equal to handoff/punata_met.lef. The netlist, GDS and SPEF are
-# not committed, and the manifest names them by checksum.
-HANDOFF_TEXT = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.lef $(foreach corner,SS TT FF,_$(corner).lib) \
-	_func.sdc _shift.sdc _scan.txt) $(HANDOFF_POWER)
-HANDOFF_KEPT = $(if $(filter-out base,$(VARIANT)),$(HANDOFF)/$(DESIGN_NAME).lef)
-HANDOFF_COMMITTED = $(filter-out $(HANDOFF_KEPT),$(HANDOFF_TEXT))
+# $(1) grade
+grade_sdc_views = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(call grade_name,$(1))_$(mode).sdc)
+grade_power_views = $(foreach run,$(HANDOFF_POWER_RUNS),$(HANDOFF)/$(call grade_name,$(1))_power_$(run).rpt) \
+	$(addprefix $(HANDOFF)/$(call grade_name,$(1))_power_,table.txt breakdown.txt)
+
+# The text views are committed under handoff/, and sign-off holds each equal to the one just built.
+# The netlist, GDS and SPEF are not committed, and the manifest names them by checksum.
+HANDOFF_TEXT = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.lef $(foreach corner,SS TT FF,_$(corner).lib) _scan.txt) \
+	$(foreach grade,$(SPEED_GRADES),$(call grade_sdc_views,$(grade)) $(call grade_power_views,$(grade)))
 HANDOFF_VIEWS = $(HANDOFF_TEXT) \
 	$(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .v $(foreach corner,SS TT FF,_$(corner).spef))
 HANDOFF_MANIFEST = $(HANDOFF)/$(DESIGN_NAME)_manifest.txt
@@ -178,13 +202,8 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_MANIFEST)
 
 # The manifest is committed with the views but has no place in sign-off's comparison, because it
 # names the commit that it was built from, and that is never the commit that holds it.
-HANDOFF_COMMIT = handoff$(if $(filter-out base,$(VARIANT)),/$(VARIANT))
-
 handoff-commit: handoff
-	@for view in $(HANDOFF_KEPT); do cmp -s $$view handoff/$$(basename $$view) || { \
-		echo "$$view differs from handoff/$$(basename $$view), which $(VARIANT) must keep"; exit 1; }; done
-	@mkdir -p $(HANDOFF_COMMIT)
-	cp $(HANDOFF_COMMITTED) $(HANDOFF_MANIFEST) $(HANDOFF_COMMIT)/
+	cp $(HANDOFF_TEXT) $(HANDOFF_MANIFEST) handoff/
 
 define check_view
 	@test -s $(1) || { echo "Hand-off view $(1) is missing or empty"; rm -f $(1); exit 1; }
@@ -192,117 +211,151 @@ endef
 
 # The views follow the checksum of the final results. The results are no prerequisite, so that their
 # rules never run from here.
-$(VARIANT_STAMPS)/handoff.sum: FORCE
+$(STAMPS)/handoff.sum: FORCE
 	@for file in $(HANDOFF_SOURCES); do \
-		test -s $$file || { echo "$$file is missing, run make $(VARIANT_LAYOUT_GOAL) first"; exit 1; }; done
+		test -s $$file || { echo "$$file is missing, run make final first"; exit 1; }; done
 	@mkdir -p $(@D)
 	@new=$@.$$$$; sha256sum $(HANDOFF_SOURCES) > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
 
-$(HANDOFF)/$(DESIGN_NAME).gds: $(VARIANT_STAMPS)/handoff.sum
+$(HANDOFF)/$(DESIGN_NAME).gds: $(STAMPS)/handoff.sum
 	@mkdir -p $(@D)
-	cp $(VARIANT_RESULTS)/6_final.gds $@
+	cp $(RESULTS)/6_final.gds $@
 	$(call check_view,$@)
 
-$(HANDOFF)/$(DESIGN_NAME).v: $(VARIANT_STAMPS)/handoff.sum
+$(HANDOFF)/$(DESIGN_NAME).v: $(STAMPS)/handoff.sum
 	@mkdir -p $(@D)
-	cp $(VARIANT_RESULTS)/6_final.v $@
+	cp $(RESULTS)/6_final.v $@
 	$(call check_view,$@)
 
-$(HANDOFF)/$(DESIGN_NAME).lef: $(VARIANT_STAMPS)/handoff.sum flow/handoff_lef.tcl
-	@mkdir -p $(@D) $(VARIANT_BUILD)/logs
-	LAYOUT_DB=$(VARIANT_RESULTS)/6_final.odb LAYOUT_LEF=$@ \
-		$(call run_layout_script,flow/handoff_lef.tcl,$(VARIANT_BUILD)/logs/handoff_lef.log)
+$(HANDOFF)/$(DESIGN_NAME).lef: $(STAMPS)/handoff.sum flow/handoff_lef.tcl
+	@mkdir -p $(@D) $(BUILD)/logs
+	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_LEF=$@ \
+		$(call run_layout_script,flow/handoff_lef.tcl,$(BUILD)/logs/handoff_lef.log)
 	$(call drop_tool_header,$@)
 	$(call check_view,$@)
 
 # Timing views are written without the input driving cells, which write_timing_model would count
-# into every arc.
-$(VARIANT_BUILD)/$(DESIGN_NAME)_views.sdc: $(SDC_FILE)
-	sed '/set_driving_cell/d' $< > $@
+# into every arc. Each grade's copy fixes its grade in place of the environment's, and stops if the
+# constraints no longer choose the grade in one line.
+VIEW_SDC_FILES = $(foreach grade,$(SPEED_GRADES),$(call grade_build,$(grade))/$(DESIGN_NAME)_views.sdc)
+
+$(VIEW_SDC_FILES): $(BUILD)/%/$(DESIGN_NAME)_views.sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	sed -e '/set_driving_cell/d' -e 's/^set speed_grade .*/set speed_grade $*/' $< > $@
+	@test $$(grep -c '^set speed_grade ' $@) -eq 1 && grep -qx 'set speed_grade $*' $@ \
+		|| { rm -f $@; echo "No single line 'set speed_grade' in $<"; exit 1; }
 
 # Extraction and timing view of one corner, in a session of its own. With several corners loaded,
-# every view gets the slow clock-to-output.
-$(HANDOFF)/$(DESIGN_NAME)_%.lib $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(VARIANT_STAMPS)/handoff.sum \
-		$(VARIANT_BUILD)/$(DESIGN_NAME)_views.sdc flow/handoff.tcl
-	@mkdir -p $(@D) $(VARIANT_BUILD)/logs
-	LAYOUT_DB=$(VARIANT_RESULTS)/6_final.odb HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) \
-		HANDOFF_SDC=$(VARIANT_BUILD)/$(DESIGN_NAME)_views.sdc \
-		$(call run_layout_script,flow/handoff.tcl,$(VARIANT_BUILD)/logs/handoff_$*.log)
+# every view gets the slow clock-to-output. The arcs count from the clock pin and do not depend on
+# the period, so both grades take the views written at the layout's.
+LIBERTY_VIEW_SDC = $(call grade_build,$(LAYOUT_GRADE))/$(DESIGN_NAME)_views.sdc
+
+$(HANDOFF)/$(DESIGN_NAME)_%.lib $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(STAMPS)/handoff.sum $(LIBERTY_VIEW_SDC) flow/handoff.tcl
+	@mkdir -p $(@D) $(BUILD)/logs
+	LAYOUT_DB=$(RESULTS)/6_final.odb HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(LIBERTY_VIEW_SDC) \
+		$(call run_layout_script,flow/handoff.tcl,$(BUILD)/logs/handoff_$*.log)
 	$(call drop_tool_header,$(HANDOFF)/$(DESIGN_NAME)_$*.lib)
 	$(call check_view,$(HANDOFF)/$(DESIGN_NAME)_$*.lib)
 	$(call check_view,$(HANDOFF)/$(DESIGN_NAME)_$*.spef)
 
-# Each mode's constraints as the timer reads them, written at the slow corner with the test inputs held.
-$(HANDOFF)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc $(HANDOFF)/$(DESIGN_NAME)_SS.spef \
-		flow/handoff_sdc.tcl
-	@mkdir -p $(VARIANT_BUILD)/logs
-	LAYOUT_DB=$(VARIANT_RESULTS)/6_final.odb LAYOUT_SPEF=$(HANDOFF)/$(DESIGN_NAME)_SS.spef SIGNOFF_MODE=$* LAYOUT_SDC=$@ \
-		$(call run_layout_script,flow/handoff_sdc.tcl,$(VARIANT_BUILD)/logs/handoff_$*_sdc.log)
+# Each mode's constraints as the timer reads them at one grade, written at the slow corner with the
+# test inputs held. $(1) grade, $(2) mode
+define handoff_sdc
+	@mkdir -p $(call grade_build,$(1))/logs
+	SPEED_GRADE=$(1) LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_SPEF=$(HANDOFF)/$(DESIGN_NAME)_SS.spef SIGNOFF_MODE=$(2) LAYOUT_SDC=$@ \
+		$(call run_layout_script,flow/handoff_sdc.tcl,$(call grade_build,$(1))/logs/handoff_$(2)_sdc.log)
 	$(call drop_tool_header,$@)
 	$(call check_view,$@)
+endef
 
 # SCAN DESCRIPTION
 # The chains of the scan report, each link traced in the final database from scan_in to scan_out.
-$(HANDOFF)/$(DESIGN_NAME)_scan.txt: $(VARIANT_STAMPS)/handoff.sum constraints/$(DESIGN_NAME)_shift.sdc flow/handoff_scan.tcl
-	@mkdir -p $(@D) $(VARIANT_BUILD)/logs
-	LAYOUT_DB=$(VARIANT_RESULTS)/6_final.odb SCAN_REPORT=$(VARIANT_RESULTS)/scan_chains.txt SCAN_DESCRIPTION=$@ SIGNOFF_MODE=shift \
-		$(call run_layout_script,flow/handoff_scan.tcl,$(VARIANT_BUILD)/logs/handoff_scan.log)
+$(HANDOFF)/$(DESIGN_NAME)_scan.txt: $(STAMPS)/handoff.sum constraints/$(DESIGN_NAME)_shift.sdc flow/handoff_scan.tcl
+	@mkdir -p $(@D) $(BUILD)/logs
+	LAYOUT_DB=$(RESULTS)/6_final.odb SCAN_REPORT=$(RESULTS)/scan_chains.txt SCAN_DESCRIPTION=$@ SIGNOFF_MODE=shift \
+		$(call run_layout_script,flow/handoff_scan.tcl,$(BUILD)/logs/handoff_scan.log)
 	$(call check_view,$@)
 
 # POWER REPORTS
-# Taken from the power check, which runs for about 20 minutes and is never started from here. Its
-# copies of the netlist and parasitics must equal the final ones, or its reports are of another layout.
-HANDOFF_POWER_INPUTS = $(addprefix $(POWER_DIR)/,netlist.v parasitics.spef power_table.txt breakdown.txt \
+# Taken from the power check of each grade, which runs for about 20 minutes and is never started
+# from here. Its copies of the netlist and parasitics must equal the final ones, or its reports are
+# of another layout. $(1) grade
+power_inputs = $(addprefix $(call grade_build,$(1))/power/,netlist.v parasitics.spef power_table.txt breakdown.txt \
 	$(foreach run,$(HANDOFF_POWER_RUNS),$(run).rpt $(run).vcd $(run).instances.json))
 
-$(VARIANT_STAMPS)/handoff_power.sum: FORCE
-	@for file in $(HANDOFF_POWER_INPUTS); do \
-		test -s $$file || { echo "$$file is missing, run make power-check$(VARIANT_SETTING) first"; exit 1; }; done
-	@cmp -s $(POWER_DIR)/netlist.v $(VARIANT_RESULTS)/6_final.v && cmp -s $(POWER_DIR)/parasitics.spef $(VARIANT_RESULTS)/6_final.spef \
-		|| { echo "$(POWER_DIR) is not of the final netlist and parasitics, run make power-check$(VARIANT_SETTING) again"; exit 1; }
+define power_stamp
+	@for file in $(call power_inputs,$(1)); do \
+		test -s $$file || { echo "$$file is missing, run make power-check SPEED_GRADE=$(1) first"; exit 1; }; done
+	@cmp -s $(call grade_build,$(1))/power/netlist.v $(RESULTS)/6_final.v \
+		&& cmp -s $(call grade_build,$(1))/power/parasitics.spef $(RESULTS)/6_final.spef \
+		|| { echo "$(call grade_build,$(1))/power is not of the final netlist and parasitics, run make power-check SPEED_GRADE=$(1) again"; exit 1; }
 	@mkdir -p $(@D)
-	@new=$@.$$$$; sha256sum $(HANDOFF_POWER_INPUTS) > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
+	@new=$@.$$$$; sha256sum $(call power_inputs,$(1)) > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
+endef
 
 # Each run's power groups as the check reported them, and the instances that draw most, from the
-# check's instance table of the same run.
+# check's instance table of the same run. $(1) grade, $(2) run
 HANDOFF_POWER_INSTANCES = 30
 
-$(HANDOFF)/$(DESIGN_NAME)_power_%.rpt: $(VARIANT_STAMPS)/handoff_power.sum scripts/power_instances.py
+define power_report
 	@mkdir -p $(@D)
-	@sed -n '/^Annotated/,$$p' $(POWER_DIR)/$*.rpt | grep -v STA-1212 > $@.groups
-	@grep -q '^Total ' $@.groups || { rm -f $@.groups; echo "No power groups in $(POWER_DIR)/$*.rpt"; exit 1; }
-	@python3 scripts/power_instances.py $(POWER_DIR)/$*.instances.json --count $(HANDOFF_POWER_INSTANCES) > $@.instances \
-		|| { rm -f $@.groups $@.instances; exit 1; }
-	@{ echo "Power of bench run $* at $(POWER_CORNER), in W"; echo; cat $@.groups; echo; \
-		echo "The $(HANDOFF_POWER_INSTANCES) instances that draw most"; echo; cat $@.instances; } > $@
+	@sed -n '/^Annotated/,$$p' $(call grade_build,$(1))/power/$(2).rpt | grep -v STA-1212 > $@.groups
+	@grep -q '^Total ' $@.groups || { rm -f $@.groups; echo "No power groups in $(call grade_build,$(1))/power/$(2).rpt"; exit 1; }
+	@python3 scripts/power_instances.py $(call grade_build,$(1))/power/$(2).instances.json --count $(HANDOFF_POWER_INSTANCES) \
+		> $@.instances || { rm -f $@.groups $@.instances; exit 1; }
+	@{ echo "Power of bench run $(2) at $(POWER_CORNER) with the core clock at $(word 1,$(call grade_period,$(1))) ps, in W"; echo; \
+		cat $@.groups; echo; echo "The $(HANDOFF_POWER_INSTANCES) instances that draw most"; echo; cat $@.instances; } > $@
 	@rm -f $@.groups $@.instances
 	$(call check_view,$@)
+endef
 
 # The table gives the date of the simulated netlist and the folder of the parasitics, which would
-# set apart two equal runs.
-$(HANDOFF)/$(DESIGN_NAME)_power_table.txt: $(VARIANT_STAMPS)/handoff_power.sum
+# set apart two equal runs. $(1) grade
+define power_table
 	@mkdir -p $(@D)
-	sed -e 's/, written [0-9-]* [0-9:]*$$//' -e 's#$(CURDIR)/##' $(POWER_DIR)/power_table.txt > $@
+	sed -e 's/, written [0-9-]* [0-9:]*$$//' -e 's#$(CURDIR)/##' $(call grade_build,$(1))/power/power_table.txt > $@
 	$(call check_view,$@)
+endef
 
-$(HANDOFF)/$(DESIGN_NAME)_power_breakdown.txt: $(VARIANT_STAMPS)/handoff_power.sum
+define power_breakdown
 	@mkdir -p $(@D)
-	cp $(POWER_DIR)/breakdown.txt $@
+	cp $(call grade_build,$(1))/power/breakdown.txt $@
 	$(call check_view,$@)
+endef
+
+# The rules of one grade's views. $(1) grade
+define grade_view_rules
+$(call grade_sdc_views,$(1)): $(HANDOFF)/$(call grade_name,$(1))_%.sdc: constraints/$(DESIGN_NAME)_%.sdc \
+		$(HANDOFF)/$(DESIGN_NAME)_SS.spef flow/handoff_sdc.tcl
+	$$(call handoff_sdc,$(1),$$*)
+
+$(STAMPS)/handoff_power_$(1).sum: FORCE
+	$$(call power_stamp,$(1))
+
+$(filter %.rpt,$(call grade_power_views,$(1))): $(HANDOFF)/$(call grade_name,$(1))_power_%.rpt: \
+		$(STAMPS)/handoff_power_$(1).sum scripts/power_instances.py
+	$$(call power_report,$(1),$$*)
+
+$(HANDOFF)/$(call grade_name,$(1))_power_table.txt: $(STAMPS)/handoff_power_$(1).sum
+	$$(call power_table,$(1))
+
+$(HANDOFF)/$(call grade_name,$(1))_power_breakdown.txt: $(STAMPS)/handoff_power_$(1).sum
+	$$(call power_breakdown,$(1))
+endef
+
+$(foreach grade,$(SPEED_GRADES),$(eval $(call grade_view_rules,$(grade))))
 
 # MANIFEST
-# The layout revision of each variant. The function's revision is the ID register's, which a new
-# layout of the same function leaves as it is.
-LAYOUT_REVISION_base = 2.0
-LAYOUT_REVISION_eco2 = 2.1
-LAYOUT_REVISION = $(LAYOUT_REVISION_$(VARIANT))
+# The function's revision is the ID register's, which a new layout of the same function leaves as it is.
+LAYOUT_REVISION = 3.0
 
 # Made on every call, because the state of the work tree can change while the views do not.
 $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --design $(DESIGN_NAME) --revision $(LAYOUT_REVISION) --output $@ \
-		--committed-dir $(HANDOFF_COMMIT) --committed $(HANDOFF_COMMITTED) $(if $(HANDOFF_KEPT),--kept $(HANDOFF_KEPT)) \
+		--committed $(HANDOFF_TEXT) \
 		--uncommitted $(filter-out $(HANDOFF_TEXT),$(HANDOFF_VIEWS)) \
-		--inputs $(HANDOFF_SOURCES) $(VARIANT_RESULTS)/6_final.spef $(foreach run,$(HANDOFF_POWER_RUNS),$(POWER_DIR)/$(run).vcd)
+		--inputs $(HANDOFF_SOURCES) $(RESULTS)/6_final.spef \
+		$(foreach grade,$(SPEED_GRADES),$(foreach run,$(HANDOFF_POWER_RUNS),$(call grade_build,$(grade))/power/$(run).vcd))
 
 # SPARE CELLS
 # The spares are made after global placement, fixed after detailed placement and clocked again
@@ -316,10 +369,10 @@ HANDOFF_TEXT += $(SPARE_LIST)
 
 handoff $(HANDOFF_MANIFEST): $(SPARE_LIST)
 
-$(SPARE_LIST): $(VARIANT_STAMPS)/handoff.sum flow/handoff_spares.tcl
-	@mkdir -p $(@D) $(VARIANT_BUILD)/logs
-	LAYOUT_DB=$(VARIANT_RESULTS)/6_final.odb SPARE_LIST=$@ \
-		$(call run_layout_script,flow/handoff_spares.tcl,$(VARIANT_BUILD)/logs/handoff_spares.log)
+$(SPARE_LIST): $(STAMPS)/handoff.sum flow/handoff_spares.tcl
+	@mkdir -p $(@D) $(BUILD)/logs
+	LAYOUT_DB=$(RESULTS)/6_final.odb SPARE_LIST=$@ \
+		$(call run_layout_script,flow/handoff_spares.tcl,$(BUILD)/logs/handoff_spares.log)
 	$(call check_view,$@)
 
 # CHECKS
@@ -351,9 +404,8 @@ equivalence: $(RESULTS)/3_3_place_gp.odb
 	$(call run_equivalence,$(BUILD)/$(DESIGN_NAME)_global_place.v)
 
 # EARLY SIGN-OFF
-# Constraints and taps on the DEF of the placement that CI makes.
+# Constraints and taps on the DEF of the placement that CI makes, at the layout grade.
 EARLY_DB ?= $(RESULTS)/3_3_place_gp.odb
-SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME)$(if $(filter-out base,$(VARIANT)),_$(VARIANT)).toml
 
 early: $(EARLY_DB)
 	LAYOUT_DB=$< LAYOUT_DEF=$(BUILD)/$(DESIGN_NAME)_early.def \
@@ -369,11 +421,11 @@ report-placed: $(RESULTS)/3_place.odb
 # each link hang on the clock tree. Every link is listed in build/scan_links.tsv.
 report-scan:
 	$(call need_file,$(FINAL_DB),SCAN REPORT)
-	$(call need_file,$(VARIANT_RESULTS)/6_final.spef,SCAN REPORT)
-	LAYOUT_DB=$(FINAL_DB) LAYOUT_SPEF=$(VARIANT_RESULTS)/6_final.spef CLOCK_CORNER=FF SCAN_REPORT=$(VARIANT_RESULTS)/scan_chains.txt \
-		LINK_TABLE=$(VARIANT_BUILD)/scan_links.tsv \
-		$(call run_layout_script,scripts/report_scan_links.tcl,$(VARIANT_BUILD)/report_scan_links.log)
-	sed -n '/^class/,$$p' $(VARIANT_BUILD)/report_scan_links.log
+	$(call need_file,$(RESULTS)/6_final.spef,SCAN REPORT)
+	LAYOUT_DB=$(FINAL_DB) LAYOUT_SPEF=$(RESULTS)/6_final.spef CLOCK_CORNER=FF SCAN_REPORT=$(RESULTS)/scan_chains.txt \
+		LINK_TABLE=$(BUILD)/scan_links.tsv \
+		$(call run_layout_script,scripts/report_scan_links.tcl,$(BUILD)/report_scan_links.log)
+	sed -n '/^class/,$$p' $(BUILD)/report_scan_links.log
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 # SLVT share, clock gating and core clock insertion on the final layout, and its outline and
@@ -382,37 +434,34 @@ targets: check-vt check-gating check-insertion check-outline
 
 check-vt:
 	$(call need_file,$(FINAL_DB),VT CHECK)
-	@mkdir -p $(VARIANT_BUILD)
-	LAYOUT_DB=$(FINAL_DB) $(call run_layout_script,scripts/check_vt_share.tcl,$(VARIANT_BUILD)/check_vt_share.log)
-	tail -n 1 $(VARIANT_BUILD)/check_vt_share.log
+	@mkdir -p $(BUILD)
+	LAYOUT_DB=$(FINAL_DB) $(call run_layout_script,scripts/check_vt_share.tcl,$(BUILD)/check_vt_share.log)
+	tail -n 1 $(BUILD)/check_vt_share.log
 
 check-gating:
 	$(call need_file,$(FINAL_DB),GATING CHECK)
-	@mkdir -p $(VARIANT_BUILD)
-	LAYOUT_DB=$(FINAL_DB) $(call run_layout_script,scripts/check_clock_gating.tcl,$(VARIANT_BUILD)/check_clock_gating.log)
-	tail -n 1 $(VARIANT_BUILD)/check_clock_gating.log
+	@mkdir -p $(BUILD)
+	LAYOUT_DB=$(FINAL_DB) $(call run_layout_script,scripts/check_clock_gating.tcl,$(BUILD)/check_clock_gating.log)
+	tail -n 1 $(BUILD)/check_clock_gating.log
 
 check-insertion:
 	$(call need_file,$(FINAL_DB),INSERTION CHECK)
-	@mkdir -p $(VARIANT_BUILD)
+	@mkdir -p $(BUILD)
 	LAYOUT_DB=$(FINAL_DB) CLOCK_CORNER=FF \
-		$(call run_layout_script,scripts/check_insertion.tcl,$(VARIANT_BUILD)/clock_fast.log)
+		$(call run_layout_script,scripts/check_insertion.tcl,$(BUILD)/clock_fast.log)
 	LAYOUT_DB=$(FINAL_DB) CLOCK_CORNER=SS \
-		$(call run_layout_script,scripts/check_insertion.tcl,$(VARIANT_BUILD)/check_insertion.log)
-	tail -n 2 $(VARIANT_BUILD)/clock_fast.log $(VARIANT_BUILD)/check_insertion.log
+		$(call run_layout_script,scripts/check_insertion.tcl,$(BUILD)/check_insertion.log)
+	tail -n 2 $(BUILD)/clock_fast.log $(BUILD)/check_insertion.log
 
-# The ECO keeps the 2.0 outline, which came from the synthesized area of the frozen RTL. Its results
-# folder holds a copy of the 2.0 synthesis database for that reason, and the ECO's own synthesis
-# never enters this check.
 check-outline:
-	$(call need_file,$(VARIANT_RESULTS)/1_synth.odb,FLOORPLAN CHECK)
+	$(call need_file,$(RESULTS)/1_synth.odb,FLOORPLAN CHECK)
 	$(call need_file,$(FINAL_DB),FLOORPLAN CHECK)
-	@mkdir -p $(VARIANT_BUILD)
-	LAYOUT_DB=$(VARIANT_RESULTS)/1_synth.odb AREA_FILE=$(VARIANT_BUILD)/synth_area.txt \
-		$(call run_layout_script,scripts/design_area.tcl,$(VARIANT_BUILD)/synth_area.log)
-	LAYOUT_DB=$(FINAL_DB) SYNTH_AREA_FILE=$(VARIANT_BUILD)/synth_area.txt \
-		$(call run_layout_script,scripts/check_floorplan.tcl,$(VARIANT_BUILD)/check_outline.log)
-	grep -E '^(Die|Synthesized|FLOORPLAN)' $(VARIANT_BUILD)/check_outline.log
+	@mkdir -p $(BUILD)
+	LAYOUT_DB=$(RESULTS)/1_synth.odb AREA_FILE=$(BUILD)/synth_area.txt \
+		$(call run_layout_script,scripts/design_area.tcl,$(BUILD)/synth_area.log)
+	LAYOUT_DB=$(FINAL_DB) SYNTH_AREA_FILE=$(BUILD)/synth_area.txt \
+		$(call run_layout_script,scripts/check_floorplan.tcl,$(BUILD)/check_outline.log)
+	grep -E '^(Die|Synthesized|FLOORPLAN)' $(BUILD)/check_outline.log
 
 # LAYOUT CELLS
 # The floorplan stage's repair reads the dont-use list through its hook.
@@ -420,56 +469,70 @@ $(STAMPS)/floorplan.sum: flow/dont_use.tcl
 
 # The cells of the final netlist against the dont-use list, and the hold-fix cells by what they
 # protect. Both read the netlist alone and never start a layout run.
-CELLS_NETLIST ?= $(VARIANT_BUILD)/$(DESIGN_NAME)_final.v
+CELLS_NETLIST ?= $(BUILD)/$(DESIGN_NAME)_final.v
 
 .PHONY: check-cells report-hold
 check-cells:
 	@python3 -B scripts/check_cells.py $(CELLS_NETLIST) --dont-use $(foreach pattern,$(LAYOUT_DONT_USE),'$(pattern)')
 
 report-hold:
-	@mkdir -p $(VARIANT_BUILD)
-	@python3 -B scripts/report_hold.py $(CELLS_NETLIST) --lef $(LAYOUT_LEF) --output $(VARIANT_BUILD)/hold_classes.txt
+	@mkdir -p $(BUILD)
+	@python3 -B scripts/report_hold.py $(CELLS_NETLIST) --lef $(LAYOUT_LEF) --output $(BUILD)/hold_classes.txt
 
 # SIGN-OFF
-# SIGNOFF_ARGUMENTS=--record makes the run of the 2.0 layout the one of record, which renews
-# runs/signoff.csv. ECO_SIGNOFF_ARGUMENTS go to the ECO's run.
-SIGNOFF_ARGUMENTS ?=
-ECO_SIGNOFF_ARGUMENTS ?=
-SIGNOFF_RUN_ARGUMENTS = $(if $(filter base,$(VARIANT)),$(SIGNOFF_ARGUMENTS),$(ECO_SIGNOFF_ARGUMENTS))
-SIGNOFF_RUN = $(if $(filter base,$(VARIANT)),full,$(VARIANT))
-OWN_CHECKS = targets scan-check four-state-check bench-slots view-checks check-pins check-cells
+# Each grade has its configuration, signoff/punata_met.toml at the specification's grade and
+# signoff/punata_met_1125.toml at 1.125 GHz, with its results in build/signoff/NAME.
+# SIGNOFF_ARGUMENTS go to both runs. With the default, --record, each run becomes the one of record
+# and renews its rows of runs/signoff.csv; SIGNOFF_ARGUMENTS= compares with the record instead.
+SIGNOFF_ARGUMENTS ?= --record
+SIGNOFF_CONFIG ?= signoff/$(CONFIGURATION).toml
+CLOCK_CHECKS = view-timing-check trial-top trial-top-1.0
+OWN_CHECKS = check-vt check-gating check-insertion check-outline scan-check four-state-check bench-slots \
+	view-lef-check check-pins check-cells
 
-# From a clean build to GDS, then the power check and the hand-off views, so that sign-off compares
-# the committed views with fresh ones, then the sign-off command, the targets above, the other
-# project checks and the view checks. The ECO follows on its own layout, with its sign-off results
-# under build/signoff/eco2. All run to the end, and any failing fails the target. A power check that
-# fails on a ratio still leaves the reports that the hand-off needs.
+# From a clean build to GDS at the layout grade, then the power check of each grade and the hand-off
+# views, so that sign-off compares the committed views with fresh ones. Then, grade by grade, the
+# sign-off command and the checks that follow the clock, and last the checks that read the layout
+# alone, once. All run to the end, any failing fails the target, and the last lines name what failed
+# at each grade. A power check that fails on a ratio still leaves the reports that the hand-off needs.
 # Each sign-off run is a target of its own, because make -n runs every line that calls make, and
 # would otherwise start a real sign-off.
 signoff:
 	$(MAKE) --no-print-directory clean
-	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory power-check; status=$$?; \
-	$(MAKE) --no-print-directory handoff || { rm -rf $(HANDOFF); status=1; }; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory final SPEED_GRADE=$(LAYOUT_GRADE)
+	@failed=; \
+	for grade in $(SPEED_GRADES); do \
+		$(MAKE) --no-print-directory power-check SPEED_GRADE=$$grade || failed="$$failed $$grade:power-check"; \
+	done; \
+	$(MAKE) --no-print-directory handoff || { rm -rf $(HANDOFF); failed="$$failed both:handoff"; }; \
+	for grade in $(SPEED_GRADES); do \
+		$(MAKE) --no-print-directory signoff-run SPEED_GRADE=$$grade || failed="$$failed $$grade:signoff-run"; \
+		for check in $(CLOCK_CHECKS); do \
+			$(MAKE) --no-print-directory $$check SPEED_GRADE=$$grade || failed="$$failed $$grade:$$check"; \
+		done; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed both:$$check"; \
+	done; \
+	echo "SIGN-OFF OF BOTH GRADES"; \
+	for entry in $(foreach grade,$(SPEED_GRADES),$(grade):$(call grade_name,$(grade))) both:; do \
+		grade=$${entry%%:*}; name=$${entry#*:}; \
+		items=$$(for item in $$failed; do case $$item in ($$grade:*) printf ' %s' $${item#*:};; esac; done); \
+		if [ -n "$$name" ]; then name="grade $$grade ($$name)"; else name="checks of the layout alone"; fi; \
+		if [ -n "$$items" ]; then echo "$$name: failed$$items"; else echo "$$name: nothing failed"; fi; \
+	done; \
+	test -z "$$failed"
 
-# The ECO's half of the above, on the 2.0 layout of the same build.
-.PHONY: signoff-eco
-signoff-eco:
-	status=0; \
-	$(MAKE) --no-print-directory eco || status=1; \
-	$(MAKE) --no-print-directory power-check VARIANT=$(ECO) || status=1; \
-	$(MAKE) --no-print-directory handoff VARIANT=$(ECO) || { rm -rf $(ECO_BUILD)/handoff; status=1; }; \
-	$(MAKE) --no-print-directory signoff-run VARIANT=$(ECO) || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) VARIANT=$(ECO) || status=1; \
-	exit $$status
-
-.PHONY: signoff-run
+.PHONY: signoff-run release
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGUMENTS) --out $(BUILD)/signoff/$(SIGNOFF_RUN)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGUMENTS) --out $(BUILD)/signoff/$(CONFIGURATION)
+
+# The release bars of each configuration on the build that make signoff left, with nothing open.
+release:
+	@failed=; \
+	$(foreach grade,$(SPEED_GRADES),signoff run signoff/$(call grade_name,$(grade)).toml --release \
+		--out $(BUILD)/signoff/$(call grade_name,$(grade))-release || failed="$$failed $(call grade_name,$(grade))";) \
+	test -z "$$failed" || { echo "RELEASE FAIL:$$failed"; exit 1; }
 
 # TEST FAULTS
 # A layout script of tests/faults, which damages a database of the build in place. Sign-off runs it
@@ -480,30 +543,28 @@ FAULT_DB ?= $(FINAL_DB)
 fault-layout:
 	$(call need_file,$(FAULT_SCRIPT),FAULT)
 	$(call need_file,$(FAULT_DB),FAULT)
-	@mkdir -p $(VARIANT_BUILD)
-	LAYOUT_DB=$(FAULT_DB) $(call run_layout_script,$(FAULT_SCRIPT),$(VARIANT_BUILD)/fault_layout.log)
-	tail -n 1 $(VARIANT_BUILD)/fault_layout.log
+	@mkdir -p $(BUILD)
+	LAYOUT_DB=$(FAULT_DB) $(call run_layout_script,$(FAULT_SCRIPT),$(BUILD)/fault_layout.log)
+	tail -n 1 $(BUILD)/fault_layout.log
 
 # PICTURES
-# Drawn from the final DEF into build/images and copied to doc/, where the documents show them. The
-# ECO's go to build/eco2/images and doc/eco2_*.png. Like the views, they follow the checksum of the
-# DEF, which is never made from here.
+# Drawn from the final DEF into build/images and copied to doc/, where the documents show them. Like
+# the views, they follow the checksum of the DEF, which is never made from here.
 PICTURES := placement clock_tree layout
-PICTURE_PREFIX = $(if $(filter-out base,$(VARIANT)),$(VARIANT)_)
 
-images: $(addprefix doc/$(PICTURE_PREFIX),$(addsuffix .png,$(PICTURES)))
+images: $(addprefix doc/,$(addsuffix .png,$(PICTURES)))
 
-.PRECIOUS: $(VARIANT_BUILD)/images/%.png
+.PRECIOUS: $(BUILD)/images/%.png
 
-doc/$(PICTURE_PREFIX)%.png: $(VARIANT_BUILD)/images/%.png
+doc/%.png: $(BUILD)/images/%.png
 	cp $< $@
 
-$(VARIANT_STAMPS)/images.sum: FORCE
-	@test -s $(FINAL_DEF) || { echo "$(FINAL_DEF) is missing, run make $(VARIANT_LAYOUT_GOAL) first"; exit 1; }
+$(STAMPS)/images.sum: FORCE
+	@test -s $(FINAL_DEF) || { echo "$(FINAL_DEF) is missing, run make final first"; exit 1; }
 	@mkdir -p $(@D)
 	@new=$@.$$$$; sha256sum $(FINAL_DEF) > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
 
-$(VARIANT_BUILD)/images/%.png: $(VARIANT_STAMPS)/images.sum flow/draw_block.py
+$(BUILD)/images/%.png: $(STAMPS)/images.sum flow/draw_block.py
 	@mkdir -p $(@D)
 	python3 flow/draw_block.py $* $(FINAL_DEF) $@ --lef $(LAYOUT_LEF) > $(@D)/$*.log 2>&1 \
 		|| { cat $(@D)/$*.log; exit 1; }
@@ -511,18 +572,19 @@ $(VARIANT_BUILD)/images/%.png: $(VARIANT_STAMPS)/images.sum flow/draw_block.py
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/logs $(BUILD)/equivalence $(BUILD)/signoff/early \
-		$(BUILD)/$(DESIGN_NAME)_final.def $(BUILD)/$(DESIGN_NAME)_final.v $(BUILD)/handoff $(ECO_BUILD)
+		$(BUILD)/$(DESIGN_NAME)_final.def $(BUILD)/$(DESIGN_NAME)_final.v $(BUILD)/handoff \
+		$(foreach grade,$(SPEED_GRADES),$(call grade_build,$(grade)))
 
 FORCE:
 
 # CONTINUOUS INTEGRATION
-# Sign-off's function checks on the sources, and on the ECO's patched copy of them, the flow through
-# global placement with its checks, the equivalence proof of that netlist against the RTL, and the
-# early sign-off run on its layout.
+# Sign-off's function checks on the sources, with the lock and design checks of the specification's
+# configuration too, the flow through global placement with its checks, the equivalence proof of that
+# netlist against the RTL, and the early sign-off run on its layout. All but the second run take the
+# layout grade's configuration.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) --no-print-directory eco-sources
-	signoff run signoff/$(DESIGN_NAME)_$(ECO).toml --only lock,design,bench --out $(BUILD)/signoff/ci-$(ECO)
+	signoff run signoff/$(call grade_name,$(SPEC_GRADE)).toml --only lock,design --out $(BUILD)/signoff/ci-$(SPEC_GRADE)
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
@@ -547,8 +609,7 @@ $(BUILD)/$(DESIGN_NAME)_1.0.lef:
 pin-table: $(PIN_TABLE_LEF)
 	python3 scripts/pin_table.py $< $(PIN_TABLE) --origin "$(PIN_TABLE_ORIGIN)"
 
-# Every pin of a LEF against the table, by default the hand-off LEF that make handoff wrote for the
-# same VARIANT.
+# Every pin of a LEF against the table, by default the hand-off LEF that make handoff wrote.
 PIN_LEF ?= $(HANDOFF)/$(DESIGN_NAME).lef
 
 check-pins:
@@ -568,4 +629,3 @@ check-placed-pins: $(RESULTS)/3_3_place_gp.odb
 # TESTBENCH AND PROJECT CHECKS
 include tb/bench.mk
 include tools/checks.mk
-include eco/eco.mk
