@@ -95,14 +95,14 @@ $(STAMPS)/floorplan.sum: $(SYNTH_DIR)/$(DESIGN_NAME).v $(SDC_FILE) flow/config.m
 $(STAMPS)/global-place.sum: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/clock_grid.tcl flow/pins.tcl flow/port_buffers.tcl FORCE
 	$(call checksum,PLACE_DENSITY SCAN_CHAINS CLOCK_TAPS_X CLOCK_TAPS_Y)
 
-$(STAMPS)/place.sum: $(RESULTS)/3_3_place_gp.odb flow/scan_stitch.tcl flow/clock_grid.tcl FORCE
+$(STAMPS)/place.sum: $(RESULTS)/3_3_place_gp.odb flow/scan_stitch.tcl flow/clock_grid.tcl flow/leakage_hook.tcl flow/leakage_log.tcl FORCE
 	$(call checksum,PLACE_DENSITY SCAN_CHAINS CLOCK_TAPS_X CLOCK_TAPS_Y)
 
-$(STAMPS)/cts.sum: $(RESULTS)/3_place.odb $(SDC_FILE) flow/clock_tree.tcl flow/clock_grid.tcl flow/clock_tree_repair.tcl \
+$(STAMPS)/cts.sum: $(RESULTS)/3_place.odb $(SDC_FILE) flow/clock_tree.tcl flow/clock_grid.tcl flow/clock_tree_repair.tcl flow/leakage_log.tcl \
 		flow/parasitics.tcl FORCE
 	$(call checksum,CORNERS CTS_ARGS CLOCK_TAPS_X CLOCK_TAPS_Y SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN)
 
-$(STAMPS)/global-route.sum: $(RESULTS)/4_cts.odb FORCE
+$(STAMPS)/global-route.sum: $(RESULTS)/4_cts.odb flow/leakage_hook.tcl flow/leakage_log.tcl FORCE
 	$(call checksum,CORNERS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MAX_ROUTING_LAYER)
 
 $(STAMPS)/route.sum: $(RESULTS)/5_1_grt.odb FORCE
@@ -465,7 +465,7 @@ check-outline:
 
 # LAYOUT CELLS
 # The floorplan stage's repair reads the dont-use list through its hook.
-$(STAMPS)/floorplan.sum: flow/dont_use.tcl
+$(STAMPS)/floorplan.sum: flow/dont_use.tcl flow/leakage_log.tcl
 
 # The cells of the final netlist against the dont-use list, and the hold-fix cells by what they
 # protect. Both read the netlist alone and never start a layout run.

@@ -16,6 +16,13 @@ name = "shift"
 sdc = ["constraints/punata_met_shift.sdc"]
 vars = { SPEED_GRADE = "1062" }
 
+# POWER
+# The bench's sustained run with the core clock at this grade's period. Sign-off refuses a workload
+# whose clock differs from the functional mode's, so a changed period shows here.
+[power]
+mode = "func"
+workload = "test=workload +period_ns=0.941"
+
 # HAND-OFF VIEWS
 # The constraints of each mode and the power reports at this grade.
 [[rebuilt]]

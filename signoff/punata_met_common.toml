@@ -31,11 +31,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another, open while the launching flop's clock is low and feeding scan inputs only"
 
-# POWER
-[power]
-mode = "func"
-workload = "test=workload"
-
 # STRUCTURE
 # Upper bits of the stream words and of the bus data carry no field.
 [[allow]]
