@@ -8,6 +8,7 @@ Three layouts were built with ``make final THREADS=4`` in build folders of their
 - first: the 2.0 RTL and flow with ``clk`` at 889 ps (the RTL of 2.1 was merged only afterwards).
 - second: the 2.1 RTL; each stage that swaps thresholds logs the standard cells' leakage at SS; the output registers stay out of the flop flavour step, and the cells from each output register to its pin (695 cells) stay out of leakage recovery; spare groups every 11 um.
 - third: the second with leakage recovery's setup margin at 12 ps instead of 10.
+- fourth: the third with the grid of run 26 near the SRAM banks, spare groups every 10.8 um, and a leakage line before the tree (``THREADS=8``, 12 minutes).
 
 Each was then timed by ``signoff run --only timing`` with the functional constraints at 889 ps. ``make report-hold targets`` gave the hold-fix cells, the SLVT share, gating, insertion and the outline, and ``make power-check`` ran on the second at both clocks.
 
@@ -18,22 +19,23 @@ Synthesis at 889 ps gave 44,067 cells and 9,396.5 um2 (2.0 at 941 ps: 43,959 cel
 
 In the second layout the output registers kept their flavour, and the worst slack after the flop flavour step was -45.9 ps instead of -83.8 ps: the worst paths after that step had been the output paths, whose registers the step had put in the slow flavour.
 
-==========================================  ===========  ===========  ===========
-at 889 ps                                   first        second       third
-==========================================  ===========  ===========  ===========
-flow, tree stage after repair, setup        +14.1 ps     +17.5 ps     +17.5 ps
-flow, before recovery, setup SS / hold FF   +25.4 / +5.6 +20.8 / +10.6  +20.8 / +10.6
-flow, after recovery, setup SS / hold FF    +10.0 / +5.5 +10.0 / +11.8  +12.0 / +11.9
-sign-off setup at SS, functional            +13.5 ps     +12.2 ps     +13.2 ps
-sign-off hold at FF, functional             +11.8 ps     +11.4 ps     +11.3 ps
-global route overflow after its iterations  0            0            0
-hold-fix cells (delay cells among them)     2,240 (408)  2,652 (753)  2,652 (753)
-SLVT share                                  3.1%         3.1%         3.1%
-flops behind clock gates                    98.3%        98.3%        98.3%
-insertion at SS                             287.3 ps     283.1 ps     283.1 ps
-standard-cell area without fill and taps    8,265.5 um2  8,268.4 um2  8,268.4 um2
-spare cells                                 1.30%        1.42%        1.42%
-==========================================  ===========  ===========  ===========
+==========================================  ==============  ==============  ==============  ==============
+at 889 ps                                   first           second          third           fourth
+==========================================  ==============  ==============  ==============  ==============
+flow, tree stage after repair, setup        +14.1 ps        +17.5 ps        +17.5 ps        +19.8 ps
+flow, before recovery, setup SS / hold FF   +25.4 / +5.6    +20.8 / +10.6   +20.8 / +10.6   +21.6 / +9.7
+flow, after recovery, setup SS / hold FF    +10.0 / +5.5    +10.0 / +11.8   +12.0 / +11.9   +12.0 / +12.2
+sign-off setup at SS, functional            +13.5 ps        +12.2 ps        +13.2 ps        +16.8 ps
+sign-off hold at FF, functional             +11.8 ps        +11.4 ps        +11.3 ps        +12.1 ps
+global route overflow after its iterations  0               0               0               0
+hold-fix cells (delay cells among them)     2,240 (408)     2,652 (753)     2,652 (753)     2,650 (754)
+SLVT share                                  3.1%            3.1%            3.1%            3.2%
+flops behind clock gates                    98.3%           98.3%           98.3%           98.3%
+insertion at SS                             287.3 ps        283.1 ps        283.1 ps        286.8 ps
+standard-cell area without fill and taps    8,265.5 um2     8,268.4 um2     8,268.4 um2     8,266.5 um2
+spare cells                                 1.30%           1.42%           1.42%           1.52%
+standard-cell leakage after recovery, flow  0.2735 mW       0.2808 mW       0.2816 mW       0.2824 mW
+==========================================  ==============  ==============  ==============  ==============
 
 The flow's figures up to routing are the same in the second and third layouts, which differ only in the recovery. The hold-fix count rose by 412 from the first to the second. Nearly all of the rise is in the active slot registers of the link arrays (285 to 769 cells), whose delay cells the tree stage sizes from the hold slack at placement, and the other classes moved by up to 80 cells either way. Sign-off's setup slack came out 3.5, 2.2 and 1.2 ps above the flow's at recovery, so the third layout's 12 ps margin keeps about 2 ps over the +10 ps target for a spread of that size.
 
@@ -94,7 +96,23 @@ leakage at idle            0.344 mW              0.344 mW              0.305 mW
 
 All are within the aims at 1.125 GHz (idle 14.5%, quarter 44.0%, full load 15.0 mW, leakage at idle 0.425 mW) and within the specification's 15% and 45% at 1.0625 GHz.
 
-Not run here: DRC, LVS, the drop, shift-mode figures beyond the slack check's pass, the hand-off views and the trial tops. The grid near the SRAMs is unchanged in these three layouts (run 26).
+The fourth layout
+-----------------
+
+The fourth layout takes the grid of run 26 into the floorplan. Global routing ended with no overflow, as before, and every figure of the flow moved by a few picoseconds or cells. Sign-off's ``power`` and ``ir`` checks, run on it with the bench's workload at 889 ps from a scratch configuration, give the drop at 1.125 GHz:
+
+=====================  ======================  ======================
+rail                   2.1 at 1.125 GHz        fourth layout
+=====================  ======================  ======================
+VDD                    1.3749% (run 26)        0.7009% (4.91 mV)
+VSS                    1.4413% (run 26)        0.9303% (6.51 mV)
+=====================  ======================  ======================
+
+Both worst points lie at SRAM bank 0, as in 2.1. The block drew 47.50 mW at TT in that run, SRAMs included.
+
+Its stage logs give 0.1209 mW for the tree itself, +0.0466 mW over the stage's start after the flop flavour step (which took 0.0744 mW off the tree), and 0.0828 mW for the tree stage's timing repair with its 911 hold buffers. Global route's repair added 0.0035 mW and recovery took 0.1994 mW off.
+
+Not run here: DRC, LVS, shift-mode figures beyond the slack check's pass, the hand-off views, the trial tops, and the drop at 1.0625 GHz. The fourth layout is the one that the release build repeats (run 28).
 
 From the reports:
 

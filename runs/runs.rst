@@ -40,6 +40,10 @@ Run                                     Stage reached    WNS, ps       TNS, ps  
 :doc:`22-eco2`                          sign-off subset  +10.8         0           +13.9      0            not run    8,211 (+2,889)
 :doc:`24-release-2.1`                   sign-off         +10.8         0           +13.9      0            0          8,211 (+2,889)
 :doc:`26-grid-near-srams`               floorplan        -16.7 [#]_    -61.6       not run    not run      not run    7,482 (+2,889)
+:doc:`27-first-layouts-at-889`, first   sign-off subset  +13.5         0           +11.8      0            not run    8,266 (+2,889)
+:doc:`27-first-layouts-at-889`, second  sign-off subset  +12.2         0           +11.4      0            not run    8,268 (+2,889)
+:doc:`27-first-layouts-at-889`, third   sign-off subset  +13.2         0           +11.3      0            not run    8,268 (+2,889)
+:doc:`27-first-layouts-at-889`, fourth  sign-off subset  +16.8         0           +12.1      0            not run    8,267 (+2,889)
 ======================================  ===============  ============  ==========  =========  ===========  =========  =====================
 
 .. [#] Only the eight paths from the core scan inputs, which the constraints now leave to shift mode.
@@ -52,5 +56,7 @@ Run                                     Stage reached    WNS, ps       TNS, ps  
 :doc:`11-power-breakdown` analyses the power of run 10's layout and builds none, so it has no row.
 
 :doc:`23-north-outputs-and-power` compares the layouts of releases 1.0, 1.1 and 2.0 and builds no new one, so it has no row either.
+
+:doc:`25-2.1-at-889` times the layout of 2.1 at 889 ps and builds none, so it has no row. Slack in the rows of :doc:`27-first-layouts-at-889` and later is at 889 ps.
 
 The row of :doc:`26-grid-near-srams` is its floorplan with the new grid. Its trials laid grids over the routed 2.1 layout, which they left otherwise as it was, so they have no row of their own.
