@@ -154,8 +154,11 @@ POWER_NETLIST      ?= $(CHECK_NETLIST)
 POWER_SPEF         ?= $(RESULTS)/6_final.spef
 POWER_CORNER       ?= SS
 POWER_PERIOD_NS    ?= $(CLOCK_PERIOD_NS)
-POWER_IDLE_LIMIT    = 15
-POWER_QUARTER_LIMIT = 45
+# The specification's ratios at 1.0625 GHz. At 1.125 GHz the grade's aims, with bounds on the full-load
+# power and on the standard cells' leakage at idle, which is the budget that the faster cells spend.
+POWER_LIMITS_1062   = --quarter-limit 45 --idle-limit 15
+POWER_LIMITS_1125   = --quarter-limit 44.0 --idle-limit 14.5 --full-limit 15.0 --idle-leakage-limit 0.425
+POWER_LIMITS        = $(POWER_LIMITS_$(SPEED_GRADE))
 POWER_LIBERTY       = $(foreach vt,$(LAYOUT_VTS),$(filter-out %FAKE.lib,\
 	$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(POWER_CORNER)_nldm_*.lib*)))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
@@ -200,8 +203,7 @@ power-check: $(CELL_MODELS)
 		$(foreach run,workload quarter idle,--workload $(run)=$(POWER_DIR)/$(run).instances.json) \
 		> $(POWER_DIR)/breakdown.log 2>&1 || { tail -5 $(POWER_DIR)/breakdown.log; echo "POWER CHECK FAIL: no breakdown"; exit 1; }
 	@python3 scripts/power_table.py --full $(POWER_DIR)/workload.rpt --quarter $(POWER_DIR)/quarter.rpt \
-		--idle $(POWER_DIR)/idle.rpt --corner $(POWER_CORNER) --quarter-limit $(POWER_QUARTER_LIMIT) \
-		--idle-limit $(POWER_IDLE_LIMIT) --output $(POWER_DIR)/power_table.txt \
+		--idle $(POWER_DIR)/idle.rpt --corner $(POWER_CORNER) $(POWER_LIMITS) --output $(POWER_DIR)/power_table.txt \
 		--netlist $(POWER_NETLIST) --netlist-copy $(POWER_DIR)/netlist.v --spef "$(POWER_SPEF)" \
 		|| { echo "POWER CHECK FAIL: see $(POWER_DIR)/power_table.txt"; exit 1; }
 
@@ -213,12 +215,14 @@ power-check-broken:
 	sed '/^Total/d' $(POWER_DIR)/workload.rpt > $(POWER_DIR)/broken/no_total.rpt
 	$(call expect_failure,python3 scripts/power_table.py --full $(POWER_DIR)/workload.rpt \
 		--quarter $(POWER_DIR)/workload.rpt --idle $(POWER_DIR)/workload.rpt --corner $(POWER_CORNER) \
-		--quarter-limit $(POWER_QUARTER_LIMIT) --idle-limit $(POWER_IDLE_LIMIT) \
-		--output $(POWER_DIR)/broken/table.txt --netlist swapped,$(POWER_DIR)/broken/swapped.log,POWER CHECK FAIL)
+		$(POWER_LIMITS) --output $(POWER_DIR)/broken/table.txt --netlist swapped,$(POWER_DIR)/broken/swapped.log,POWER CHECK FAIL)
 	$(call expect_failure,python3 scripts/power_table.py --full $(POWER_DIR)/broken/no_total.rpt \
 		--quarter $(POWER_DIR)/quarter.rpt --idle $(POWER_DIR)/idle.rpt --corner $(POWER_CORNER) \
-		--quarter-limit $(POWER_QUARTER_LIMIT) --idle-limit $(POWER_IDLE_LIMIT) \
-		--output $(POWER_DIR)/broken/table.txt --netlist no_total,$(POWER_DIR)/broken/no_total.log,no power row for Total)
+		$(POWER_LIMITS) --output $(POWER_DIR)/broken/table.txt --netlist no_total,$(POWER_DIR)/broken/no_total.log,no power row for Total)
+	$(call expect_failure,python3 scripts/power_table.py --full $(POWER_DIR)/workload.rpt \
+		--quarter $(POWER_DIR)/quarter.rpt --idle $(POWER_DIR)/idle.rpt --corner $(POWER_CORNER) \
+		$(POWER_LIMITS) --full-limit 1.0 --idle-leakage-limit 0.01 --output $(POWER_DIR)/broken/table.txt \
+		--netlist tight,$(POWER_DIR)/broken/tight.log,POWER CHECK FAIL: full load)
 
 # TIMING REPORTS
 # The exceptions of each mode with the endpoints that each one covers, and the five worst setup paths
