@@ -86,13 +86,14 @@ define checksum
 endef
 
 $(STAMPS)/synth.sum: $(RTL_FILES) constraints/punata_met_func.sdc tools/synth.tcl flow/config.mk FORCE
-	$(call checksum,SYNTH_EFFORT SYNTH_VTS SYNTH_DONT_USE)
+	$(call checksum,SYNTH_EFFORT SYNTH_VTS SYNTH_DONT_USE SPEED_GRADE)
 
 $(STAMPS)/floorplan.sum: $(SYNTH_DIR)/$(DESIGN_NAME).v $(SDC_FILE) flow/config.mk flow/scan_replace.tcl \
 		flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl FORCE
-	$(call checksum,DIE_AREA CORE_AREA LAYOUT_DONT_USE)
+	$(call checksum,DIE_AREA CORE_AREA LAYOUT_DONT_USE SPEED_GRADE)
 
-$(STAMPS)/global-place.sum: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/clock_grid.tcl flow/pins.tcl flow/port_buffers.tcl FORCE
+$(STAMPS)/global-place.sum: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/clock_grid.tcl flow/pins.tcl flow/port_buffers.tcl \
+		flow/leakage_hook.tcl flow/leakage_log.tcl FORCE
 	$(call checksum,PLACE_DENSITY SCAN_CHAINS CLOCK_TAPS_X CLOCK_TAPS_Y)
 
 $(STAMPS)/place.sum: $(RESULTS)/3_3_place_gp.odb flow/scan_stitch.tcl flow/clock_grid.tcl flow/leakage_hook.tcl flow/leakage_log.tcl FORCE
@@ -100,16 +101,16 @@ $(STAMPS)/place.sum: $(RESULTS)/3_3_place_gp.odb flow/scan_stitch.tcl flow/clock
 
 $(STAMPS)/cts.sum: $(RESULTS)/3_place.odb $(SDC_FILE) flow/clock_tree.tcl flow/clock_grid.tcl flow/clock_tree_repair.tcl flow/leakage_log.tcl \
 		flow/parasitics.tcl FORCE
-	$(call checksum,CORNERS CTS_ARGS CLOCK_TAPS_X CLOCK_TAPS_Y SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN)
+	$(call checksum,CORNERS CTS_ARGS CLOCK_TAPS_X CLOCK_TAPS_Y SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SPEED_GRADE)
 
 $(STAMPS)/global-route.sum: $(RESULTS)/4_cts.odb flow/leakage_hook.tcl flow/leakage_log.tcl FORCE
-	$(call checksum,CORNERS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MAX_ROUTING_LAYER)
+	$(call checksum,CORNERS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MAX_ROUTING_LAYER SPEED_GRADE)
 
 $(STAMPS)/route.sum: $(RESULTS)/5_1_grt.odb FORCE
 	$(call checksum,MAX_ROUTING_LAYER)
 
 $(STAMPS)/final.sum: $(RESULTS)/5_route.odb flow/leakage_recovery.tcl FORCE
-	$(call checksum)
+	$(call checksum,SPEED_GRADE)
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/$(DESIGN_NAME).v
@@ -482,9 +483,10 @@ report-hold:
 # SIGN-OFF
 # Each grade has its configuration, signoff/punata_met.toml at the specification's grade and
 # signoff/punata_met_1125.toml at 1.125 GHz, with its results in build/signoff/NAME.
-# SIGNOFF_ARGUMENTS go to both runs. With the default, --record, each run becomes the one of record
-# and renews its rows of runs/signoff.csv; SIGNOFF_ARGUMENTS= compares with the record instead.
-SIGNOFF_ARGUMENTS ?= --record
+# SIGNOFF_ARGUMENTS go to both runs. By default each run is compared with its rows of runs/signoff.csv,
+# so that a rebuild that does not repeat the record fails. SIGNOFF_ARGUMENTS=--record makes the runs
+# the ones of record and renews those rows.
+SIGNOFF_ARGUMENTS ?=
 SIGNOFF_CONFIG ?= signoff/$(CONFIGURATION).toml
 CLOCK_CHECKS = view-timing-check trial-top trial-top-1.0
 OWN_CHECKS = check-vt check-gating check-insertion check-outline scan-check four-state-check bench-slots \

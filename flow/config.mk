@@ -58,6 +58,7 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 # Spare cells go in after the port buffers and are fixed once detailed placement has legalised them.
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/leakage_hook.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spare_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/fix_spares.tcl
 # Every signal pin is fixed where release 1.0 put it, from the table of its LEF.

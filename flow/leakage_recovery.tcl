@@ -78,7 +78,9 @@ proc fitting_master {db from to} {
 set db [ord::get_db]
 set output_cone {}
 foreach cell [get_fanin -to [all_outputs] -flat -only_cells] {
-  dict set output_cone [get_full_name $cell] 1
+  if {[get_property $cell ref_name] ne $::env(DESIGN_NAME)} {
+    dict set output_cone [get_full_name $cell] 1
+  }
 }
 set candidates {SL {} L {} R {}}
 set next_flavour {SL L L R R SRAM}

@@ -53,3 +53,4 @@ if {[llength $plain]} {
   error "flops without a scan twin: [join $plain {, }]"
 }
 puts "Scan flops: [llength $flops]"
+log_leakage "after the scan swap"

@@ -1,4 +1,7 @@
+source $::env(PROJECT_DIR)/flow/leakage_log.tcl
+log_leakage "after global placement and its repair"
 source $::env(PROJECT_DIR)/flow/port_buffers.tcl
+log_leakage "after the port buffers"
 source $::env(PROJECT_DIR)/flow/spare_clock.tcl
 
 set block [ord::get_db_block]
@@ -181,3 +184,4 @@ puts [format "Spare cells: %d groups (%d bins of %.1f by %.1f um, %d with four g
   [expr {$group * [dict size $masters]}] $flops [expr {$area / double($dbu * $dbu)}] [expr {100.0 * $area / $cell_area}]]
 
 global_connect
+log_leakage "after the spare cells"

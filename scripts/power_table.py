@@ -53,6 +53,8 @@ def main():
     parser.add_argument("--idle", required=True)
     parser.add_argument("--quarter-limit", type=float, required=True, help="percent of full load")
     parser.add_argument("--idle-limit", type=float, required=True, help="percent of full load")
+    parser.add_argument("--full-limit", type=float, help="mW of standard-cell power at full load")
+    parser.add_argument("--idle-leakage-limit", type=float, help="mW of standard-cell leakage at idle")
     parser.add_argument("--corner", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--netlist", required=True)
@@ -85,11 +87,23 @@ def main():
         lines.append("%-10s %9.1f%% %9.1f%%" % (name, ratio, limit))
         if ratio > limit:
             failed.append("%s %.1f%% > %.1f%%" % (name, ratio, limit))
+    bounds = (("full load", "full load", 3, args.full_limit), ("idle leakage", "idle", 2, args.idle_leakage_limit))
+    if any(limit is not None for _, _, _, limit in bounds):
+        lines.append("")
+        lines.append("%-12s %8s %10s" % ("power", "measured", "limit"))
+        for label, name, column, limit in bounds:
+            if limit is None:
+                continue
+            value = powers[name][column]
+            lines.append("%-12s %5.3f mW %7.3f mW" % (label, value, limit))
+            if value > limit:
+                failed.append("%s %.3f mW > %.3f mW" % (label, value, limit))
     lines.append("")
     if failed:
         lines.append("POWER CHECK FAIL: %s" % ", ".join(failed))
     else:
-        lines.append("POWER CHECK PASS: quarter and idle within their shares of full load")
+        lines.append("POWER CHECK PASS: quarter and idle within their shares of full load%s"
+                     % (", power within its bounds" if any(limit is not None for _, _, _, limit in bounds) else ""))
     text = "\n".join(lines) + "\n"
     with open(args.output, "w") as handle:
         handle.write(text)

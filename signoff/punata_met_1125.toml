@@ -16,6 +16,14 @@ name = "shift"
 sdc = ["constraints/punata_met_shift.sdc"]
 vars = { SPEED_GRADE = "1125" }
 
+# DROP
+# The block's share of the chip's drop budget at this grade: 1.0's published 1.33% on VDD and 1.39%
+# on VSS, held as below 1.335% and 1.395%. The figure is the worse rail's, so it is held below the
+# lower of the two. A [limits] entry can't tighten the locked 2%, which an included file sets.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.335
+
 # POWER
 # The bench's sustained run with the core clock at this grade's period. Sign-off refuses a workload
 # whose clock differs from the functional mode's, so a changed period shows here.
