@@ -492,19 +492,26 @@ CLOCK_CHECKS = view-timing-check trial-top trial-top-1.0
 OWN_CHECKS = check-vt check-gating check-insertion check-outline scan-check four-state-check bench-slots \
 	view-lef-check check-pins check-cells
 
-# From a clean build to GDS at the layout grade, then the power check of each grade and the hand-off
-# views, so that sign-off compares the committed views with fresh ones. Then, grade by grade, the
-# sign-off command and the checks that follow the clock, and last the checks that read the layout
-# alone, once. All run to the end, any failing fails the target, and the last lines name what failed
-# at each grade. A power check that fails on a ratio still leaves the reports that the hand-off needs.
+# From a clean build to GDS at the layout grade, then the power checks of both grades side by side
+# (each in its own folder, the cell models made first) and the hand-off views, so that sign-off
+# compares the committed views with fresh ones. Then, grade by grade, the sign-off command and the
+# checks that follow the clock, and last the checks that read the layout alone, once. All run to the
+# end, any failing fails the target, and the last lines name what failed at each grade. A power check that fails on a ratio still leaves the reports that the hand-off needs.
 # Each sign-off run is a target of its own, because make -n runs every line that calls make, and
 # would otherwise start a real sign-off.
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory final SPEED_GRADE=$(LAYOUT_GRADE)
+	$(MAKE) --no-print-directory $(CELL_MODELS)
 	@failed=; \
 	for grade in $(SPEED_GRADES); do \
-		$(MAKE) --no-print-directory power-check SPEED_GRADE=$$grade || failed="$$failed $$grade:power-check"; \
+		{ $(MAKE) --no-print-directory power-check SPEED_GRADE=$$grade > $(BUILD)/power-check-$$grade.log 2>&1; \
+			echo $$? > $(BUILD)/power-check-$$grade.status; } & \
+	done; \
+	wait; \
+	for grade in $(SPEED_GRADES); do \
+		cat $(BUILD)/power-check-$$grade.log; \
+		[ "$$(cat $(BUILD)/power-check-$$grade.status)" = 0 ] || failed="$$failed $$grade:power-check"; \
 	done; \
 	$(MAKE) --no-print-directory handoff || { rm -rf $(HANDOFF); failed="$$failed both:handoff"; }; \
 	for grade in $(SPEED_GRADES); do \
