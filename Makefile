@@ -496,7 +496,8 @@ OWN_CHECKS = check-vt check-gating check-insertion check-outline scan-check four
 # (each in its own folder, the cell models made first) and the hand-off views, so that sign-off
 # compares the committed views with fresh ones. Then, grade by grade, the sign-off command and the
 # checks that follow the clock, and last the checks that read the layout alone, once. All run to the
-# end, any failing fails the target, and the last lines name what failed at each grade. A power check that fails on a ratio still leaves the reports that the hand-off needs.
+# end, any failing fails the target, and the last lines name what failed at each grade. A power
+# check that fails on a ratio still leaves the reports that the hand-off needs.
 # Each sign-off run is a target of its own, because make -n runs every line that calls make, and
 # would otherwise start a real sign-off.
 signoff:
