@@ -11,6 +11,8 @@ Release 2.0, a new layout of the 1.1 function with spare cells, only allowed cel
 
 Release 2.1, a metal-only ECO on the 2.0 layout for narrow register reads, was reviewed against the requirements, the plan, the 2.0 project and the 1.1 ECO before its work (R30 to R33). Its changes were then reviewed by one reviewer who read the specification, the plan and the changes, and worked cases on the ECO's databases of run 22 (R34 to R40). The ECO's targets and scripts that these rows name left the main line with the merge of 2.1's patches, and commit c4485a3 holds them.
 
+Release 3.0, a new layout of the 2.1 function closed at 1.125 GHz and signed off at both grades, was reviewed against the requirements, the plan and the 2.0 and 2.1 records before its layout work (R41 to R45). Its changes were then reviewed by one reviewer who read the specification, the changes and the run records, and worked cases on the databases of run 27 (R46 to R51).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -220,3 +222,58 @@ Release 2.1, a metal-only ECO on the 2.0 layout for narrow register reads, was r
      - low
      - The tie rule admits a NAND2 with both inputs on the tie, and still refuses a NAND2 with one.
      - ``make eco-spares-broken``: a NAND2 used as an inverter stops the stage before any edit
+   * - R41
+     - At SS one cell moved from LVT to SLVT adds about 68 nW of leakage. Scaled to 1.125 GHz, 2.0 idles at 13.77%, so the 14.5% aim leaves 0.123 mW, about 1,800 SLVT cells, while the specification's 28% SLVT limit would allow 13,190 more and an idle ratio near 19%.
+     - high
+     - A leakage budget: standard-cell leakage at idle at SS at most 0.425 mW. Each stage that swaps thresholds or adds cells logs the standard cells' leakage at its start and after each step, and a cone that would need more than a few hundred faster cells is restructured instead.
+     - Runs 27 and 28: leakage by stage from the logs; leakage at idle and the idle ratio at both clocks from ``make power-check``
+   * - R42
+     - The five path figures behind the clock step are 1.0's. ``winner_first`` is ungated with about 250 loads, the ``y`` path starts and ends on one register, and ``first_low`` comes from the north port register ``weight_port``, so skew cannot give the 52 ps needed.
+     - medium
+     - 2.1's layout timed at 889 ps before and after leakage recovery, each short path worked from its registers' clock gates, and the cheapest step taken first.
+     - Run 25: 153 endpoints short before recovery, worst -30.8 ps, launch and capture within 15 ps. Run 27: the flow's own repair closes every group, the three named cases included, with no clock or RTL change (figures before and after in its table)
+   * - R43
+     - Clocks are ideal until the tree stage, so a placed report shows neither the early capture nor the slow flop flavour's clock-to-output. A path at +13.7 ps placed reads about -42 ps after the tree.
+     - medium
+     - The clock step is decided after the tree, and the threshold and RTL steps from the tree-stage and global-route reports, from 2.1's layout timed at 889 ps before and after recovery.
+     - Runs 25 and 27: 2.1 at 889 ps before and after recovery; each trial judged at the tree stage, before recovery and by sign-off's timing
+   * - R44
+     - The hold-fix aim of 2,550 fails at 889 ps, since fewer flops qualify for the slow flavour: run 19's trial points to about 2,750 hold cells.
+     - medium
+     - The aim is at most 2,900 hold-fix cells, each class named with its cause, their leakage counted in the budget of R41.
+     - ``make report-hold`` on each trial of run 27 and on the final netlist (run 28)
+   * - R45
+     - A 3 to 10% rise in standard-cell power takes the drop on 2.0's grid to about 1.37 to 1.39% on VDD and 1.43 to 1.46% on VSS, above the block's share of 1.335% and 1.395%.
+     - medium
+     - The grid is strengthened near the SRAM banks below M8, tried first on 2.1's layout with 1.125 GHz activity. The integration notes give the block's supply current at both clocks.
+     - Run 26: 2.1 at 1.125 GHz 1.3749% and 1.4413%, with the new grid 0.7011% and 0.9307%. Sign-off's drop at both grades (run 28)
+   * - R46
+     - The bounds that the plan sets at 1.125 GHz were checked nowhere: the power check held both grades to 15% and 45%, nothing read full-load power, leakage at idle or the drop share, and the 1.125 GHz configuration kept the locked 2% drop limit. Idle at 14.9% or a drop of 1.9% would have passed.
+     - medium
+     - The power check holds 1.125 GHz to 14.5% idle, 44.0% quarter, 15.0 mW at full load and 0.425 mW of leakage at idle, and 1.0625 GHz to 15% and 45%. The 1.125 GHz configuration holds the drop figure, the worse rail's, below 1.335% as a goal, since a [limits] entry can't tighten a limit that an included file sets. The stage logs read leakage from the Liberty's default states (0.2808 mW on run 27's second layout, against 0.344 mW at idle from the power check), so the budget is judged by the power check and the logs show each stage's change.
+     - ``make power-check-broken``: the tight bounds fail. ``make power-check`` at both grades and the goals check in run 28
+   * - R47
+     - The leakage logs missed the scan swap (-0.036 mW) and global placement with its repair, port buffers and spare cells (+0.071 mW), so run 27's table jumped from 0.3140 to 0.3486 mW with nothing between.
+     - medium
+     - The floorplan logs after the scan swap, and global placement at its start, after its repair, after the port buffers and after the spare cells.
+     - The stage logs of run 28
+   * - R48
+     - The output-path exclusions take in the bus read path (194 cells) and the scan outputs (20 cells) besides the ``clk`` outputs, and counted the top instance as a cell.
+     - low
+     - The plan keeps every output register's path to its pin out of the two steps, and the bus and scan outputs are output pins with budgets too, so they stay. They cost about 0.8 uW. The top instance is no longer counted.
+     - Run 28's recovery log
+   * - R49
+     - ``make signoff`` recorded by default, so every rebuild renewed ``runs/signoff.csv`` before anything compared with it, and a rebuild that did not repeat the record passed.
+     - low
+     - By default each sign-off run is compared with the record, and ``SIGNOFF_ARGUMENTS=--record`` asks for the run of record.
+     - ``make signoff SIGNOFF_ARGUMENTS=--record`` for run 28, the release runs compared with it
+   * - R50
+     - Run 27 gave the spare cells as 1.52% of the fourth layout's cells, counting neither the tie cells among the spares nor among the cells. They are 1.60%.
+     - low
+     - Run 27 gives the share with the tie cells, 1.36% to 1.60% across its layouts.
+     - Run 27's table
+   * - R51
+     - No stage checksum holds the speed grade, so a change of the flow's grade in the Makefile would leave synthesis, floorplan and the tree stage up to date at the old period.
+     - low
+     - ``SPEED_GRADE`` is a checksum input of the synthesis, floorplan, tree, global route and final stages.
+     - The stage checksums of run 28

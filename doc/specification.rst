@@ -239,7 +239,7 @@ The die is a rectangle 1.6 times as wide as it is tall, from the synthesized are
 - The AHB slave, the bus-side registers and the crossings sit at the south edge, where ``clk`` enters at the middle.
 - Signals use M1 to M7. M8 and M9 carry only the power grid, with block power pins on M9, and the SRAMs' M4 rails are strapped by M5 over the macros. Below M8 the grid has straps added over and around the SRAM banks, and run 26 records them.
 - From release 2.0 on, every signal pin stands where release 1.0 put it, fixed from a table taken from the 1.0 LEF before global placement, so that a top wired to 1.0 takes any later layout. The pileup port registers stay in a region 8 um deep along the north edge over their pins, since with fixed pins the first placement no longer pulls them there.
-- Spare cells for metal-only ECOs lie on a grid of about 10.8 um over the rows (16 by 10 bins of 10.5 um), one group of seven gates, a flop and a tie cell in each bin and four where control cells are a twentieth of the cells or more. They are meant to take about 1.5% of the standard-cell area, against 1.3% on the 12 um grid of 2.0 (run 20). The integration notes describe them and their list.
+- Spare cells for metal-only ECOs lie on a grid of about 10.8 um over the rows (16 by 10 bins of 10.5 um), one group of seven gates, a flop and a tie cell in each bin and four where control cells are a twentieth of the cells or more. They take about 1.5% of the standard-cell area (1.60% in the fourth layout of run 27), against 1.3% on the 12 um grid of 2.0 (run 20). The integration notes describe them and their list.
 
 Power
 -----

@@ -6,9 +6,9 @@ Run 25 found 153 endpoints of 2.1 short of +10 ps at 889 ps before leakage recov
 Three layouts were built with ``make final THREADS=4`` in build folders of their own, about 16 minutes each:
 
 - first: the 2.0 RTL and flow with ``clk`` at 889 ps (the RTL of 2.1 was merged only afterwards).
-- second: the 2.1 RTL; each stage that swaps thresholds logs the standard cells' leakage at SS; the output registers stay out of the flop flavour step, and the cells from each output register to its pin (695 cells) stay out of leakage recovery; spare groups every 11 um.
+- second: the 2.1 RTL; each stage that swaps thresholds logs the standard cells' leakage at SS; the output registers stay out of the flop flavour step, and the cells from each output register to its pin (695 cells) stay out of leakage recovery; spare groups every 11 um (the script's bins came out 11.2 by 10.5 um).
 - third: the second with leakage recovery's setup margin at 12 ps instead of 10.
-- fourth: the third with the grid of run 26 near the SRAM banks, spare groups every 10.8 um, and a leakage line before the tree (``THREADS=8``, 12 minutes).
+- fourth: the third with the grid of run 26 near the SRAM banks, spare groups every 10.8 um (bins of 10.5 by 10.5 um, 144 groups of nine cells), and a leakage line before the tree (``THREADS=8``, 12 minutes).
 
 Each was then timed by ``signoff run --only timing`` with the functional constraints at 889 ps. ``make report-hold targets`` gave the hold-fix cells, the SLVT share, gating, insertion and the outline, and ``make power-check`` ran on the second at both clocks.
 
@@ -32,8 +32,8 @@ hold-fix cells (delay cells among them)     2,240 (408)     2,652 (753)     2,65
 SLVT share                                  3.1%            3.1%            3.1%            3.2%
 flops behind clock gates                    98.3%           98.3%           98.3%           98.3%
 insertion at SS                             287.3 ps        283.1 ps        283.1 ps        286.8 ps
-standard-cell area without fill and taps    8,265.5 um2     8,268.4 um2     8,268.4 um2     8,266.5 um2
-spare cells                                 1.30%           1.42%           1.42%           1.52%
+standard-cell area without fill and taps    8,279.2 um2     8,282.5 um2     8,282.5 um2     8,281.1 um2
+spare cells, share of that area             1.36%           1.49%           1.49%           1.60%
 standard-cell leakage after recovery, flow  0.2735 mW       0.2808 mW       0.2816 mW       0.2824 mW
 ==========================================  ==============  ==============  ==============  ==============
 

@@ -40,10 +40,10 @@ Run                                     Stage reached    WNS, ps       TNS, ps  
 :doc:`22-eco2`                          sign-off subset  +10.8         0           +13.9      0            not run    8,211 (+2,889)
 :doc:`24-release-2.1`                   sign-off         +10.8         0           +13.9      0            0          8,211 (+2,889)
 :doc:`26-grid-near-srams`               floorplan        -16.7 [#]_    -61.6       not run    not run      not run    7,482 (+2,889)
-:doc:`27-first-layouts-at-889`, first   sign-off subset  +13.5         0           +11.8      0            not run    8,266 (+2,889)
-:doc:`27-first-layouts-at-889`, second  sign-off subset  +12.2         0           +11.4      0            not run    8,268 (+2,889)
-:doc:`27-first-layouts-at-889`, third   sign-off subset  +13.2         0           +11.3      0            not run    8,268 (+2,889)
-:doc:`27-first-layouts-at-889`, fourth  sign-off subset  +16.8         0           +12.1      0            not run    8,267 (+2,889)
+:doc:`27-first-layouts-at-889`, first   sign-off subset  +13.5         0           +11.8      0            not run    8,279 (+2,889)
+:doc:`27-first-layouts-at-889`, second  sign-off subset  +12.2         0           +11.4      0            not run    8,283 (+2,889)
+:doc:`27-first-layouts-at-889`, third   sign-off subset  +13.2         0           +11.3      0            not run    8,283 (+2,889)
+:doc:`27-first-layouts-at-889`, fourth  sign-off subset  +16.8         0           +12.1      0            not run    8,281 (+2,889)
 ======================================  ===============  ============  ==========  =========  ===========  =========  =====================
 
 .. [#] Only the eight paths from the core scan inputs, which the constraints now leave to shift mode.
