@@ -267,6 +267,18 @@ worst-paths:
 		sed -n '/^WORST /,$$p' $(TIMING_REPORTS)/paths_$${mode}_$$corner.log; done; done > $(TIMING_REPORTS)/worst_paths.txt
 	$(call collect_tables,$(TIMING_REPORTS)/worst_paths.txt,^WORST ,4,WORST PATHS)
 
+# ENDPOINT GROUPS
+# Every endpoint under PATHS_LIMIT ps of setup slack at SS, grouped by register, with the clock
+# arrivals and clock gates of each group's worst path. REPORT_DB may be an earlier release's database.
+PATHS_LIMIT ?= 10
+
+.PHONY: endpoint-groups
+endpoint-groups:
+	$(call need_layout,ENDPOINT GROUPS)
+	LAYOUT_DB=$(REPORT_DB) LAYOUT_SPEF=$(REPORT_SPEF) PATHS_CORNER=SS PATHS_LIMIT=$(PATHS_LIMIT) \
+		$(call run_layout_script,scripts/endpoint_groups.tcl,$(TIMING_REPORTS)/endpoint_groups.log)
+	@sed -n '/^ENDPOINT GROUPS/,$$p' $(TIMING_REPORTS)/endpoint_groups.log
+
 # NORTH OUTPUT PATHS
 # The setup path of every north output at SS, stage by stage, on a final database (REPORT_DB), which
 # may be that of an earlier release. It is extracted afresh and timed from the views' constraints, as
