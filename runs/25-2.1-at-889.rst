@@ -8,7 +8,7 @@ Two databases were timed at SS in functional mode with the constraints at ``SPEE
 - before leakage recovery: 2.0's routed database (``5_route.odb``) with the flow's extracted parasitics. 2.1 is a metal-only ECO on 2.0's final database that touches 52 nets of the bus read path, so 2.0's routed database stands for 2.1 before recovery.
 - after leakage recovery: 2.1's final database with the SS parasitics of its sign-off run (run 24).
 
-``scripts/endpoint_groups.tcl`` takes every endpoint under a slack limit, one path each, and groups them by register name without the bit index. For each group it gives the worst slack, the number of endpoints under the limit, the clock arrival at the launching and capturing register of the worst path, and the first clock gate above each of those registers. Each run took about two minutes.
+``make endpoint-groups`` (``scripts/endpoint_groups.tcl``) takes every endpoint under a slack limit, one path each, and groups them by register name without the bit index. For each group it gives the worst slack, the number of endpoints under the limit, the clock arrival at the launching and capturing register of the worst path, and the first clock gate above each of those registers. Each run took about two minutes.
 
 Result
 ------
