@@ -44,6 +44,7 @@ Run                                     Stage reached    WNS, ps       TNS, ps  
 :doc:`27-first-layouts-at-889`, second  sign-off subset  +12.2         0           +11.4      0            not run    8,283 (+2,889)
 :doc:`27-first-layouts-at-889`, third   sign-off subset  +13.2         0           +11.3      0            not run    8,283 (+2,889)
 :doc:`27-first-layouts-at-889`, fourth  sign-off subset  +16.8         0           +12.1      0            not run    8,281 (+2,889)
+:doc:`28-signoff-3.0`                   sign-off         +16.8         0           +12.1      0            0          8,281 (+2,889)
 ======================================  ===============  ============  ==========  =========  ===========  =========  =====================
 
 .. [#] Only the eight paths from the core scan inputs, which the constraints now leave to shift mode.
