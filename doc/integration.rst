@@ -1,7 +1,7 @@
 punata-met integration notes
 ============================
 
-punata-met is delivered as a hardened flat block on ASAP7 for the correlator chip's top level. This note gives what the top needs to place, connect, clock, time, power and test it. What is seen at the ports and registers is in the interface note, and the figures below come from the release runs recorded in ``runs/16-release.rst`` unless they name another run.
+punata-met is delivered as a hardened flat block on ASAP7 for the correlator chip's top level. This note gives what the top needs to place, connect, clock, time, power and test it. What is seen at the ports and registers is in the interface note, and the figures below come from the release runs recorded in ``runs/16-release.rst`` unless they name another run. The views in ``handoff/`` are those of release 3.0, whose figures name run 28. 3.0 is not yet signed off: the view timing check fails on one pessimistic arc (Timing from the views), and the signed-off release is 2.1, whose views and notes are those of commit c4485a3.
 
 Views
 -----
@@ -55,7 +55,9 @@ Release 1.1 is an ECO on the 1.0 layout (run 17), and its views come from the EC
 
 Release 2.1 is a metal-only ECO on the 2.0 layout (run 22). Its views are committed under ``handoff/eco2/`` at commit c4485a3, which also holds the ECO stage and rebuilds them (``make eco``, then ``make handoff VARIANT=eco2``). No cell, pin, clock tree cell or fill cell moved, and M6 to M9 with their vias are those of 2.0, so the LEF is 2.0's (``handoff/punata_met.lef``) and sign-off holds the ECO's rebuilt LEF equal to it. The scan description is 2.0's as well. The Liberty views, the constraints as the timer reads them, the netlist, the SPEF, the GDS, the power reports and the spare list are new. A top built on 2.0's views takes 2.1's without change: the core clock's reference arrivals are those of 2.0 to the picosecond, and the bus clock's moved by 0.5 ps at SS and 0.3 ps at FF.
 
-``make view-checks`` reads the views back against the layout they came from: the Liberty against flat timing of the final netlist and its SPEF, the LEF against the final DEF and GDS, and a trial top that places the block from its LEF, routes its pins to the top's edges and times them with the SS view. All three passed on the layout of commit 044d04e, as recorded in run 12, and on the final layout (run 16).
+Release 3.0 is a new layout on all layers of the 2.1 function, on the same outline, pins and floorplan (run 28). Every view is new, the LEF among them, whose pins are those of 1.0 (``make check-pins``). One set of layout views serves both grades, and the SDC and power reports come in a set for each. ``make signoff`` writes them from a clean checkout and judges them at both grades.
+
+``make view-checks`` reads the views back against the layout they came from: the Liberty against flat timing of the final netlist and its SPEF, the LEF against the final DEF and GDS, and a trial top that places the block from its LEF, routes its pins to the top's edges and times them with the SS view. All three passed on the layout of commit 044d04e, as recorded in run 12, and on the final layout (run 16). On the 3.0 layout the LEF check and the trial tops pass at both grades, and the view timing check fails on one pessimistic arc of the FF view (run 28).
 
 Outline and pins
 ----------------
@@ -74,7 +76,7 @@ Clocks
 ------
 
 - ``clk`` runs at 941 ps in the specification's grade or 889 ps in the 1.125 GHz grade, and ``hclk`` at 4 ns, asynchronous to each other. In the shift mode both run at 10 ns.
-- The clock tree is inside the block, with two gating levels in most units (unit gates ahead of the leaf gates) and a gate on each SRAM clock. Insertion delay from the ``clk`` pin to the last register is 283.3 ps at SS and 171.9 ps at FF. The port registers see ``clk`` at 238.1 ps on average at SS (225.3 to 248.7 ps) and 146.7 ps at FF (137.8 to 153.3 ps, run 16).
+- The clock tree is inside the block, with two gating levels in most units (unit gates ahead of the leaf gates) and a gate on each SRAM clock. In the 3.0 layout the insertion delay from the ``clk`` pin to the last register is 286.8 ps at SS and 175.8 ps at FF, and the port registers see ``clk`` at 239.6 ps on average at SS (222.8 to 247.6 ps) and 146.1 ps at FF (133.6 to 153.0 ps, ``make check-insertion``, run 28). The tree does not depend on the grade.
 - Port budgets count from that mean arrival. The top must therefore launch and capture against the block's mean port-register arrival, and not against the clock pin. The Liberty views count from the clock pin, so a top that times the block from them adds the reference arrivals given under Timing from the views.
 
 Port budgets
@@ -117,43 +119,40 @@ Minimum delays are 0. Every port is timed with a BUFx2_ASAP7_75t_R driver and a 
 Timing from the views
 ~~~~~~~~~~~~~~~~~~~~~
 
-The Liberty arcs count from the block's clock pin, with the clock tree inside them, while the budgets count from the mean port-register arrival. A top that times the block from its views therefore adds to every budget the arrival of the register nearest that mean: the late arrival where the top launches into the block and the early one where it captures from it, and the reverse for hold. The clock-to-output arcs also come without the block's derates, while the setup and hold arcs carry them, so the top applies the block's cell derates (0.95 early, 1.05 late) to the instance and no check derate. ``flow/trial_top/punata_met_top.sdc`` does both. The arrivals of the release 2.0 layout (run 21) are below, with those of 1.0 (run 16), against which a top may have been built. Such a top takes 2.0 without change: ``make trial-top-1.0`` times the trial top with the 1.0 arrivals on the 2.0 views, and every port keeps its budget, the north outputs with 0.70 ps. A top built now takes the 2.0 arrivals.
+The Liberty arcs count from the block's clock pin, with the clock tree inside them, while the budgets count from the mean port-register arrival. A top that times the block from its views therefore adds to every budget the arrival of the register nearest that mean: the late arrival where the top launches into the block and the early one where it captures from it, and the reverse for hold. The clock-to-output arcs also come without the block's derates, while the setup and hold arcs carry them, so the top applies the block's cell derates (0.95 early, 1.05 late) to the instance and no check derate. ``flow/trial_top/punata_met_top.sdc`` does both. The arrivals of the release 3.0 layout (run 28) and of 2.0 and 2.1 (run 21) are below, with those of 1.0 (run 16), against which a top may have been built. Such a top takes 3.0 without change at either grade: ``make trial-top-1.0`` times the trial top with the 1.0 arrivals on the 3.0 views, and every port keeps its budget, the north outputs with 57.2 ps at 1.125 GHz and 109.2 ps at 1.0625 GHz. The early ``clk`` arrival at SS lies 5.04 ps after 1.0's, where 5 ps was aimed at. A top built now takes the 3.0 arrivals.
 
-.. list-table:: Reference arrivals, ps after the edge at the clock pin
+.. list-table:: Reference arrivals, ps after the edge at the clock pin, late / early
    :header-rows: 1
 
    * - clock
      - corner
-     - late, 2.0
-     - early, 2.0
-     - late, 1.0
-     - early, 1.0
+     - 3.0 (run 28)
+     - 2.0 and 2.1 (run 21)
+     - 1.0 (run 16)
    * - ``clk``
      - SS
-     - 244.6
-     - 204.4
-     - 242.8
-     - 201.4
+     - 243.5 / 206.4
+     - 244.6 / 204.4
+     - 242.8 / 201.4
    * - ``clk``
      - FF
-     - 152.7
-     - 127.8
-     - 150.3
-     - 127.8
+     - 153.0 / 128.2
+     - 152.7 / 127.8
+     - 150.3 / 127.8
    * - ``hclk``
      - SS
-     - 78.6
-     - 65.4
-     - 94.6
-     - 79.6
+     - 73.0 / 60.2
+     - 78.6 / 65.4
+     - 94.6 / 79.6
    * - ``hclk``
      - FF
-     - 48.5
-     - 41.1
-     - 59.8
-     - 50.8
+     - 45.5 / 38.4
+     - 48.5 / 41.1
+     - 59.8 / 50.8
 
-With these, the SS and FF views of the final layout gave the flat slack of every input within 0.1 ps, and of every output up to 3.2 ps lower, 19.1 ps on the core scan outputs, since flat timing credits the clock path that a port register shares with the reference register (run 16). The top needs no margin on the port arcs beyond 0.5 ps, which ``make view-timing-check`` holds the views to. Two kinds of path need the block's own figures instead. ``rst_n``, and ``scan_en`` and ``test_mode`` into ``clk`` registers from ``hclk``, are bounded by set_max_delay, which no Liberty arc carries, and on the layout of run 12 the views read 83 to 155 ps more slack than the block had. A top must not take the slack of these ports from the views. The north outputs leave little to the top's wires in 2.0: ``pu_neutral_data`` has 19.6 ps at the block's pins at SS in flat timing (1.0: 30.0 ps), and 3.7 ps at the trial top's edge, 0.70 ps with 1.0's arrivals (1.0: 19.8 ps, run 16). Release 2.1 joins 16 north output pins to their port buffers past the hold buffers that 2.0's repair had put there, and gives the north outputs 38.9 ps at the pins, 24.4 ps at the trial top's edge and 21.4 ps with 1.0's arrivals (runs 22 and 23).
+With these, the SS and FF views of the final layout gave the flat slack of every input within 0.1 ps, and of every output up to 3.2 ps lower, 19.1 ps on the core scan outputs, since flat timing credits the clock path that a port register shares with the reference register (run 16). The top needs no margin on the port arcs beyond 0.5 ps, which ``make view-timing-check`` holds the views to. Two kinds of path need the block's own figures instead. ``rst_n``, and ``scan_en`` and ``test_mode`` into ``clk`` registers from ``hclk``, are bounded by set_max_delay, which no Liberty arc carries, and on the layout of run 12 the views read 83 to 155 ps more slack than the block had. A top must not take the slack of these ports from the views. The north outputs leave little to the top's wires in 2.0: ``pu_neutral_data`` has 19.6 ps at the block's pins at SS in flat timing (1.0: 30.0 ps), and 3.7 ps at the trial top's edge, 0.70 ps with 1.0's arrivals (1.0: 19.8 ps, run 16). Release 2.1 joins 16 north output pins to their port buffers past the hold buffers that 2.0's repair had put there, and gives the north outputs 38.9 ps at the pins, 24.4 ps at the trial top's edge and 21.4 ps with 1.0's arrivals (runs 22 and 23). In 3.0 the output paths stay out of leakage recovery and the flop flavour step, and the north outputs have 77.8 ps at the pins at 1.125 GHz (129.8 ps at 1.0625 GHz), 62.2 ps at the trial top's edge and 57.2 ps with 1.0's arrivals (114.2 and 109.2 ps, run 28).
+
+On the 3.0 layout the view timing check fails on one arc. The FF view gives ``hrdata[0]`` 9.03 ps less setup slack than flat timing, where the check allows the reference register's spread of 7.08 ps and 0.5 ps. 4.38 ps of it is the clock reconvergence credit of flat timing, and 4.6 ps an excess of the view's ``hclk`` to ``hrdata[0]`` fall arc over flat timing at equal slew and load, on one path of complex gates, whose cause was not found (run 28). The view is pessimistic there, and the top keeps 1,749 ps of slack on that port at FF. Every other arc of both views is within the check's bounds.
 
 Resets and start-up
 -------------------
@@ -199,14 +198,14 @@ In test mode the tester drives ``rst_n`` like a scan input, within the budget ab
 Spare cells
 -----------
 
-The layout holds spare cells so that a later ECO can be made in the metal layers alone. There are 120 groups of nine cells, 1,080 cells of 110.2 um2, 1.3% of the standard-cell area of the final layout (run 20). Each group stands in one row and contains:
+The layout holds spare cells so that a later ECO can be made in the metal layers alone. In the 3.0 layout there are 144 groups of nine cells, 1,296 cells of 132.3 um2, 1.60% of the standard-cell area (run 27; 2.0 and 2.1: 120 groups, 1.3%). Each group stands in one row and contains:
 
 - INVx1, INVx2 and BUFx2,
 - NAND2x1, NOR2x1, AOI21x1 and OAI21x1,
 - a DFFHQNx1 flop, which has no scan input,
 - a TIELOx1 that holds every input of the gates and the flop's D low.
 
-All are RVT, because a group leaks about 6.6 nW at SS in RVT against 45 nW in LVT, and the idle power has little margin. The outputs are open. The groups lie on a grid of 12.0 by 11.7 um over the rows, one in each bin and four in a bin where the control logic and the AHB port buffers make a twentieth of the cells or more. That puts the densest groups around the AHB slave and the crossings in the south half and around the event counters at the north edge. No group lies over an SRAM or its halo.
+All are RVT, because a group leaks about 6.6 nW at SS in RVT against 45 nW in LVT, and the idle power has little margin. The outputs are open. The groups lie on a grid of 10.5 by 10.5 um over the rows (12.0 by 11.7 um in 2.0), one in each bin and four in a bin where the control logic and the AHB port buffers make a twentieth of the cells or more. That puts the densest groups around the AHB slave and the crossings in the south half and around the event counters at the north edge. No group lies over an SRAM or its halo.
 
 The spare cells are fixed where detailed placement put them, and the gates and tie cells are also dont_touch, so that no later stage moves, sizes or removes them. Leakage recovery leaves them in RVT. Each flop is clocked from the leaf clock of a gate that stays closed at idle, the leaf with the nearest register, four flops to a leaf at most. Gates that stay closed at every load come first: the bus registers and the configuration and counter crossings, which open only for a bus access, the counters of framing errors, overruns and weights, and the link arrays' preload gates. A leaf below the ingest, charged projection or neutral projection unit gates, which open in one cycle of each event at idle but with the load at full load, is taken only where it lies 25 um nearer. In run 20, 88 of the 120 flops sit on the first kind, and every flop lies within 35.4 um of a register of its leaf. The flops are on no scan chain. ``make scan-check`` lists them as the only flops on no chain, and the scan description counts them apart.
 
@@ -232,14 +231,14 @@ The spare list (``punata_met_spares.txt``) has one row for each spare cell, writ
    * - nets
      - for a used cell, each signal pin with its net (``A=hwrite B=spare_5_low Y=-``), ``-`` for an open pin; ``-`` for a free cell
 
-Every spare cell of the 2.0 layout is free. Release 2.1 uses eight spare gates, five of group 8 and three of group 10 beside the AHB slave at the south edge (an INVx1, two NAND2x1, two NOR2x1, two AOI21x1 and an OAI21x1), and 1,072 spare cells stay free, the 120 flops among them. The spare list of 2.1 gives the used gates with their nets. The same ECO left 17 cells driving nothing: the 16 hold buffers that it bypassed on north outputs, whose inputs hang on the port nets, and the inverter that fed ``hrdata[0]`` before the ID changed. A metal-only ECO removes no cell. An ECO takes the cell of the right function nearest the logic that it changes, takes the pins that it uses off the tie net, and connects them and the output in metal. The flop's clock pin must move to the clock of the logic that the flop joins, and the pins left on the tie net stay there. The spares of a used group keep their tie cell. For the top the spares are part of the block like any other cell. They have no port, sit under the LEF's obstructions and add nothing to the timing views. Their leakage is about 0.9 uW at SS by the Liberty tables, and the power breakdown gives them a row of their own: 0.021, 0.006 and 0.001 mW at full load, quarter and idle in run 20.
+Every spare cell of the 3.0 layout is free, as of 2.0. Release 2.1 used eight spare gates, five of group 8 and three of group 10 beside the AHB slave at the south edge (an INVx1, two NAND2x1, two NOR2x1, two AOI21x1 and an OAI21x1), and 1,072 spare cells stayed free, the 120 flops among them. The spare list of 2.1 gave the used gates with their nets. The same ECO left 17 cells driving nothing: the 16 hold buffers that it bypassed on north outputs, whose inputs hang on the port nets, and the inverter that fed ``hrdata[0]`` before the ID changed. A metal-only ECO removes no cell. An ECO takes the cell of the right function nearest the logic that it changes, takes the pins that it uses off the tie net, and connects them and the output in metal. The flop's clock pin must move to the clock of the logic that the flop joins, and the pins left on the tie net stay there. The spares of a used group keep their tie cell. For the top the spares are part of the block like any other cell. They have no port, sit under the LEF's obstructions and add nothing to the timing views. Their leakage is about 0.9 uW at SS by the Liberty tables, and the power breakdown gives them a row of their own: 0.021, 0.006 and 0.001 mW at full load, quarter and idle in run 20.
 
 Power
 -----
 
-- VDD and VSS enter on the M9 straps. The block's own static drop is 1.33% on VDD and 1.39% on VSS, worst at SRAM bank 0, with every M9 pin taken as an ideal source and 1.5 mW in each SRAM. The top's drop to those pins adds to it, so the chip budget must leave the top what remains of its per-rail limit after the block's share.
-- Power on the sustained workload at TT is 45.63 mW as the sign-off takes it, the SRAMs included.
-- Standard-cell power at SS is 13.612 mW at full load, 5.720 mW at quarter occupancy (42.0%) and 2.008 mW at idle (14.7%), against limits of 45% and 15% (``make power-check``, run 16). The idle figure has 0.3 points to spare. The committed power reports give the groups, the largest instances and a breakdown by unit and clock-tree level. The ratios were not measured at TT or FF, and glitch power is not in them, since the traces carry zero-delay activity.
+- VDD and VSS enter on the M9 straps. In the 3.0 layout the block's own static drop, with every M9 pin taken as an ideal source and 1.5 mW in each SRAM, is 0.70% on VDD and 0.93% on VSS at 1.125 GHz and 0.68% and 0.90% at 1.0625 GHz, worst at SRAM bank 0 (run 28; 2.0 and 2.1 at 1.0625 GHz: 1.33% and 1.39%). M5 runs over each SRAM at a quarter of the core's pitch, and extra M7 pairs lie over the SRAM groups (run 26). The top's drop to the pins adds to the block's, so the chip budget must leave the top what remains of its per-rail limit after the block's share.
+- Power on the sustained workload at TT, as sign-off takes it with the SRAMs included, is 47.50 mW at 1.125 GHz and 45.65 mW at 1.0625 GHz, a supply current of 67.9 mA and 65.2 mA at 0.7 V (run 28; 2.1: 45.58 mW at 1.0625 GHz, run 24).
+- Standard-cell power at SS (``make power-check``, run 28) is 14.493 mW at full load at 1.125 GHz, 5.967 mW at quarter occupancy (41.2%) and 1.982 mW at idle (13.7%), and at 1.0625 GHz 13.711 mW, 5.657 mW (41.3%) and 1.894 mW (13.8%), against 45% and 15% (44.0% and 14.5% aimed at at 1.125 GHz). Standard-cell leakage at idle is 0.346 mW. The committed power reports of each grade give the groups, the largest instances and a breakdown by unit and clock-tree level. The ratios were not measured at TT or FF, and glitch power is not in them, since the traces carry zero-delay activity.
 
 Caveats
 -------
@@ -248,7 +247,7 @@ Caveats
 - The mode SDCs name an internal register pin as the ``-reference_pin`` of the port budgets. They serve flat timing with the netlist and SPEF. The Liberty views count from the clock pin instead, and a top that reads them adds the reference arrivals given under port budgets.
 - The Liberty views are written with an ideal driver on the inputs, so some inputs carry a small hold requirement that the sign-off driver (BUFx2_ASAP7_75t_R) covers inside the block. In the SS view of the layout of run 12, ``in_clu1_data[32]`` asked for 11.5 ps.
 - In shift mode the kit's clock-gate view stops the clock when its test enable is held at 1 by case analysis. A top that times the shift mode with the kit's libraries must drop that condition, as the sign-off timing does.
-- The block was signed off flat. Its views were compared with flat timing of the block alone, and flat timing of a whole chip, with the block's netlist inside, was not run.
+- Releases up to 2.1 were signed off flat, and 3.0 is not yet signed off. The views were compared with flat timing of the block alone, and flat timing of a whole chip, with the block's netlist inside, was not run.
 - The LEF obstructs M8 and M9 over the whole die, the power pins included, and no top has joined the block's supply yet.
 - Stuck-at fault coverage is not measured: no ATPG tool is installed here, and the scan shift simulation checks the chains only. Capture patterns must load the unit gates' busy flops, since a unit gate passes the capture edge only when its busy flop holds 1.
 - The power ratios were measured at SS only, not at TT or FF, and without glitch power, since the traces carry zero-delay activity.
