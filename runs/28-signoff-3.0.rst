@@ -49,6 +49,8 @@ At FF the view gives ``hrdata[0]`` 9.03 ps less setup slack than flat timing of 
 - With derates, the SDC's output load and the clock pin's slew out of the comparison, the FF view's ``hclk`` to ``hrdata[0]`` fall arc reads 239.6 ps at no load and no clock slew, where flat timing of the same database and SPEF gives 235.0 ps. Its rise arc and both arcs of every other output are within 0.7 ps of flat timing, most of which is the arcs' first load point of 0.18 fF against no load in the flat run.
 - The excess does not depend on the clock slew (the same 4.6 ps at 0 and 20 ps), the output load, the derates, the case analysis on ``scan_en`` and ``test_mode`` or the data inputs' slews, and is the same when the views are written with the output load at 0.
 - Disabling single arcs in both the flat run and the writer's session finds the path. Without the ``C1`` input of ``_3073_`` (OA332x1), or of ``_3077_`` (OA331x1) further on, the arc reads within 0.8 ps of flat timing (221.7 against 220.9 ps, and 218.2 against 217.6 ps). The excess therefore lies on the path from ``read_select[1]`` through ``_3070_`` (INVx1) and ``_3071_`` (OR2x2) into ``_3073_`` at ``C1``, and on through ``_3076_`` (AO331x1) and ``_3077_``. Disabling any other input of these gates, among them those that share a net with another input of the same gate, leaves it at 4.2 to 4.6 ps.
+- Disabling the clock-to-output arc of ``read_select[1]`` leaves 0.7 ps (218.5 against 217.8 ps), and disabling that of any of the ten other registers of the cone leaves the excess. Removing every set_false_path and set_max_delay from the constraints of the writer's session changes nothing either.
+- The standalone timer's own model writer, run on the same netlist, SPEF and constraints, gives the same arc within 0.3 ps (244.2 ps at 2.88 fF, against 243.9 ps in the view), so the excess does not belong to the one writer that the flow uses.
 - The slews along that path are 12 to 34 ps, rise and fall within 3 ps of each other, and each of the complex gates has state-dependent tables for every input, up to 10 ps apart at one point for ``C1`` of OA331x1.
 
 So the view's writer and the timer take different delays somewhere on that path of state-dependent complex gates, and the stage and the reason were not found. The check was left as it is: its bound covers the clock reconvergence credit and nothing else, and widening it for this arc would also let a pessimistic view through on the north outputs, where the top's margin is thin. The fault entry needs the check to pass on a clean build, so sign-off fails on it. This is listed in ``signoff/pending`` and in the README's open list.
