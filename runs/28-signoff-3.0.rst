@@ -3,7 +3,7 @@ Run 28: sign-off of the 3.0 layout at both grades from a clean checkout
 
 Commit dd9819d was cloned with an empty build folder, and ``make signoff SIGNOFF_ARGUMENTS=--record`` ran in it at eight threads. The call builds the layout once at 1.125 GHz, runs the power checks of both grades side by side, writes the hand-off views, and then runs sign-off, the view timing check and both trial tops for each grade, and the own checks of the layout once. It took 97 minutes, about 20 of them from synthesis to GDS.
 
-The layout is run 27's fourth, built again: sign-off's rebuilt check found the 13 committed views of commit 8b0edcb equal to the new ones in both configurations, and the hand-off manifest gives the same SHA-256 for the final DEF, netlist, SPEF and every view. Only the GDS differs, in its time stamps. The manifest of this build, which names a clean checkout of dd9819d, replaces the committed one.
+The layout is run 27's fourth, built again: sign-off's rebuilt check found the 13 committed views of commit 8b0edcb equal to the new ones in both configurations, and the hand-off manifest gives the same SHA-256 for the final DEF, netlist, SPEF and every view. Only the GDS differs, in its time stamps. The manifest of this build, which names a clean checkout of dd9819d, replaces the committed one. The stage checksums of synthesis, floorplan, tree stage, global route and final stage each hold the line ``SPEED_GRADE=1125`` (R51).
 
 Result
 ------
