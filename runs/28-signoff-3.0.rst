@@ -51,9 +51,10 @@ At FF the view gives ``hrdata[0]`` 9.03 ps less setup slack than flat timing of 
 - Disabling single arcs in both the flat run and the writer's session finds the path. Without the ``C1`` input of ``_3073_`` (OA332x1), or of ``_3077_`` (OA331x1) further on, the arc reads within 0.8 ps of flat timing (221.7 against 220.9 ps, and 218.2 against 217.6 ps). The excess therefore lies on the path from ``read_select[1]`` through ``_3070_`` (INVx1) and ``_3071_`` (OR2x2) into ``_3073_`` at ``C1``, and on through ``_3076_`` (AO331x1) and ``_3077_``. Disabling any other input of these gates, among them those that share a net with another input of the same gate, leaves it at 4.2 to 4.6 ps.
 - Disabling the clock-to-output arc of ``read_select[1]`` leaves 0.7 ps (218.5 against 217.8 ps), and disabling that of any of the ten other registers of the cone leaves the excess. Removing every set_false_path and set_max_delay from the constraints of the writer's session changes nothing either.
 - The standalone timer's own model writer, run on the same netlist, SPEF and constraints, gives the same arc within 0.3 ps (244.2 ps at 2.88 fF, against 243.9 ps in the view), so the excess does not belong to the one writer that the flow uses.
-- The slews along that path are 12 to 34 ps, rise and fall within 3 ps of each other, and each of the complex gates has state-dependent tables for every input, up to 10 ps apart at one point for ``C1`` of OA331x1.
+- The slews along that path are 12 to 34 ps, rise and fall within 3 ps of each other. Its complex gates have state-dependent tables for every input, and two of them have two inputs on one net (``A1`` and ``B1`` of ``_3076_``, ``A2`` and ``A3`` of ``_3073_`` and ``_3076_``).
+- The timers do not agree on that path either. With derates off and the constraints' 5 fF load, the flow's timer gives 242.4 ps and the timer that sign-off runs 240.0 ps, and most of the difference is the stage through ``_3076_`` (AO331x1): 27.5 ps against 25.2 ps. The cell's seven ``A1`` to ``Y`` rise tables range from 26.2 to 28.3 ps at one point. The view's arc, 246.8 ps at that load, lies above both.
 
-So the view's writer and the timer take different delays somewhere on that path of state-dependent complex gates, and the stage and the reason were not found. The check was left as it is: its bound covers the clock reconvergence credit and nothing else, and widening it for this arc would also let a pessimistic view through on the north outputs, where the top's margin is thin. The fault entry needs the check to pass on a clean build, so sign-off fails on it. This is listed in ``signoff/pending`` and in the README's open list.
+So the view's writer and the two timers take different tables for the state-dependent arcs of these complex gates, and which table each takes was not found. The check was left as it is: its bound covers the clock reconvergence credit and nothing else, and widening it for this arc would also let a pessimistic view through on the north outputs, where the top's margin is thin. The fault entry needs the check to pass on a clean build, so sign-off fails on it. This is listed in ``signoff/pending`` and in the README's open list.
 
 Own checks
 ----------
