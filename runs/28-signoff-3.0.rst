@@ -41,6 +41,29 @@ From the two reports (``build/signoff/punata_met_1125`` and ``build/signoff/puna
 
 The two surviving mutants are those of 2.1 (``slot_accumulator.sv:66`` and ``link_array.sv:442``), which the project's bound checks catch in ``make bench-broken``. The record wrote 18 figures for each configuration into ``runs/signoff.csv``. Those of ``punata_met`` replace the 2.0 layout's, which stay in the record of commit c4485a3.
 
+Against 2.1
+-----------
+
+=============================================  =================  =================  =================
+figure                                         3.0 at 1.125 GHz   3.0 at 1.0625 GHz  2.1 at 1.0625 GHz
+=============================================  =================  =================  =================
+setup at SS, functional (sign-off)             +16.8 ps           +68.8 ps           +10.8 ps
+hold at FF (sign-off)                          +12.1 ps           +12.1 ps           +13.9 ps
+drop, VDD / VSS                                0.70% / 0.93%      0.68% / 0.90%      1.33% / 1.39%
+power at TT, bench workload, SRAMs included    47.50 mW           45.65 mW           45.58 mW
+standard-cell power at SS, full load           14.493 mW          13.711 mW          13.589 mW
+quarter / idle share of full load              41.2% / 13.7%      41.3% / 13.8%      41.5% / 13.9%
+standard-cell leakage at idle, SS              0.346 mW           0.346 mW           0.305 mW
+north outputs at the block's pins, SS          77.8 ps            129.8 ps           38.9 ps
+hold-fix cells (delay cells)                   2,650 (754)        the same layout    2,475 (590)
+SLVT share                                     3.2%               the same layout    2.6%
+insertion at SS                                286.8 ps           the same layout    281.9 ps
+standard-cell area without fill and taps       8,281 um2          the same layout    8,211 um2
+spare cells                                    1,296, 1.60%       the same layout    1,080, 1.3%
+=============================================  =================  =================  =================
+
+The 2.1 figures are those of runs 23 and 24.
+
 The view timing check
 ---------------------
 
