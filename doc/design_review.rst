@@ -266,7 +266,7 @@ Release 3.0, a new layout of the 2.1 function to be closed at 1.125 GHz and sign
      - ``make signoff`` recorded by default, so every rebuild renewed ``runs/signoff.csv`` before anything compared with it, and a rebuild that did not repeat the record passed.
      - low
      - By default each sign-off run is compared with the record, and ``SIGNOFF_ARGUMENTS=--record`` asks for the run of record.
-     - ``make signoff SIGNOFF_ARGUMENTS=--record`` for run 28. No release run was made, since the faults item is open
+     - ``make signoff SIGNOFF_ARGUMENTS=--record`` for run 28, and the release runs compared with it: the record check passed 20 of 20 in both
    * - R50
      - Run 27 gave the spare cells as 1.52% of the fourth layout's cells, counting neither the tie cells among the spares nor among the cells. They are 1.60%.
      - low

@@ -37,7 +37,7 @@ Release 3.0 is a new layout of the 2.1 function on all layers, on the same outli
      - 0.346 mW
      - 0.305 mW
 
-Sign-off of 3.0 (run 28) built the layout from a clean checkout in one call of ``make signoff`` and judged it at both grades. Functional setup at SS is +16.8 ps at 1.125 GHz and +68.8 ps at 1.0625 GHz, hold at FF +12.1 ps, and the static drop at 1.125 GHz 0.70% on VDD and 0.93% on VSS. In each configuration 29 checks passed and the faults check failed: its fault ``optimistic_liberty_arc`` needs the view timing check to pass on the clean build, and that check fails on one arc (below). 3.0 is therefore not signed off, no release run was made, and 2.1 stays the signed-off release.
+Sign-off of 3.0 (run 28) built the layout from a clean checkout in one call of ``make signoff`` and judged it at both grades. Functional setup at SS is +16.8 ps at 1.125 GHz and +68.8 ps at 1.0625 GHz, hold at FF +12.1 ps, and the static drop at 1.125 GHz 0.70% on VDD and 0.93% on VSS. In each configuration 29 checks passed and the faults check failed: its fault ``optimistic_liberty_arc`` needs the view timing check to pass on the clean build, and that check fails on one arc (below). The release runs on the same build passed 30 checks and failed on the same item. 3.0 is therefore not signed off, and 2.1 stays the signed-off release.
 
 What a chip on 2.1 does to take 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

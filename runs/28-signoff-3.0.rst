@@ -166,7 +166,23 @@ leakage recovery                         0.2824        -0.1994
 
 Leakage recovery kept 649 cells of the output paths out of its swaps (R48) and ended at +12.02 ps of setup and +12.24 ps of hold in the flow's timer. The power check gives 0.346 mW of standard-cell leakage at idle, since it reads the states of the idle run, against the budget of 0.425 mW.
 
-Not run
--------
+Release runs
+------------
 
-No release run was made: the faults item fails in both configurations, and a release run passes only with nothing open. Power ratios at TT and FF, glitch power, stuck-at coverage and flat timing of a whole chip were not checked, as in 2.0.
+The same build, with its checkout brought to 90200b0, which adds this run's record, the rows of ``signoff/pending`` and documents, and changes no file that builds or checks the layout, then ran ``signoff run signoff/punata_met_1125.toml --release`` and ``signoff run signoff/punata_met.toml --release`` side by side, in 82 and 87 minutes:
+
+.. code-block:: text
+
+   PASS  lock (3 of 3), rebuilt (13 of 13), every check of the run of record with the same figures
+   ERROR faults  14 of 15 items passed   (both; the release adds the power check's fault, which passed)
+         error optimistic_liberty_arc: the command fails without the fault ... [open: ...]
+   PASS  record  20 of 20 items passed   (both)
+   SIGNOFF FAIL punata_met_1125 (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+   SIGNOFF FAIL punata_met (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+
+A release run takes no item as open, so the row in ``signoff/pending`` does not help it, and 3.0 is not released.
+
+Not checked
+-----------
+
+Power ratios at TT and FF, glitch power, stuck-at coverage and flat timing of a whole chip were not checked, as in 2.0.
