@@ -25,6 +25,9 @@ define run_layout_script
 	$(LAYOUT) -no_init -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
+# The timer setting of the scripts that write or check the hand-off views (timer_settings.tcl).
+export LAYOUT_TIMER_TCL := $(CURDIR)/tools/timer_settings.tcl
+
 # laypnr puts its version on the first line of every file that it writes. The hand-off views go
 # without it, so that they name no tool and stay equal from one build of the tool to the next.
 define drop_tool_header
