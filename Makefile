@@ -251,7 +251,7 @@ $(VIEW_SDC_FILES): $(BUILD)/%/$(DESIGN_NAME)_views.sdc: $(SDC_FILE)
 # the period, so both grades take the views written at the layout's.
 LIBERTY_VIEW_SDC = $(call grade_build,$(LAYOUT_GRADE))/$(DESIGN_NAME)_views.sdc
 
-$(HANDOFF)/$(DESIGN_NAME)_%.lib $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(STAMPS)/handoff.sum $(LIBERTY_VIEW_SDC) flow/handoff.tcl
+$(HANDOFF)/$(DESIGN_NAME)_%.lib $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(STAMPS)/handoff.sum $(LIBERTY_VIEW_SDC) flow/handoff.tcl $(LAYOUT_TIMER_TCL)
 	@mkdir -p $(@D) $(BUILD)/logs
 	LAYOUT_DB=$(RESULTS)/6_final.odb HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(LIBERTY_VIEW_SDC) \
 		$(call run_layout_script,flow/handoff.tcl,$(BUILD)/logs/handoff_$*.log)

@@ -20,4 +20,7 @@ read_spef $views.spef
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
+# Each input of a gate is timed on its own, as the sign-off timer times it, also where two inputs
+# carry one net. The tool's setting for it lies in the file that LAYOUT_TIMER_TCL names.
+source $::env(LAYOUT_TIMER_TCL)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views.lib

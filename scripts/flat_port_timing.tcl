@@ -18,6 +18,8 @@ read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
+# Inputs of a gate that carry one net are timed one by one, as in the views and the sign-off timer.
+source $::env(LAYOUT_TIMER_TCL)
 
 # BUDGET REFERENCE
 # Late and early clock arrival at the reference register of each clock. The top's constraints add

@@ -12,6 +12,8 @@ link_design $::env(TOP_NAME)
 # CONSTRAINTS
 source $::env(VIEW_REFERENCE)
 read_sdc $::env(TOP_SDC)
+# The same timer setting as the flat timing that the slacks are compared with.
+source $::env(LAYOUT_TIMER_TCL)
 
 # PORT SLACK
 puts "[write_port_slacks $::env(VIEW_SLACKS)] port slacks written to $::env(VIEW_SLACKS)"
