@@ -136,12 +136,14 @@ proc arrival_middle {pins} {
   expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}
 }
 
-# The target is the ninth decile of the middle arrivals. The few branches above it stay late, so that
-# they do not set the insertion delay of the whole tree.
+# The target is the 85th percentile of the middle arrivals. The few branches above it stay late, so
+# that they do not set the insertion delay of the whole tree. The target sets the registers' mean
+# arrival, from which the port budgets count: at the ninth decile the early reference arrival of clk
+# at SS came out 5.04 ps after 1.0's (run 28), and at the 85th percentile 1.7 ps after (run 30).
 estimate_parasitics -placement
 set middles [dict map {head pins} $branches { arrival_middle $pins }]
 set sorted [lsort -real [dict values $middles]]
-set target [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+set target [lindex $sorted [expr {int(0.85 * ([llength $sorted] - 1))}]]
 puts [format "Branch balance: %d branches, middle arrivals %.1f to %.1f ps, target %.1f" [dict size $branches] \
   [lindex $sorted 0] [lindex $sorted end] $target]
 puts "Branch balance: deciles [lmap step {0 1 2 3 4 5 6 7 8 9 10} { format %.0f [lindex $sorted [expr {int($step * ([llength $sorted] - 1) / 10)}]] }]"
