@@ -277,3 +277,13 @@ Release 3.0, a new layout of the 2.1 function to be closed at 1.125 GHz and sign
      - low
      - ``SPEED_GRADE`` is a checksum input of the synthesis, floorplan, tree, global route and final stages.
      - The stage checksums of run 28
+   * - R52
+     - The hand-off views were written with laypnr's default of timing the inputs of a gate that carry one net as switching together, which the sign-off timer does not do. The FF view's ``hrdata[0]`` arc came out 4.6 ps slower than flat timing, the view timing check failed on it, and 21 pins of each view carried an attribute that no other Liberty reader knows (``behind_joint_inputs``).
+     - medium
+     - The views, and the flat timing that checks them, take each input on its own (``tools/timer_settings.tcl``). laypnr then equals openroad's path to 0.01 ps on ``hrdata[0]``, and the check's bounds stay as they were.
+     - Run 29: the view timing check on run 28's build and the same comparison in openroad; run 31: the check and the fault on the clean build
+   * - R53
+     - Run 28's early ``clk`` reference arrival at SS was 5.04 ps after 1.0's, against 5 ps: the branch balance's target, the ninth decile of the branch middles, set the registers' mean arrival 2.9 ps later than 1.0's.
+     - low
+     - The target is the 85th percentile. It lowers the balanced branches by about 3 ps and leaves 15% of them above it.
+     - Run 30, and the view timing check's reference arrivals in run 31

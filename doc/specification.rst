@@ -220,7 +220,7 @@ Unit gates
   A word at frame cycle 0 is in the port register one cycle after its pin, and no register announces it earlier, so the ingest's busy flop takes the lane's west valid pins and ``in_start``. It is the only busy flop fed from pins, and these paths are timed within the west input budget. The link array's preload set captures region 0 of the next event during ingest, so the ingest also passes the next cycle's cluster write to region 0 to the link array.
 
 Clock tree
-  ``clk`` enters at the middle of the south edge and runs up a trunk to the core centre, where an H-tree of three levels feeds eight tap points, four across and two up. The first layouts had sixteen taps, and the taps with the unit gate clones that each of their tiles needs drew 0.19 mW more at idle (run 15). At each tap tile, every unit with leaf gates in the tile gets a clone of its unit gate, and the clones of a unit share its enable net. A clone drives up to eight of the unit's leaf gates in the tile, and more than eight take a further clone. The tap drives these clones, one buffer for every group of up to ten leaf gates that stay on the tap, the SRAM gates and one buffer for the tile's ungated flops, and nothing else, so that the clock stops at a closed gate one stage below the tap. A leaf gate whose registers spread over more than 100 um is cloned into each further tile that holds sixteen or more of them, since a clone costs about 2 uW in every cycle, about what the longer branch to fewer registers costs while its gate is open. The tree builder fills in below each gate and below the ungated buffers, and each branch that comes out early is then brought to the ninth decile of the branch arrivals by delay buffers right below its gate, where they run only while the gate is open. Unit gates and their clones are ICGx5 SLVT. A clone stands where a group buffer would and has to be about as fast: ICGx2 LVT took 58 ps on average and up to 90 ps with ten gate pins, against 28 ps for a group buffer, while ICGx5 SLVT with at most eight takes about 40 ps. Their clock pin costs the same (2.2 fF) at every size. A branch below two gate levels thus has one stage between the tap and its leaf gate, as a branch below one level does, and the branch balance below the gates evens out the rest. The trunk, H-tree, group and ungated buffers, which run in every cycle, are SLVT, and the taps, which drive only their tile, are BUFx6f against BUFx12f above them. The gates, the trees below them and the first delay buffer of each branch are LVT and the further delay buffers RVT, because they leak in every cycle but switch only while their gate is open. Flops are LVT before leakage recovery, the clock wire is estimated on M5, and the SRAM clock pins are gated branches balanced like the others. The insertion budget is about 140 ps of trunk and H-tree, 40 ps of group buffer, 30 ps of clock gate and 70 ps of branch, 280 ps in all. The insertion delay of the built tree is given under Power, with the run that measured it.
+  ``clk`` enters at the middle of the south edge and runs up a trunk to the core centre, where an H-tree of three levels feeds eight tap points, four across and two up. The first layouts had sixteen taps, and the taps with the unit gate clones that each of their tiles needs drew 0.19 mW more at idle (run 15). At each tap tile, every unit with leaf gates in the tile gets a clone of its unit gate, and the clones of a unit share its enable net. A clone drives up to eight of the unit's leaf gates in the tile, and more than eight take a further clone. The tap drives these clones, one buffer for every group of up to ten leaf gates that stay on the tap, the SRAM gates and one buffer for the tile's ungated flops, and nothing else, so that the clock stops at a closed gate one stage below the tap. A leaf gate whose registers spread over more than 100 um is cloned into each further tile that holds sixteen or more of them, since a clone costs about 2 uW in every cycle, about what the longer branch to fewer registers costs while its gate is open. The tree builder fills in below each gate and below the ungated buffers, and each branch that comes out early is then brought to the 85th percentile of the branch arrivals by delay buffers right below its gate, where they run only while the gate is open. The target sets the registers' mean arrival, from which the port budgets count: at the ninth decile, as up to run 28, the early reference arrival at SS came out 5.04 ps after 1.0's (run 30). Unit gates and their clones are ICGx5 SLVT. A clone stands where a group buffer would and has to be about as fast: ICGx2 LVT took 58 ps on average and up to 90 ps with ten gate pins, against 28 ps for a group buffer, while ICGx5 SLVT with at most eight takes about 40 ps. Their clock pin costs the same (2.2 fF) at every size. A branch below two gate levels thus has one stage between the tap and its leaf gate, as a branch below one level does, and the branch balance below the gates evens out the rest. The trunk, H-tree, group and ungated buffers, which run in every cycle, are SLVT, and the taps, which drive only their tile, are BUFx6f against BUFx12f above them. The gates, the trees below them and the first delay buffer of each branch are LVT and the further delay buffers RVT, because they leak in every cycle but switch only while their gate is open. Flops are LVT before leakage recovery, the clock wire is estimated on M5, and the SRAM clock pins are gated branches balanced like the others. The insertion budget is about 140 ps of trunk and H-tree, 40 ps of group buffer, 30 ps of clock gate and 70 ps of branch, 280 ps in all. The insertion delay of the built tree is given under Power, with the run that measured it.
 
 .. image:: clock_tree.png
    :width: 800

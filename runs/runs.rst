@@ -45,6 +45,8 @@ Run                                     Stage reached    WNS, ps       TNS, ps  
 :doc:`27-first-layouts-at-889`, third   sign-off subset  +13.2         0           +11.3      0            not run    8,283 (+2,889)
 :doc:`27-first-layouts-at-889`, fourth  sign-off subset  +16.8         0           +12.1      0            not run    8,281 (+2,889)
 :doc:`28-signoff-3.0`                   sign-off         +16.8         0           +12.1      0            0          8,281 (+2,889)
+:doc:`30-clock-reference`               sign-off subset  +15.5         0           +11.2      0            not run    8,305 (+2,889)
+:doc:`31-signoff-3.0`                   sign-off         +15.5         0           +11.2      0            0          8,305 (+2,889)
 ======================================  ===============  ============  ==========  =========  ===========  =========  =====================
 
 .. [#] Only the eight paths from the core scan inputs, which the constraints now leave to shift mode.
@@ -58,6 +60,6 @@ Run                                     Stage reached    WNS, ps       TNS, ps  
 
 :doc:`23-north-outputs-and-power` compares the layouts of releases 1.0, 1.1 and 2.0 and builds no new one, so it has no row either.
 
-:doc:`25-2.1-at-889` times the layout of 2.1 at 889 ps and builds none, so it has no row. Slack in the rows of :doc:`27-first-layouts-at-889` and later is at 889 ps.
+:doc:`25-2.1-at-889` times the layout of 2.1 at 889 ps and builds none, so it has no row. :doc:`29-view-timing` writes run 28's views again, and its clean build repeats run 28's layout byte for byte, so it has no row either. Slack in the rows of :doc:`27-first-layouts-at-889` and later is at 889 ps.
 
 The row of :doc:`26-grid-near-srams` is its floorplan with the new grid. Its trials laid grids over the routed 2.1 layout, which they left otherwise as it was, so they have no row of their own.
