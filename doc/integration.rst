@@ -1,7 +1,7 @@
 punata-met integration notes
 ============================
 
-punata-met is delivered as a hardened flat block on ASAP7 for the correlator chip's top level. This note gives what the top needs to place, connect, clock, time, power and test it. What is seen at the ports and registers is in the interface note, and the figures below come from the release runs recorded in ``runs/16-release.rst`` unless they name another run. The views in ``handoff/`` are those of release 3.0, whose figures name run 28. 3.0 is not yet signed off: the view timing check fails on one pessimistic arc (Timing from the views), and the signed-off release is 2.1, whose views and notes are those of commit c4485a3.
+punata-met is delivered as a hardened flat block on ASAP7 for the correlator chip's top level. This note gives what the top needs to place, connect, clock, time, power and test it. What is seen at the ports and registers is in the interface note, and the figures below come from the release runs recorded in ``runs/16-release.rst`` unless they name another run. The views in ``handoff/`` are those of release 3.0, the signed-off release, whose figures name run 31. The views and notes of 2.1 are those of commit c4485a3.
 
 Views
 -----
@@ -23,7 +23,7 @@ One layout serves two speed grades of the core clock, the specification's 1.0625
      - the abstract, with signal pins on their layers, power pins on M9, and obstructions over the whole die on M1 to M9
      - yes
    * - Liberty
-     - timing views at the SS, TT and FF corners, each written in a session of its own from constraints without a driving cell on the ports
+     - timing views at the SS, TT and FF corners, each written in a session of its own from constraints without a driving cell on the ports, with the inputs of a gate that share one net timed one by one, as the sign-off timer times them
      - yes
    * - netlist
      - the final Verilog netlist, with the scan ports
@@ -55,9 +55,9 @@ Release 1.1 is an ECO on the 1.0 layout (run 17), and its views come from the EC
 
 Release 2.1 is a metal-only ECO on the 2.0 layout (run 22). Its views are committed under ``handoff/eco2/`` at commit c4485a3, which also holds the ECO stage and rebuilds them (``make eco``, then ``make handoff VARIANT=eco2``). No cell, pin, clock tree cell or fill cell moved, and M6 to M9 with their vias are those of 2.0, so the LEF is 2.0's (``handoff/punata_met.lef``) and sign-off holds the ECO's rebuilt LEF equal to it. The scan description is 2.0's as well. The Liberty views, the constraints as the timer reads them, the netlist, the SPEF, the GDS, the power reports and the spare list are new. A top built on 2.0's views takes 2.1's without change: the core clock's reference arrivals are those of 2.0 to the picosecond, and the bus clock's moved by 0.5 ps at SS and 0.3 ps at FF.
 
-Release 3.0 is a new layout on all layers of the 2.1 function, on the same outline, pins and floorplan (run 28). Every view is new, the LEF among them, whose pins are those of 1.0 (``make check-pins``). One set of layout views serves both grades, and the SDC and power reports come in a set for each. ``make signoff`` writes them from a clean checkout and judges them at both grades.
+Release 3.0 is a new layout on all layers of the 2.1 function, on the same outline, pins and floorplan (run 31). Every view is new, the LEF among them, whose pins are those of 1.0 (``make check-pins``). One set of layout views serves both grades, and the SDC and power reports come in a set for each. ``make signoff`` writes them from a clean checkout and judges them at both grades.
 
-``make view-checks`` reads the views back against the layout they came from: the Liberty against flat timing of the final netlist and its SPEF, the LEF against the final DEF and GDS, and a trial top that places the block from its LEF, routes its pins to the top's edges and times them with the SS view. All three passed on the layout of commit 044d04e, as recorded in run 12, and on the final layout (run 16). On the 3.0 layout the LEF check and the trial tops pass at both grades, and the view timing check fails on one pessimistic arc of the FF view (run 28).
+``make view-checks`` reads the views back against the layout they came from: the Liberty against flat timing of the final netlist and its SPEF, the LEF against the final DEF and GDS, and a trial top that places the block from its LEF, routes its pins to the top's edges and times them with the SS view. All three passed on the layout of commit 044d04e, as recorded in run 12, and on the final layout (run 16). On the 3.0 layout all three pass at both grades, and the trial top with 1.0's reference arrivals too (run 31).
 
 Outline and pins
 ----------------
@@ -76,7 +76,7 @@ Clocks
 ------
 
 - ``clk`` runs at 941 ps in the specification's grade or 889 ps in the 1.125 GHz grade, and ``hclk`` at 4 ns, asynchronous to each other. In the shift mode both run at 10 ns.
-- The clock tree is inside the block, with two gating levels in most units (unit gates ahead of the leaf gates) and a gate on each SRAM clock. In the 3.0 layout the insertion delay from the ``clk`` pin to the last register is 286.8 ps at SS and 175.8 ps at FF, and the port registers see ``clk`` at 239.6 ps on average at SS (222.8 to 247.6 ps) and 146.1 ps at FF (133.6 to 153.0 ps, ``make check-insertion``, run 28). The tree does not depend on the grade.
+- The clock tree is inside the block, with two gating levels in most units (unit gates ahead of the leaf gates) and a gate on each SRAM clock. In the 3.0 layout the insertion delay from the ``clk`` pin to the last register is 283.5 ps at SS and 175.1 ps at FF, and the port registers see ``clk`` at 236.9 ps on average at SS (217.0 to 246.9 ps) and 144.5 ps at FF (132.8 to 152.3 ps, ``make check-insertion``, run 31). The tree does not depend on the grade.
 - Port budgets count from that mean arrival. The top must therefore launch and capture against the block's mean port-register arrival, and not against the clock pin. The Liberty views count from the clock pin, so a top that times the block from them adds the reference arrivals given under Timing from the views.
 
 Port budgets
@@ -119,29 +119,29 @@ Minimum delays are 0. Every port is timed with a BUFx2_ASAP7_75t_R driver and a 
 Timing from the views
 ~~~~~~~~~~~~~~~~~~~~~
 
-The Liberty arcs count from the block's clock pin, with the clock tree inside them, while the budgets count from the mean port-register arrival. A top that times the block from its views therefore adds to every budget the arrival of the register nearest that mean: the late arrival where the top launches into the block and the early one where it captures from it, and the reverse for hold. The clock-to-output arcs also come without the block's derates, while the setup and hold arcs carry them, so the top applies the block's cell derates (0.95 early, 1.05 late) to the instance and no check derate. ``flow/trial_top/punata_met_top.sdc`` does both. The arrivals of the release 3.0 layout (run 28) and of 2.0 and 2.1 (run 21) are below, with those of 1.0 (run 16), against which a top may have been built. Such a top takes 3.0 without change at either grade: ``make trial-top-1.0`` times the trial top with the 1.0 arrivals on the 3.0 views, and every port keeps its budget, the north outputs with 57.2 ps at 1.125 GHz and 109.2 ps at 1.0625 GHz. The early ``clk`` arrival at SS lies 5.04 ps after 1.0's, where 5 ps was aimed at. A top built now takes the 3.0 arrivals.
+The Liberty arcs count from the block's clock pin, with the clock tree inside them, while the budgets count from the mean port-register arrival. A top that times the block from its views therefore adds to every budget the arrival of the register nearest that mean: the late arrival where the top launches into the block and the early one where it captures from it, and the reverse for hold. The clock-to-output arcs also come without the block's derates, while the setup and hold arcs carry them, so the top applies the block's cell derates (0.95 early, 1.05 late) to the instance and no check derate. ``flow/trial_top/punata_met_top.sdc`` does both. The arrivals of the release 3.0 layout (run 31) and of 2.0 and 2.1 (run 21) are below, with those of 1.0 (run 16), against which a top may have been built. Such a top takes 3.0 without change at either grade: ``make trial-top-1.0`` times the trial top with the 1.0 arrivals on the 3.0 views, and every port keeps its budget, the north outputs with 58.2 ps at 1.125 GHz and 110.2 ps at 1.0625 GHz. Every ``clk`` arrival of 3.0 lies within 1.8 ps of 1.0's. A top built now takes the 3.0 arrivals.
 
 .. list-table:: Reference arrivals, ps after the edge at the clock pin, late / early
    :header-rows: 1
 
    * - clock
      - corner
-     - 3.0 (run 28)
+     - 3.0 (run 31)
      - 2.0 and 2.1 (run 21)
      - 1.0 (run 16)
    * - ``clk``
      - SS
-     - 243.5 / 206.4
+     - 241.0 / 203.1
      - 244.6 / 204.4
      - 242.8 / 201.4
    * - ``clk``
      - FF
-     - 153.0 / 128.2
+     - 149.8 / 128.4
      - 152.7 / 127.8
      - 150.3 / 127.8
    * - ``hclk``
      - SS
-     - 73.0 / 60.2
+     - 72.6 / 60.9
      - 78.6 / 65.4
      - 94.6 / 79.6
    * - ``hclk``
@@ -150,9 +150,9 @@ The Liberty arcs count from the block's clock pin, with the clock tree inside th
      - 48.5 / 41.1
      - 59.8 / 50.8
 
-With these, the SS and FF views of the final layout gave the flat slack of every input within 0.1 ps, and of every output up to 3.2 ps lower, 19.1 ps on the core scan outputs, since flat timing credits the clock path that a port register shares with the reference register (run 16). The top needs no margin on the port arcs beyond 0.5 ps, which ``make view-timing-check`` holds the views to. Two kinds of path need the block's own figures instead. ``rst_n``, and ``scan_en`` and ``test_mode`` into ``clk`` registers from ``hclk``, are bounded by set_max_delay, which no Liberty arc carries, and on the layout of run 12 the views read 83 to 155 ps more slack than the block had. A top must not take the slack of these ports from the views. The north outputs leave little to the top's wires in 2.0: ``pu_neutral_data`` has 19.6 ps at the block's pins at SS in flat timing (1.0: 30.0 ps), and 3.7 ps at the trial top's edge, 0.70 ps with 1.0's arrivals (1.0: 19.8 ps, run 16). Release 2.1 joins 16 north output pins to their port buffers past the hold buffers that 2.0's repair had put there, and gives the north outputs 38.9 ps at the pins, 24.4 ps at the trial top's edge and 21.4 ps with 1.0's arrivals (runs 22 and 23). In 3.0 the output paths stay out of leakage recovery and the flop flavour step, and the north outputs have 77.8 ps at the pins at 1.125 GHz (129.8 ps at 1.0625 GHz), 62.2 ps at the trial top's edge and 57.2 ps with 1.0's arrivals (114.2 and 109.2 ps, run 28).
+With these, the SS and FF views of the final layout gave the flat slack of every input within 0.1 ps, and of every output up to 3.2 ps lower, 19.1 ps on the core scan outputs, since flat timing credits the clock path that a port register shares with the reference register (run 16). The top needs no margin on the port arcs beyond 0.5 ps, which ``make view-timing-check`` holds the views to. Two kinds of path need the block's own figures instead. ``rst_n``, and ``scan_en`` and ``test_mode`` into ``clk`` registers from ``hclk``, are bounded by set_max_delay, which no Liberty arc carries, and on the layout of run 12 the views read 83 to 155 ps more slack than the block had. A top must not take the slack of these ports from the views. The north outputs leave little to the top's wires in 2.0: ``pu_neutral_data`` has 19.6 ps at the block's pins at SS in flat timing (1.0: 30.0 ps), and 3.7 ps at the trial top's edge, 0.70 ps with 1.0's arrivals (1.0: 19.8 ps, run 16). Release 2.1 joins 16 north output pins to their port buffers past the hold buffers that 2.0's repair had put there, and gives the north outputs 38.9 ps at the pins, 24.4 ps at the trial top's edge and 21.4 ps with 1.0's arrivals (runs 22 and 23). In 3.0 the output paths stay out of leakage recovery and the flop flavour step, and the north outputs have 72.8 ps at the pins at 1.125 GHz (124.8 ps at 1.0625 GHz), 59.8 ps at the trial top's edge and 58.2 ps with 1.0's arrivals (111.8 and 110.2 ps, run 31).
 
-On the 3.0 layout the view timing check fails on one arc. The FF view gives ``hrdata[0]`` 9.03 ps less setup slack than flat timing, where the check allows the reference register's spread of 7.08 ps and 0.5 ps. 4.38 ps of it is the clock reconvergence credit of flat timing, and 4.6 ps an excess of the view's ``hclk`` to ``hrdata[0]`` fall arc over flat timing at equal slew and load, on one path of complex gates, whose cause was not found (run 28). The view is pessimistic there, and the top keeps 1,749 ps of slack on that port at FF. Every other arc of both views is within the check's bounds.
+On the 3.0 layout the views of both grades pass the check: every input arc lies within 0.15 ps of flat timing at SS and FF, and the outputs are pessimistic by no more than the reference register's spread, up to 22.5 ps on the core scan outputs' hold at SS (run 31). The views are written, and the check's flat timing is run, with the inputs of a gate that share one net timed one by one, as the sign-off timer times them. Written with laypnr's default, which times such inputs as switching together, run 28's FF view gave ``hrdata[0]`` a fall arc 4.6 ps slower than flat timing and failed the check (run 29).
 
 Resets and start-up
 -------------------
@@ -236,9 +236,9 @@ Every spare cell of the 3.0 layout is free, as of 2.0. Release 2.1 used eight sp
 Power
 -----
 
-- VDD and VSS enter on the M9 straps. In the 3.0 layout the block's own static drop, with every M9 pin taken as an ideal source and 1.5 mW in each SRAM, is 0.70% on VDD and 0.93% on VSS at 1.125 GHz and 0.68% and 0.90% at 1.0625 GHz, worst at SRAM bank 0 (run 28; 2.0 and 2.1 at 1.0625 GHz: 1.33% and 1.39%). M5 runs over each SRAM at a quarter of the core's pitch, and extra M7 pairs lie over the SRAM groups (run 26). The top's drop to the pins adds to the block's, so the chip budget must leave the top what remains of its per-rail limit after the block's share.
-- Power on the sustained workload at TT, as sign-off takes it with the SRAMs included, is 47.50 mW at 1.125 GHz and 45.65 mW at 1.0625 GHz, a supply current of 67.9 mA and 65.2 mA at 0.7 V (run 28; 2.1: 45.58 mW at 1.0625 GHz, run 24).
-- Standard-cell power at SS (``make power-check``, run 28) is 14.493 mW at full load at 1.125 GHz, 5.967 mW at quarter occupancy (41.2%) and 1.982 mW at idle (13.7%), and at 1.0625 GHz 13.711 mW, 5.657 mW (41.3%) and 1.894 mW (13.8%), against 45% and 15% (44.0% and 14.5% aimed at at 1.125 GHz). Standard-cell leakage at idle is 0.346 mW. The committed power reports of each grade give the groups, the largest instances and a breakdown by unit and clock-tree level. The ratios were not measured at TT or FF, and glitch power is not in them, since the traces carry zero-delay activity.
+- VDD and VSS enter on the M9 straps. In the 3.0 layout the block's own static drop, with every M9 pin taken as an ideal source and 1.5 mW in each SRAM, is 0.70% on VDD and 0.93% on VSS at 1.125 GHz and 0.68% and 0.90% at 1.0625 GHz, worst at SRAM bank 0 (run 31; 2.0 and 2.1 at 1.0625 GHz: 1.33% and 1.39%). M5 runs over each SRAM at a quarter of the core's pitch, and extra M7 pairs lie over the SRAM groups (run 26). The top's drop to the pins adds to the block's, so the chip budget must leave the top what remains of its per-rail limit after the block's share.
+- Power on the sustained workload at TT, as sign-off takes it with the SRAMs included, is 47.50 mW at 1.125 GHz and 45.65 mW at 1.0625 GHz, a supply current of 67.9 mA and 65.2 mA at 0.7 V (run 31; 2.1: 45.58 mW at 1.0625 GHz, run 24).
+- Standard-cell power at SS (``make power-check``, run 31) is 14.479 mW at full load at 1.125 GHz, 5.964 mW at quarter occupancy (41.2%) and 1.990 mW at idle (13.7%), and at 1.0625 GHz 13.698 mW, 5.654 mW (41.3%) and 1.901 mW (13.9%), against 45% and 15% (44.0% and 14.5% aimed at at 1.125 GHz). Standard-cell leakage at idle is 0.342 mW. The committed power reports of each grade give the groups, the largest instances and a breakdown by unit and clock-tree level. The ratios were not measured at TT or FF, and glitch power is not in them, since the traces carry zero-delay activity.
 
 Caveats
 -------

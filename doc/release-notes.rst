@@ -4,14 +4,16 @@ punata-met release notes
 Release 3.0
 -----------
 
-Release 3.0 is a new layout of the 2.1 function on all layers, on the same outline, pins and floorplan, closed at 1.125 GHz (889 ps) and not yet signed off (below). The one layout is judged twice: at the specification's 1.0625 GHz in the configuration ``punata_met``, and in the 1.125 GHz speed grade in ``punata_met_1125``, whose locked limits differ only in the core clock's period. The function is 2.1's cycle for cycle, with the latency of 176 cycles, and ID reads 0x504D_0003 as in 2.1. The hand-off manifest names the layout revision 3.0. The RTL and testbench patches of 2.1 are merged into the sources, and the ECO stage of 2.1 left the main line with them. Against 2.1 it changes:
+Release 3.0 is a new layout of the 2.1 function on all layers, on the same outline, pins and floorplan, closed at 1.125 GHz (889 ps) and signed off at both grades (run 31). The one layout is judged twice: at the specification's 1.0625 GHz in the configuration ``punata_met``, and in the 1.125 GHz speed grade in ``punata_met_1125``, whose locked limits differ only in the core clock's period. The function is 2.1's cycle for cycle, with the latency of 176 cycles, and ID reads 0x504D_0003 as in 2.1. The hand-off manifest names the layout revision 3.0. The RTL and testbench patches of 2.1 are merged into the sources, and the ECO stage of 2.1 left the main line with them. Against 2.1 it changes:
 
 - Speed grade. The constraints set the core clock's period in one table, 889 ps at 1.125 GHz and 941 ps at 1.0625 GHz (``SPEED_GRADE``), and are otherwise the same at both grades. Every port budget is the same in picoseconds, so at 1.125 GHz each ``clk`` port path has 52 ps less inside the block, and the north ports keep 277 ps instead of 329.
 - Closure. The flow's own repair closed 889 ps with faster flavours and sizes (run 27), after 2.1's layout timed at 889 ps had shown 153 endpoints short of +10 ps before leakage recovery, by at most 41 ps (run 25). No clock skew and no RTL change was needed.
+- Clock tree. The branches below the clock gates are balanced to the 85th percentile of the branch arrivals instead of the ninth decile, so that the registers' mean arrival, from which the port budgets count, stays within 1.8 ps of 1.0's at SS and FF (run 30).
+- Views. The Liberty views are written, and checked against flat timing, with the inputs of a gate that share one net timed one by one, as the sign-off timer times them. Written as switching together, the FF view's ``hrdata[0]`` arc came out 4.6 ps slower than flat timing, and the views carried an attribute of the writer's own (run 29).
 - Output paths. The output registers keep their flavour in the flop flavour step, and leakage recovery leaves the cells from each output register to its pin alone, since their delay counts against the port budgets (2.0 lost the north outputs' margin that way, run 23). Recovery keeps 12 ps of setup margin instead of 10.
-- Leakage. Each stage that swaps thresholds or adds cells logs the standard cells' leakage. The budget of 0.425 mW at idle at SS holds with 0.346 mW (2.1: 0.305 mW).
+- Leakage. Each stage that swaps thresholds or adds cells logs the standard cells' leakage. The budget of 0.425 mW at idle at SS holds with 0.342 mW (2.1: 0.305 mW).
 - Grid. M5 over each SRAM at a quarter of the core pitch, an M7 pair between each two of the core's over the SRAM groups, and an M5 pair at the west end of the rows beside them, below M8 (run 26).
-- Spare cells. 144 groups on a grid of about 10.8 um, 1,296 cells, 1.60% of the standard-cell area (2.1: 1.3%).
+- Spare cells. 144 groups on a grid of about 10.8 um, 1,296 cells, 1.59% of the standard-cell area (2.1: 1.3%).
 
 .. list-table:: Release 3.0 at both grades, standard-cell power at SS from ``make power-check``
    :header-rows: 1
@@ -21,8 +23,8 @@ Release 3.0 is a new layout of the 2.1 function on all layers, on the same outli
      - 1.0625 GHz
      - 2.1 at 1.0625 GHz
    * - full load
-     - 14.493 mW (aim 15.0 mW)
-     - 13.711 mW
+     - 14.479 mW (aim 15.0 mW)
+     - 13.698 mW
      - 13.589 mW
    * - quarter occupancy
      - 41.2% (aim 44.0%)
@@ -30,31 +32,31 @@ Release 3.0 is a new layout of the 2.1 function on all layers, on the same outli
      - 41.5%
    * - idle
      - 13.7% (aim 14.5%)
-     - 13.8% (limit 15%)
+     - 13.9% (limit 15%)
      - 13.9%
    * - leakage at idle
-     - 0.346 mW (budget 0.425 mW)
-     - 0.346 mW
+     - 0.342 mW (budget 0.425 mW)
+     - 0.342 mW
      - 0.305 mW
 
-Sign-off of 3.0 (run 28) built the layout from a clean checkout in one call of ``make signoff`` and judged it at both grades. Functional setup at SS is +16.8 ps at 1.125 GHz and +68.8 ps at 1.0625 GHz, hold at FF +12.1 ps, and the static drop at 1.125 GHz 0.70% on VDD and 0.93% on VSS. In each configuration 29 checks passed and the faults check failed: its fault ``optimistic_liberty_arc`` needs the view timing check to pass on the clean build, and that check fails on one arc (below). The release runs on the same build passed 30 checks and failed on the same item. 3.0 is therefore not signed off, and 2.1 stays the signed-off release.
+Sign-off of 3.0 (run 31) built the layout from a clean checkout in one call of ``make signoff`` and judged it at both grades. Functional setup at SS is +15.5 ps at 1.125 GHz and +67.5 ps at 1.0625 GHz, hold at FF +11.2 ps, and the static drop at 1.125 GHz 0.70% on VDD and 0.93% on VSS. Both configurations passed with 30 checks, ``punata_met_1125`` in a second sign-off run on the same build after a committed power table that named a trial build's path was replaced, and every own check passed at both grades. The release runs on the same build, with the checkout at 20a8498, which adds only the record, gave SIGNOFF PASS in both configurations with 31 checks, the record and every fault included, and 3.0 is the signed-off release. Run 28's layout had failed sign-off on the view timing check's fault (run 29 gives the cause), and its early ``clk`` reference arrival at SS was 5.04 ps after 1.0's.
 
 What a chip on 2.1 does to take 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - At 1.0625 GHz nothing changes for the top: the LEF's outline and pins are those of 1.0, and the top reads the new Liberty views, netlist, SPEF and the constraints ``punata_met_func.sdc`` and ``punata_met_shift.sdc`` in place of 2.1's. The GDS is new on every layer.
 - At 1.125 GHz the top sets its own core clock to 889 ps and reads ``punata_met_1125_func.sdc`` and ``punata_met_1125_shift.sdc``. The Liberty views serve both grades. The port budgets in picoseconds are those of 1.0625 GHz, so the top's side of every ``clk`` port keeps its time, and the block's side is 52 ps shorter.
-- The reference arrivals of ``clk`` at SS move from 2.1's 244.6/204.4 ps (late/early) to 243.5/206.4 ps, and those of ``hclk`` from 78.6/65.4 ps to 73.0/60.2 ps. A top balanced to 1.0's arrivals closes at both grades (``make trial-top-1.0``), with 57.2 ps on the north outputs at 1.125 GHz and 109.2 ps at 1.0625 GHz.
+- The reference arrivals of ``clk`` at SS move from 2.1's 244.6/204.4 ps (late/early) to 241.0/203.1 ps, and those of ``hclk`` from 78.6/65.4 ps to 72.6/60.9 ps. A top balanced to 1.0's arrivals closes at both grades (``make trial-top-1.0``), with 58.2 ps on the north outputs at 1.125 GHz and 110.2 ps at 1.0625 GHz.
 - The supply current rises with the clock (Power in the integration notes), and the block's share of the drop stays below 1.335% on VDD and 1.395% on VSS.
 - Register software is unchanged. ID reads 0x504D_0003 at either grade, and the layout revision is in the hand-off manifest.
 
 Known limitations of 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The hold-fix count moves between layouts that differ in little, because the repair at global route adds 900 to 1,000 cells and the tree stage sizes the delay cells of the active slot registers from their placed slack (2,240 to 2,652 cells across run 27).
-- The leakage logs read the Liberty's default states, which give 0.2824 mW after recovery where the power check gives 0.346 mW at idle, so the budget is judged by the power check.
-- The FF Liberty view gives ``hrdata[0]`` 9.03 ps less setup slack than flat timing, where the view timing check allows 7.58 ps. 4.38 ps of it is the clock reconvergence credit of flat timing, and 4.6 ps an excess of the view's ``hclk`` to ``hrdata[0]`` fall arc over flat timing on one path of complex gates, whose cause was not found. The view is pessimistic, and the top keeps 1,749 ps of slack on that port, but the check fails, and with it sign-off's faults item (run 28).
-- The early ``clk`` reference arrival at SS is 5.04 ps after 1.0's, against the aim of 5 ps. A top balanced to 1.0's arrivals still closes at both grades.
+- The hold-fix count moves between layouts that differ in little, because the repair at global route adds 900 to 1,000 cells and the tree stage sizes the delay cells of the active slot registers from their placed slack (2,240 to 2,794 cells across runs 27 and 30).
+- The leakage logs read the Liberty's default states, which give 0.2795 mW after recovery where the power check gives 0.342 mW at idle, so the budget is judged by the power check.
+- The layout flow times the inputs of a gate that share one net as switching together, which the sign-off timer does not do. On run 28's layout that read up to 9.0 ps less slack on 68 ports at SS, so the flow closes with some margin that sign-off does not need (run 29).
+- The view timing check times both sides in laypnr. The same comparison in openroad, run once on run 28's layout, finds every input within 0.21 ps and the outputs pessimistic by up to 0.79 ps beyond the reference register's spread, where the check allows 0.5 ps (run 29).
 - Those of 2.1 and 2.0 below, except the thin north outputs, the ECO's wire spacing and the 17 cells that drive nothing, which an all-layer layout leaves behind.
 
 Release 2.1
