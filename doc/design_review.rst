@@ -11,7 +11,7 @@ Release 2.0, a new layout of the 1.1 function with spare cells, only allowed cel
 
 Release 2.1, a metal-only ECO on the 2.0 layout for narrow register reads, was reviewed against the requirements, the plan, the 2.0 project and the 1.1 ECO before its work (R30 to R33). Its changes were then reviewed by one reviewer who read the specification, the plan and the changes, and worked cases on the ECO's databases of run 22 (R34 to R40). The ECO's targets and scripts that these rows name left the main line with the merge of 2.1's patches, and commit c4485a3 holds them.
 
-Release 3.0, a new layout of the 2.1 function to be closed at 1.125 GHz and signed off at both grades, was reviewed against the requirements, the plan and the 2.0 and 2.1 records before its layout work (R41 to R45). A second review of its changes read the specification, the changes and the run records, and worked cases on the databases of run 27 (R46 to R51). Run 28 has not signed 3.0 off: its faults item is open (README).
+Release 3.0, a new layout of the 2.1 function to be closed at 1.125 GHz and signed off at both grades, was reviewed against the requirements, the plan and the 2.0 and 2.1 records before its layout work (R41 to R45). A second review of its changes read the specification, the changes and the run records, and worked cases on the databases of run 27 (R46 to R51). Run 28 did not sign 3.0 off, since its faults item failed (R52). Run 31 signed it off at both grades, with the view change of run 29 and the clock tree change of run 30 (R52, R53).
 
 .. list-table::
    :header-rows: 1

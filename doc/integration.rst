@@ -247,7 +247,7 @@ Caveats
 - The mode SDCs name an internal register pin as the ``-reference_pin`` of the port budgets. They serve flat timing with the netlist and SPEF. The Liberty views count from the clock pin instead, and a top that reads them adds the reference arrivals given under port budgets.
 - The Liberty views are written with an ideal driver on the inputs, so some inputs carry a small hold requirement that the sign-off driver (BUFx2_ASAP7_75t_R) covers inside the block. In the SS view of the layout of run 12, ``in_clu1_data[32]`` asked for 11.5 ps.
 - In shift mode the kit's clock-gate view stops the clock when its test enable is held at 1 by case analysis. A top that times the shift mode with the kit's libraries must drop that condition, as the sign-off timing does.
-- Releases up to 2.1 were signed off flat, and 3.0 is not yet signed off. The views were compared with flat timing of the block alone, and flat timing of a whole chip, with the block's netlist inside, was not run.
+- Releases up to 3.0 were signed off flat. The views were compared with flat timing of the block alone, and flat timing of a whole chip, with the block's netlist inside, was not run.
 - The LEF obstructs M8 and M9 over the whole die, the power pins included, and no top has joined the block's supply yet.
 - Stuck-at fault coverage is not measured: no ATPG tool is installed here, and the scan shift simulation checks the chains only. Capture patterns must load the unit gates' busy flops, since a unit gate passes the capture edge only when its busy flop holds 1.
 - The power ratios were measured at SS only, not at TT or FF, and without glitch power, since the traces carry zero-delay activity.
