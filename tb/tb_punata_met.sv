@@ -1623,6 +1623,33 @@ module tb_punata_met;
     for (int i = 0; i < 3; i++) schedule_frame(start + FRAME_CYCLES * i, builder.build(style, set_z, 12'(500 + i)));
     wait_cycle(start + 2 * FRAME_CYCLES + 2);
 
+    // Short core reset whose first cycle in reset begins on the hclk edge that raises a configuration
+    // request and a counter request together. That edge still samples the levels from before the
+    // reset. The read waits across the start of the reset without an answer, so it ends with ERROR.
+    begin
+      int         meet;
+      real        meet_time;
+      real        offset;
+      AhbTransfer pair [$];
+      meet = cycle + 40;
+      for (int tries = 0; tries < 5000; tries++) begin
+        offset = edge_time(meet) - HCLK_PHASE;
+        offset = offset - HCLK_PERIOD * $floor(offset / HCLK_PERIOD + 0.5);
+        if (offset < 0.0005 && offset > -0.0005) break;
+        meet++;
+      end
+      meet_time = edge_time(meet);
+      schedule_core_reset(meet - 1, meet + 1);
+      pair.push_back(write_transfer(ADDR_THRESHOLD, {16'd0, regs.threshold}));
+      pair[0].address_edge = meet_time - 2 * HCLK_PERIOD;
+      pair.push_back(read_transfer(ADDR_FRAMING0));
+      pair[1].expect_error = 1;
+      ahb_run(pair);
+      start = meet + 1 + 128;
+      schedule_frame(start, builder.build(style, set_z, 12'(450)));
+      wait_cycle(start + 2);
+    end
+
     // Core resets at other points of three events in flight. A MET word in cycle F + 2 still comes
     // out, and one in cycle F + 3 does not.
     reset_points = '{3, 131, 200, 300, 301, 316, 430, 559};
