@@ -114,9 +114,9 @@ module ahb_registers
   logic data_phase_end;
 
   // CORE AVAILABILITY
-  // A core reset of two cycles can pass unseen by the reset synchronizer, but it always clears the
-  // loaded flag until a new set arrives. A counter wait during which the core lost its set ends
-  // with ERROR, because its answer may hold counts from after the reset.
+  // The core's reset level is held long enough for the synchronizer to see a reset of any length,
+  // and the loaded flag stays low after it until the core has a set. A counter wait during which
+  // either was seen ends with ERROR, because its answer may hold counts from after the reset.
   logic core_unavailable;
   logic wait_interrupted;
   logic counter_failed;

@@ -29,7 +29,7 @@ module config_crossing
   config_t transfer_config;
 
   // A new set is sent after a write, after hresetn, and whenever the core reports that it has
-  // none, which is how a core reset of any length reaches this side.
+  // none, as it does after a core reset.
   assign load = handshake_enable & ~request & ~acknowledge_sync & (dirty | ~loaded_sync);
 
   always_ff @(posedge hclk) begin

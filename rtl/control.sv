@@ -34,12 +34,39 @@ module control
   localparam int COUNTERS = 7;
 
   // CORE RESET SEEN FROM THE BUS SIDE
-  logic core_in_reset;
+  // A core reset can last two clk cycles, less than an hclk period, so the level that crosses stays
+  // high for RESET_HOLD cycles after the reset. Six cycles at 889 ps are 1.3 ns longer than an hclk
+  // period, so some hclk edge always samples the level high.
+  localparam int RESET_HOLD = 4;
+
+  logic       reset_level_clk;
+  logic [2:0] reset_hold_count;
+  logic       reset_level;
+  logic       core_in_reset;
+
+  clock_gate u_reset_level_gate (
+    .clk         (clk),
+    .enable      (rst | reset_level),
+    .test_enable (scan_en),
+    .gated_clk   (reset_level_clk)
+  );
+
+  always_ff @(posedge reset_level_clk) begin
+    if (rst) begin
+      reset_hold_count <= 3'(RESET_HOLD);
+    end else if (reset_hold_count != 3'd0) begin
+      reset_hold_count <= reset_hold_count - 3'd1;
+    end
+  end
+
+  always_ff @(posedge reset_level_clk) begin
+    reset_level <= rst | (reset_hold_count != 3'd0);
+  end
 
   synchronizer u_core_reset_synchronizer (
     .clk      (hclk),
     .rst      (1'b0),
-    .data_in  (rst),
+    .data_in  (reset_level),
     .data_out (core_in_reset)
   );
 

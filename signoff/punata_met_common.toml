@@ -62,9 +62,9 @@ reason = "request, acknowledge and loaded levels of the configuration and counte
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset_sync.stage2"]
+from = ["u_control.reset_level"]
 to = ["u_control.u_core_reset_synchronizer.stage1"]
-reason = "the bus side sees the core reset as a level, so that an access during it gets an error"
+reason = "the core reset as a level, held four clk cycles past the reset so that an hclk edge samples even a two-cycle reset; STATUS[1] shows it and a counter access that meets it gets an error"
 
 # Words held stable by the sender for the whole handshake and taken under the synchronized level.
 [[crossing]]
