@@ -1,5 +1,6 @@
 # PROJECT CHECKS
-# Scan shift, four-state reset, power ratios and the bench at fewer own slots, and two timing reports.
+# Scan shift, four-state reset, the reset window, power ratios and the bench at fewer own slots, and two
+# timing reports.
 # Each check prints one PASS or FAIL line and fails on anything but a pass, a missing input or tool
 # included, and a report fails on any input that it can't read. Flow results are never prerequisites
 # here, so that a check does not start a layout run. The checks and reports that follow the core
@@ -13,10 +14,11 @@ CHECK_NETLIST ?= $(BUILD)/$(DESIGN_NAME)_final.v
 
 .PHONY: checks scan-check four-state-check power-check bench-slots placed-netlist \
 	scan-check-broken scan-check-unchained scan-reset-broken four-state-check-broken power-check-broken \
+	reset-window-check reset-window-check-broken \
 	view-checks view-timing-check view-lef-check trial-top \
 	view-timing-check-broken view-lef-check-broken trial-top-broken exception-report worst-paths
 
-checks: scan-check four-state-check power-check bench-slots
+checks: scan-check four-state-check reset-window-check power-check bench-slots
 
 # A flow result that a check reads.
 define need_file
@@ -144,6 +146,29 @@ four-state-check-broken: $(CELL_MODELS)
 	! cmp -s rtl/met_close.sv $(BROKEN_RTL)/met_close.sv
 	$(call expect_failure,$(POPPY) --top four_state_tb tests/four_state_tb.sv $(addprefix $(BROKEN_RTL)/,$(notdir $(RTL_FILES))) \
 		$(SIM_MODELS),$(CHECKS)/four-state-broken/rtl.log,FOUR-STATE CHECK FAIL)
+
+# RESET WINDOW
+# The hclk edges at which STATUS[1] reads 1 and a counter read gets an immediate ERROR around core
+# resets of 2, 3 and 40 cycles, over the phase of clk against hclk, at the clk period of each grade.
+RESET_WINDOW         = $(CHECKS)/reset-window
+RESET_WINDOW_PERIODS = $(foreach grade,$(SPEED_GRADES),$(word 1,$(call grade_period,$(grade))))
+
+reset_window_arguments = --top reset_window_tb tests/reset_window_tb.sv $(1) $(SIM_MODELS) +period_ps=$(2)
+
+reset-window-check: $(CELL_MODELS)
+	$(foreach period,$(RESET_WINDOW_PERIODS),@echo "Reset window at $(period) ps, log in $(RESET_WINDOW)/$(period).log"$(newline)$(call \
+		simulate,$(call reset_window_arguments,$(RTL_FILES),$(period)),$(RESET_WINDOW)/$(period).log,RESET WINDOW CHECK)$(newline))
+
+# The same on a copy in which the reset level that crosses to hclk is not held past the reset.
+RESET_WINDOW_BROKEN = $(CHECKS)/reset-window-broken
+
+reset-window-check-broken: $(CELL_MODELS)
+	rm -rf $(RESET_WINDOW_BROKEN)/rtl && mkdir -p $(RESET_WINDOW_BROKEN)/rtl
+	cp $(RTL_FILES) $(RESET_WINDOW_BROKEN)/rtl/
+	sed -i 's/localparam int RESET_HOLD = 4;/localparam int RESET_HOLD = 0;/' $(RESET_WINDOW_BROKEN)/rtl/control.sv
+	! cmp -s rtl/control.sv $(RESET_WINDOW_BROKEN)/rtl/control.sv
+	$(foreach period,$(RESET_WINDOW_PERIODS),$(call expect_failure,$(POPPY) $(call reset_window_arguments,$(addprefix \
+		$(RESET_WINDOW_BROKEN)/rtl/,$(notdir $(RTL_FILES))),$(period)),$(RESET_WINDOW_BROKEN)/$(period).log,RESET WINDOW CHECK FAIL: [0-9]* violations)$(newline))
 
 # POWER RATIOS
 # The bench's sustained, quarter and idle runs on the netlist, traced over the window that each run
