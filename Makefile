@@ -489,7 +489,7 @@ report-hold:
 SIGNOFF_ARGUMENTS ?=
 SIGNOFF_CONFIG ?= signoff/$(CONFIGURATION).toml
 CLOCK_CHECKS = view-timing-check trial-top trial-top-1.0
-OWN_CHECKS = check-vt check-gating check-insertion check-outline scan-check four-state-check bench-slots \
+OWN_CHECKS = check-vt check-gating check-insertion check-outline scan-check four-state-check reset-window-check bench-slots \
 	view-lef-check check-pins check-cells
 
 # From a clean build to GDS at the layout grade, then the power checks of both grades side by side

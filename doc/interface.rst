@@ -336,7 +336,7 @@ CTRL, WINDOW, NEUTRAL_THRESHOLD and LINK_MIN_PT form the configuration set. The 
 - Between these two bounds the frame takes either the set before the write or the set after it.
 - Writes that come while an earlier set is still on its way are never lost. The core receives the set that the registers hold after the last of them.
 - STATUS[0] is 1 from a write, from the end of ``hresetn`` and from a core reset, until the core has the set that the registers show.
-- After ``hresetn`` the default set applies to every frame that starts 16 ``hclk`` cycles or more after ``hresetn`` rises, unless a later write changes it. STATUS[1] is 1 while the core is in reset, as seen through a synchronizer.
+- After ``hresetn`` the default set applies to every frame that starts 16 ``hclk`` cycles or more after ``hresetn`` rises, unless a later write changes it. STATUS[1] shows a core reset at the ``hclk`` edges given under Meeting requests.
 
 Counters
 --------
@@ -388,7 +388,7 @@ Meeting requests
 - A configuration write while a set is on its way: the new set follows once the first has arrived. No write is lost.
 - A configuration write and a frame start in one cycle: the bounds above decide. Between them the order is free.
 - A counter increment and a clear of that counter in one core cycle: the counter takes the increment in place of zero.
-- A counter access while the core is in reset: ERROR. The bus side learns of a core reset through a synchronizer, about 2 ``clk`` cycles plus 2 to 3 ``hclk`` cycles after cycle F + 2, and STATUS[1] and the ERROR response follow that. An access whose wait is in progress when the core enters reset ends with ERROR, or, if the core had answered before the reset, with either ERROR or OKAY and the counters as they were before the reset.
+- A counter access while the core is in reset: ERROR. With both clocks running, STATUS[1] is 1 from the third or the fourth ``hclk`` edge after the start of cycle F + 2 up to the third or the fourth ``hclk`` edge after the start of cycle R + 2, counting the edges that come strictly after each start. A counter access whose address phase is sampled at the same edges gets the two-cycle ERROR without wait states. After the core has left reset, that ERROR goes on while the core waits for its set, at the latest up to the eighth edge after the start of cycle R + 2, or the ninth when the first of these edges falls within the setup and hold window of that ``clk`` edge. A counter access whose address phase is sampled at the tenth edge or later is answered. One sampled at an earlier edge after the start of cycle F + 2 waits and ends with ERROR. An access whose wait is in progress when the core enters reset ends with ERROR, or, if the core had answered before the reset, with either ERROR or OKAY and the counters as they were before the reset.
 - ``in_start`` during an open frame: ignored and counted in OVERRUN. The open frame goes on.
 - A cluster candidate for both edges of its region: it is copied to both sides if each side has room, and stored once at home.
 
