@@ -110,6 +110,8 @@ Ports
      -
      - scan; ``scan_en`` and ``test_mode`` are 0 in functional operation
 
+Either clock may stop and start again. While ``hclk`` is stopped the core goes on with the set it holds, and a counter access waits while ``clk`` is stopped; the bounds in ``hclk`` cycles hold while both run.
+
 Word formats
 ------------
 
@@ -146,7 +148,7 @@ A frame is accepted when ``in_start`` is high, the core is out of reset, the cor
 
 The configuration set that the core holds in cycle S applies to the whole event (ingest, linking, residual and neutrals). ``in_tag`` is sampled in cycle S.
 
-Lane 0 carries the even regions and lane 1 the odd ones. Frame cycles 16k to 16k + 15 are the block of lane-local region k (k = 0 to 7), so lane 0 carries region 2k and lane 1 region 2k + 1 in block k. Region r covers the phi codes -512 + 64r to -449 + 64r. Its neighbours are r - 1 and r + 1 modulo 16.
+Lane 0 carries the even regions and lane 1 the odd ones. Frame cycles 16k to 16k + 15 are the block of lane-local region k (k = 0 to 7), so lane 0 carries region 2k and lane 1 region 2k + 1 in block k. Region r covers the phi codes -512 + 64r to -449 + 64r. A word may carry any phi code, and the rules below apply to it as written. Its neighbours are r - 1 and r + 1 modulo 16.
 
 - A track word may be valid in any cycle of its block. Up to 16 tracks per region.
 - A cluster word may be valid in the first 8 cycles of its block. A valid cluster word in cycles 8 to 15 of a block is dropped and counted in the lane's FRAMING counter.
@@ -167,7 +169,7 @@ A cluster can be a candidate on both sides. On each side the first two candidate
 
 Each region has OWN_SLOTS own cluster slots (OWN_SLOTS = 8 in this build; 6 and 7 are also supported). Clusters that are copied to at least one side are stored from slot OWN_SLOTS - 1 downward, the others from slot 0 upward, each in frame order. A cluster that arrives when all OWN_SLOTS slots of its region are taken is dropped, counts once in the home lane's DROPPED counter, and is not copied. Slots 0 to OWN_SLOTS - 5 therefore never hold a copied cluster.
 
-A region's link array has OWN_SLOTS + 4 slots. Slots OWN_SLOTS and OWN_SLOTS + 1 hold the copies from the lower neighbour r - 1 in the order they were copied, and slots OWN_SLOTS + 2 and OWN_SLOTS + 3 the copies from the upper neighbour r + 1. A copy exists only if the home lane is enabled in the frame's set, and it is dropped at the neighbour when the neighbour's lane is disabled. Whether a cluster counts as copied, for its slot and for the limit of two per edge, depends on its home region alone.
+A region's link array has OWN_SLOTS + 4 slots. Slots OWN_SLOTS and OWN_SLOTS + 1 hold the copies from the lower neighbour r - 1 in the order they were copied, and slots OWN_SLOTS + 2 and OWN_SLOTS + 3 the copies from the upper neighbour r + 1. A copy exists only if the home lane is enabled in the frame's set, and it is dropped at the neighbour when the neighbour's lane is disabled, with no count in DROPPED. Whether a cluster counts as copied, for its slot and for the limit of two per edge, depends on its home region alone.
 
 Linking
 -------
@@ -312,7 +314,7 @@ The registers sit on the AHB-Lite slave at ``haddr[11:0]``, one 32-bit word each
      - 0
      - [15:0] weights without a neutral
 
-A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high, so NONSEQ and SEQ are treated alike, and IDLE and BUSY get an OKAY response with no effect. A read in the cycle after a write to the same register returns the new value. ``hrdata`` is zero outside the data phase of a read, and its value during the wait states of a counter access is undefined.
+A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high, so NONSEQ and SEQ are treated alike, and IDLE and BUSY get an OKAY response with no effect. A read in the cycle after a write to the same register returns the new value. ``hrdata`` is zero outside the data phase of a read and during the ERROR response to a decode error, and undefined during the wait states and the ERROR response of a counter access.
 
 Fields that are not listed read as zero, and writes to them are ignored. Counters are 16 bits and saturate at 0xFFFF. A write of any value to a counter clears it.
 
@@ -323,7 +325,7 @@ Responses
 
 - An access to an address that is not in the table gets a two-cycle ERROR response and has no effect. So do a write of a byte or a halfword, a transfer larger than a word (``hsize`` 3 and above) and a misaligned transfer (a halfword at an odd address, or a word at an address with ``haddr[1:0]`` other than 0). Word writes to ID and STATUS are ignored with an OKAY response.
 - Reads of every size and writes of ID, CTRL, WINDOW, NEUTRAL_THRESHOLD, LINK_MIN_PT and STATUS complete with no wait state.
-- A counter read or clear needs the core. It inserts wait states (``hreadyout`` low) until the core has answered, at most 16 ``hclk`` cycles with both clocks running. While the core is in reset, and after a core reset until the core has received its set, a counter access gets an ERROR response. A byte or halfword read of a counter is a counter read like a word read, with the same request, wait states and ERROR cases.
+- A counter read or clear needs the core. It inserts wait states (``hreadyout`` low) until the core has answered, at most 16 ``hclk`` cycles with both clocks running. While the core is in reset, and after a core reset until the core has received its set, a counter access gets an ERROR response. A clear that ends with ERROR after wait states may have cleared its counter; one refused without a wait state has no effect. A byte or halfword read of a counter is a counter read like a word read, with the same request, wait states and ERROR cases.
 - ``hreadyout`` is high while no transfer is waiting and during ``hresetn``.
 
 Configuration
@@ -335,7 +337,7 @@ CTRL, WINDOW, NEUTRAL_THRESHOLD and LINK_MIN_PT form the configuration set. The 
 - A write whose data phase ends after cycle S does not apply to the frame opened in S.
 - Between these two bounds the frame takes either the set before the write or the set after it.
 - Writes that come while an earlier set is still on its way are never lost. The core receives the set that the registers hold after the last of them.
-- STATUS[0] is 1 from a write, from the end of ``hresetn`` and from a core reset, until the core has the set that the registers show.
+- STATUS[0] is 1 from a write, already in a read whose address phase is sampled at the end of the write's data phase, from the end of ``hresetn`` and from a core reset, until the core has the set that the registers show. With both clocks running it is 0 again at most 20 ``hclk`` cycles after the last write or the end of ``hresetn``, and 20 ``hclk`` cycles after cycle R + 128 of a core reset.
 - After ``hresetn`` the default set applies to every frame that starts 16 ``hclk`` cycles or more after ``hresetn`` rises, unless a later write changes it. STATUS[1] shows a core reset at the ``hclk`` edges given under Meeting requests.
 
 Counters
@@ -365,7 +367,7 @@ The counters sit in the core. Each adds the number of its events in a cycle, 0, 
      - ``pu_weight_valid`` high with no neutral in cycle n - 6
      - n + 2
 
-A counter read or clear reaches the core as a request from the bus side. The request is raised at the ``hclk`` edge that follows the edge sampling the access's address phase. It waits instead until the second edge after the end of the data phase of the previous counter access, and until the third edge after the first edge that samples ``hresetn`` high, if either comes later. The cycles of a request are counted from that ``hclk`` edge. Cycle 1 is the core cycle that ends at the first ``clk`` rising edge after it. When a ``clk`` edge coincides with the ``hclk`` edge, either that edge or the next one ends cycle 1.
+A counter read or clear reaches the core as a request from the bus side. The request is raised at the ``hclk`` edge that follows the edge sampling the access's address phase. It waits instead until the second edge after the end of the data phase of the previous counter access that ended with OKAY, and until the third edge after the first edge that samples ``hresetn`` high, if either comes later. The cycles of a request are counted from that ``hclk`` edge. Cycle 1 is the core cycle that ends at the first ``clk`` rising edge after it. When a ``clk`` edge coincides with the ``hclk`` edge, either that edge or the next one ends cycle 1.
 
 - The core takes the request in cycle 3.
 - A read returns the count at the end of cycle 2, which holds the increments of cycle 2 and all earlier cycles.
@@ -378,9 +380,9 @@ Resets
 
 ``hresetn`` resets the bus side only. The registers return to their reset values, and the bus side then sends this default set to the core, which applies it at the next accepted frame start. Events in flight are not disturbed, and counters are kept. A transfer in the first cycle after ``hresetn`` rises is accepted.
 
-``rst_n`` resets the core only and must be low for at least two ``clk`` cycles. Let F be the first cycle at whose end ``rst_n`` is low. The core runs normally up to cycle F + 1, is in reset from cycle F + 2, and from cycle F + 3 the outputs show it: frames in progress are dropped and give no further neutral or MET word, ``met_valid`` and ``pu_neutral_valid`` are low, the MET word outputs and the counters are zero, and inputs are ignored and not counted. The register values on the bus side are kept. Until the bus side's set has arrived, the core holds the reset set (both lanes enabled), which decides whether framing errors outside a frame are counted.
+``rst_n`` resets the core only and must be low for at least two ``clk`` cycles. Let F be the first cycle at whose end ``rst_n`` is low. The core runs normally up to cycle F + 1, is in reset from cycle F + 2, and from cycle F + 3 the outputs show it: frames in progress are dropped and give no further neutral or MET word, ``met_valid`` and ``pu_neutral_valid`` are low, the MET word outputs and the counters are zero, and inputs are ignored and not counted. A core reset forgets the neutrals already sent. From cycle R + 2 a weight in the slot of one of them counts in WEIGHT_UNEXPECTED, and a missing weight counts in nothing. The register values on the bus side are kept. Until the bus side's set has arrived, the core holds the reset set (both lanes enabled), which decides whether framing errors outside a frame are counted.
 
-Let R be the first cycle at whose end ``rst_n`` is high again. The core leaves reset in cycle R + 2. The bus side then sends its current set, and the core accepts no frame until that set has arrived. An ``in_start`` from cycle R + 2 until then is ignored and counted in OVERRUN. From cycle R + 128, with ``hclk`` running, a frame is always accepted. The bus side sees a core reset of any length, however short.
+Let R be the first cycle at whose end ``rst_n`` is high again. The core leaves reset in cycle R + 2. The bus side then sends its current set, and the core accepts no frame until that set has arrived. An ``in_start`` from cycle R + 2 until then is ignored and counted in OVERRUN. From cycle R + 128, with ``hclk`` running, a frame is always accepted. When both resets overlap, frames are accepted from the later of cycle R + 128 and 16 ``hclk`` cycles after ``hresetn`` rises. The bus side sees a core reset of any length, however short.
 
 Meeting requests
 ----------------

@@ -101,7 +101,7 @@ Counted from the last input word slot (frame cycle 127, cycle S + 127):
      - 3
      - 139
    * - last 24 neutrals of window 7
-     - 24
+     - 23
      - 162
    * - pileup round trip
      - 6
@@ -178,7 +178,7 @@ The layout is closed at 889 ps by the flow's own timing repair, which moves cell
 - Clock gates are a wrapper around the kit's integrated clock gate, with the test enable on ``scan_en``. ``test_mode`` takes the core reset straight from ``rst_n`` for scan capture.
 - Gating has two levels in most units (Unit gates, below). ``scan_en`` opens both levels in shift. In capture a unit gate passes the clock only if its busy flop was loaded with 1, and test patterns must allow for that.
 - Each SRAM's clock pin runs behind a clock gate in the SRAM wrapper, enabled by the bank's chip enable or the reset, with the test enable on ``scan_en``. A bank that is neither read nor written in a cycle gets no edge, and its read data hold.
-- Every ``clk`` port register (west inputs, north pileup, east MET) is a flop with nothing between it and its pin. The valid and start registers are ungated. The data registers behind them load through a clock gate: the west data by their own valid pin, the tag by ``in_start``, the weight when a neutral falls due (from the scheduler's delay line, so that no north pin reaches a gate), the neutral word when a word is due or was sent in the cycle before, and the MET word when a new word is ready. Each of these enables is forced on in reset, as every other. Sign-off holds port registers within 30 ps of their mean clock arrival, and the tree balances gated and ungated branches to one arrival (below), so a gate stage does not open that window. The pileup ports keep only 329 ps (941 - 612) inside the block at 1.0625 GHz and 277 ps (889 - 612) at 1.125 GHz, and the gates add nothing to those paths.
+- Every ``clk`` port register (west inputs, north pileup, east MET) is a flop with nothing between it and its pin. The valid and start registers are ungated. The data registers behind them load through a clock gate: the west data by their own valid pin, the tag by ``in_start``, the weight when a neutral falls due (from the scheduler's delay line, so that no north pin reaches a gate), the neutral word when a word is due or was sent in the cycle before, and the MET word when a new word is ready. Each of these enables is forced on in reset, as every other. Sign-off holds port registers within 5% of the period (47.05 ps, and 44.45 ps at 1.125 GHz) of their mean clock arrival, and the tree balances gated and ungated branches to one arrival (below), so a gate stage does not open that window. The pileup ports keep only 329 ps (941 - 612) inside the block at 1.0625 GHz and 277 ps (889 - 612) at 1.125 GHz, and the gates add nothing to those paths.
 
 Unit gates
   In the units of the table below, the leaf gates take their clock from one gate of the unit, ``u_unit_gate`` (the layout flow finds the unit gates by this name), enabled by ``unit_busy | rst`` with the test enable on ``scan_en``. ``unit_busy`` is a flop of the unit on the ungated clock, reset to 0. Its D input is high whenever a leaf gate below the unit gate can be enabled in the next cycle, and it is the OR of the next values of the leaf enables or of the registers that form them. For an ungated register that is its D input. A register behind a gate keeps its value while the gate is closed, so it enters with its D input while the gate is open and with its own value while it is closed. Qualifiers held for the whole event (thresholds, lane enables, filled bits, the residual's pair roles) are left out, which only widens the set. The testbench checks at every clock edge that no leaf gate below a unit gate is enabled while the unit gate's enable is low.
