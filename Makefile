@@ -348,7 +348,7 @@ $(foreach grade,$(SPEED_GRADES),$(eval $(call grade_view_rules,$(grade))))
 
 # MANIFEST
 # The function's revision is the ID register's, which a new layout of the same function leaves as it is.
-LAYOUT_REVISION = 3.0
+LAYOUT_REVISION = 3.1
 
 # Made on every call, because the state of the work tree can change while the views do not.
 $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
