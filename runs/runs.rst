@@ -47,6 +47,8 @@ Run                                     Stage reached    WNS, ps       TNS, ps  
 :doc:`28-signoff-3.0`                   sign-off         +16.8         0           +12.1      0            0          8,281 (+2,889)
 :doc:`30-clock-reference`               sign-off subset  +15.5         0           +11.2      0            not run    8,305 (+2,889)
 :doc:`31-signoff-3.0`                   sign-off         +15.5         0           +11.2      0            0          8,305 (+2,889)
+:doc:`32-core-reset-window`             sign-off subset  +14.6         0           +12.0      0            0          8,257 (+2,889)
+:doc:`33-signoff-3.1`                   sign-off         +14.6         0           +12.0      0            0          8,257 (+2,889)
 ======================================  ===============  ============  ==========  =========  ===========  =========  =====================
 
 .. [#] Only the eight paths from the core scan inputs, which the constraints now leave to shift mode.
