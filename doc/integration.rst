@@ -57,7 +57,9 @@ Release 2.1 is a metal-only ECO on the 2.0 layout (run 22). Its views are commit
 
 Release 3.0 is a new layout on all layers of the 2.1 function, on the same outline, pins and floorplan (run 31). Every view is new, the LEF among them, whose pins are those of 1.0 (``make check-pins``). One set of layout views serves both grades, and the SDC and power reports come in a set for each. ``make signoff`` writes them from a clean checkout and judges them at both grades.
 
-``make view-checks`` reads the views back against the layout they came from: the Liberty against flat timing of the final netlist and its SPEF, the LEF against the final DEF and GDS, and a trial top that places the block from its LEF, routes its pins to the top's edges and times them with the SS view. All three passed on the layout of commit 044d04e, as recorded in run 12, and on the final layout (run 16). On the 3.0 layout all three pass at both grades, and the trial top with 1.0's reference arrivals too (run 31).
+Release 3.1 is a new layout of the same kind, with one repair on the bus side: a core reset of any length now shows in STATUS[1] and ends with ERROR every counter access that it meets (run 32). Its views replace 3.0's, the LEF's pins and outline are unchanged, and it is signed off at both grades in run 33. Commit 01ad32c still rebuilds 3.0's views.
+
+``make view-checks`` reads the views back against the layout they came from: the Liberty against flat timing of the final netlist and its SPEF, the LEF against the final DEF and GDS, and a trial top that places the block from its LEF, routes its pins to the top's edges and times them with the SS view. All three passed on the layout of commit 044d04e, as recorded in run 12, and on the final layout (run 16). On the 3.1 layout all three pass at both grades, and the trial top with 1.0's reference arrivals too (run 33).
 
 Outline and pins
 ----------------
@@ -76,7 +78,7 @@ Clocks
 ------
 
 - ``clk`` runs at 941 ps in the specification's grade or 889 ps in the 1.125 GHz grade, and ``hclk`` at 4 ns, asynchronous to each other. In the shift mode both run at 10 ns.
-- The clock tree is inside the block, with two gating levels in most units (unit gates ahead of the leaf gates) and a gate on each SRAM clock. In the 3.0 layout the insertion delay from the ``clk`` pin to the last register is 283.5 ps at SS and 175.1 ps at FF, and the port registers see ``clk`` at 236.9 ps on average at SS (217.0 to 246.9 ps) and 144.5 ps at FF (132.8 to 152.3 ps, ``make check-insertion``, run 31). The tree does not depend on the grade.
+- The clock tree is inside the block, with two gating levels in most units (unit gates ahead of the leaf gates) and a gate on each SRAM clock. In the 3.1 layout the insertion delay from the ``clk`` pin to the last register is 285.1 ps at SS and 172.2 ps at FF, and the port registers see ``clk`` at 245.2 ps on average at SS (229.6 to 252.6 ps) and 150.0 ps at FF (138.5 to 154.3 ps, ``make check-insertion``, run 33). The tree does not depend on the grade.
 - Port budgets count from that mean arrival. The top must therefore launch and capture against the block's mean port-register arrival, and not against the clock pin. The Liberty views count from the clock pin, so a top that times the block from them adds the reference arrivals given under Timing from the views.
 
 Port budgets
@@ -119,46 +121,52 @@ Minimum delays are 0. Every port is timed with a BUFx2_ASAP7_75t_R driver and a 
 Timing from the views
 ~~~~~~~~~~~~~~~~~~~~~
 
-The Liberty arcs count from the block's clock pin, with the clock tree inside them, while the budgets count from the mean port-register arrival. A top that times the block from its views therefore adds to every budget the arrival of the register nearest that mean: the late arrival where the top launches into the block and the early one where it captures from it, and the reverse for hold. The clock-to-output arcs also come without the block's derates, while the setup and hold arcs carry them, so the top applies the block's cell derates (0.95 early, 1.05 late) to the instance and no check derate. ``flow/trial_top/punata_met_top.sdc`` does both. The arrivals of the release 3.0 layout (run 31) and of 2.0 and 2.1 (run 21) are below, with those of 1.0 (run 16), against which a top may have been built. Such a top takes 3.0 without change at either grade: ``make trial-top-1.0`` times the trial top with the 1.0 arrivals on the 3.0 views, and every port keeps its budget, the north outputs with 58.2 ps at 1.125 GHz and 110.2 ps at 1.0625 GHz. Every ``clk`` arrival of 3.0 lies within 1.8 ps of 1.0's. A top built now takes the 3.0 arrivals.
+The Liberty arcs count from the block's clock pin, with the clock tree inside them, while the budgets count from the mean port-register arrival. A top that times the block from its views therefore adds to every budget the arrival of the register nearest that mean: the late arrival where the top launches into the block and the early one where it captures from it, and the reverse for hold. The clock-to-output arcs also come without the block's derates, while the setup and hold arcs carry them, so the top applies the block's cell derates (0.95 early, 1.05 late) to the instance and no check derate. ``flow/trial_top/punata_met_top.sdc`` does both. The arrivals of the release 3.1 layout (run 33), of 3.0 (run 31) and of 2.0 and 2.1 (run 21) are below, with those of 1.0 (run 16), against which a top may have been built. Such a top takes 3.1 without change at either grade: ``make trial-top-1.0`` times the trial top with the 1.0 arrivals on the 3.1 views, and every port keeps its budget, the north outputs with 32.7 ps at 1.125 GHz and 84.7 ps at 1.0625 GHz. Every ``clk`` arrival of 3.1 lies within 4.1 ps of 1.0's. A top built now takes the 3.1 arrivals.
 
 .. list-table:: Reference arrivals, ps after the edge at the clock pin, late / early
    :header-rows: 1
 
    * - clock
      - corner
+     - 3.1 (run 33)
      - 3.0 (run 31)
      - 2.0 and 2.1 (run 21)
      - 1.0 (run 16)
    * - ``clk``
      - SS
+     - 244.7 / 205.5
      - 241.0 / 203.1
      - 244.6 / 204.4
      - 242.8 / 201.4
    * - ``clk``
      - FF
+     - 151.5 / 129.6
      - 149.8 / 128.4
      - 152.7 / 127.8
      - 150.3 / 127.8
    * - ``hclk``
      - SS
+     - 79.0 / 65.7
      - 72.6 / 60.9
      - 78.6 / 65.4
      - 94.6 / 79.6
    * - ``hclk``
      - FF
+     - 49.3 / 41.7
      - 45.5 / 38.4
      - 48.5 / 41.1
      - 59.8 / 50.8
 
 With these, the SS and FF views of the final layout gave the flat slack of every input within 0.1 ps, and of every output up to 3.2 ps lower, 19.1 ps on the core scan outputs, since flat timing credits the clock path that a port register shares with the reference register (run 16). The top needs no margin on the port arcs beyond 0.5 ps, which ``make view-timing-check`` holds the views to. Two kinds of path need the block's own figures instead. ``rst_n``, and ``scan_en`` and ``test_mode`` into ``clk`` registers from ``hclk``, are bounded by set_max_delay, which no Liberty arc carries, and on the layout of run 12 the views read 83 to 155 ps more slack than the block had. A top must not take the slack of these ports from the views. The north outputs leave little to the top's wires in 2.0: ``pu_neutral_data`` has 19.6 ps at the block's pins at SS in flat timing (1.0: 30.0 ps), and 3.7 ps at the trial top's edge, 0.70 ps with 1.0's arrivals (1.0: 19.8 ps, run 16). Release 2.1 joins 16 north output pins to their port buffers past the hold buffers that 2.0's repair had put there, and gives the north outputs 38.9 ps at the pins, 24.4 ps at the trial top's edge and 21.4 ps with 1.0's arrivals (runs 22 and 23). In 3.0 the output paths stay out of leakage recovery and the flop flavour step, and the north outputs have 72.8 ps at the pins at 1.125 GHz (124.8 ps at 1.0625 GHz), 59.8 ps at the trial top's edge and 58.2 ps with 1.0's arrivals (111.8 and 110.2 ps, run 31).
 
-On the 3.0 layout the views of both grades pass the check: every input arc lies within 0.15 ps of flat timing at SS and FF, and the outputs are pessimistic by no more than the reference register's spread, up to 22.5 ps on the core scan outputs' hold at SS (run 31). The views are written, and the check's flat timing is run, with the inputs of a gate that share one net timed one by one, as the sign-off timer times them. Written with laypnr's default, which times such inputs as switching together, run 28's FF view gave ``hrdata[0]`` a fall arc 4.6 ps slower than flat timing and failed the check (run 29).
+On the 3.1 layout the views of both grades pass the check: every input arc lies within 0.2 ps of flat timing at SS and FF, and the outputs are pessimistic by no more than the reference register's spread, up to 15.3 ps on the core scan outputs' hold at SS (run 33). The views are written, and the check's flat timing is run, with the inputs of a gate that share one net timed one by one, as the sign-off timer times them. Written with laypnr's default, which times such inputs as switching together, run 28's FF view gave ``hrdata[0]`` a fall arc 4.6 ps slower than flat timing and failed the check (run 29).
 
 Resets and start-up
 -------------------
 
 - ``rst_n`` must be low for at least two ``clk`` cycles with ``clk`` running. ``hresetn`` is synchronous to ``hclk``.
 - Each reset may be applied alone. After ``rst_n`` the bus side sends its configuration set again, and the block accepts frames from 128 ``clk`` cycles after ``rst_n`` rises at the latest. An earlier ``in_start`` is ignored and counted in OVERRUN.
+- Software sees a core reset of any length in STATUS[1], and a counter access that meets it ends with ERROR, at the ``hclk`` edges that the interface note gives (Meeting requests).
 - The registers need no programming before the first frame. The reset set enables both lanes with windows of 32 codes.
 
 Counters in release 1.1
@@ -198,7 +206,7 @@ In test mode the tester drives ``rst_n`` like a scan input, within the budget ab
 Spare cells
 -----------
 
-The layout holds spare cells so that a later ECO can be made in the metal layers alone. In the 3.0 layout there are 144 groups of nine cells, 1,296 cells of 132.3 um2, 1.60% of the standard-cell area (run 27; 2.0 and 2.1: 120 groups, 1.3%). Each group stands in one row and contains:
+The layout holds spare cells so that a later ECO can be made in the metal layers alone. In the 3.0 and 3.1 layouts there are 144 groups of nine cells, 1,296 cells of 132.3 um2, 1.60% of the standard-cell area (run 27; 2.0 and 2.1: 120 groups, 1.3%). Each group stands in one row and contains:
 
 - INVx1, INVx2 and BUFx2,
 - NAND2x1, NOR2x1, AOI21x1 and OAI21x1,
@@ -231,14 +239,14 @@ The spare list (``punata_met_spares.txt``) has one row for each spare cell, writ
    * - nets
      - for a used cell, each signal pin with its net (``A=hwrite B=spare_5_low Y=-``), ``-`` for an open pin; ``-`` for a free cell
 
-Every spare cell of the 3.0 layout is free, as of 2.0. Release 2.1 used eight spare gates, five of group 8 and three of group 10 beside the AHB slave at the south edge (an INVx1, two NAND2x1, two NOR2x1, two AOI21x1 and an OAI21x1), and 1,072 spare cells stayed free, the 120 flops among them. The spare list of 2.1 gave the used gates with their nets. The same ECO left 17 cells driving nothing: the 16 hold buffers that it bypassed on north outputs, whose inputs hang on the port nets, and the inverter that fed ``hrdata[0]`` before the ID changed. A metal-only ECO removes no cell. An ECO takes the cell of the right function nearest the logic that it changes, takes the pins that it uses off the tie net, and connects them and the output in metal. The flop's clock pin must move to the clock of the logic that the flop joins, and the pins left on the tie net stay there. The spares of a used group keep their tie cell. For the top the spares are part of the block like any other cell. They have no port, sit under the LEF's obstructions and add nothing to the timing views. Their leakage is about 0.9 uW at SS by the Liberty tables, and the power breakdown gives them a row of their own: 0.021, 0.006 and 0.001 mW at full load, quarter and idle in run 20.
+Every spare cell of the 3.1 layout is free, as in 3.0 and 2.0. Release 2.1 used eight spare gates, five of group 8 and three of group 10 beside the AHB slave at the south edge (an INVx1, two NAND2x1, two NOR2x1, two AOI21x1 and an OAI21x1), and 1,072 spare cells stayed free, the 120 flops among them. The spare list of 2.1 gave the used gates with their nets. The same ECO left 17 cells driving nothing: the 16 hold buffers that it bypassed on north outputs, whose inputs hang on the port nets, and the inverter that fed ``hrdata[0]`` before the ID changed. A metal-only ECO removes no cell. An ECO takes the cell of the right function nearest the logic that it changes, takes the pins that it uses off the tie net, and connects them and the output in metal. The flop's clock pin must move to the clock of the logic that the flop joins, and the pins left on the tie net stay there. The spares of a used group keep their tie cell. For the top the spares are part of the block like any other cell. They have no port, sit under the LEF's obstructions and add nothing to the timing views. Their leakage is about 0.9 uW at SS by the Liberty tables, and the power breakdown gives them a row of their own: 0.021, 0.006 and 0.001 mW at full load, quarter and idle in run 20.
 
 Power
 -----
 
-- VDD and VSS enter on the M9 straps. In the 3.0 layout the block's own static drop, with every M9 pin taken as an ideal source and 1.5 mW in each SRAM, is 0.70% on VDD and 0.93% on VSS at 1.125 GHz and 0.68% and 0.90% at 1.0625 GHz, worst at SRAM bank 0 (run 31; 2.0 and 2.1 at 1.0625 GHz: 1.33% and 1.39%). M5 runs over each SRAM at a quarter of the core's pitch, and extra M7 pairs lie over the SRAM groups (run 26). The top's drop to the pins adds to the block's, so the chip budget must leave the top what remains of its per-rail limit after the block's share.
-- Power on the sustained workload at TT, as sign-off takes it with the SRAMs included, is 47.50 mW at 1.125 GHz and 45.65 mW at 1.0625 GHz, a supply current of 67.9 mA and 65.2 mA at 0.7 V (run 31; 2.1: 45.58 mW at 1.0625 GHz, run 24).
-- Standard-cell power at SS (``make power-check``, run 31) is 14.479 mW at full load at 1.125 GHz, 5.964 mW at quarter occupancy (41.2%) and 1.990 mW at idle (13.7%), and at 1.0625 GHz 13.698 mW, 5.654 mW (41.3%) and 1.901 mW (13.9%), against 45% and 15% (44.0% and 14.5% aimed at at 1.125 GHz). Standard-cell leakage at idle is 0.342 mW. The committed power reports of each grade give the groups, the largest instances and a breakdown by unit and clock-tree level. The ratios were not measured at TT or FF, and glitch power is not in them, since the traces carry zero-delay activity.
+- VDD and VSS enter on the M9 straps. In the 3.1 layout the block's own static drop, with every M9 pin taken as an ideal source and 1.5 mW in each SRAM, is 0.70% on VDD and 0.93% on VSS at 1.125 GHz and 0.68% and 0.90% at 1.0625 GHz, worst at SRAM bank 0 (run 33, as 3.0 in run 31; 2.0 and 2.1 at 1.0625 GHz: 1.33% and 1.39%). M5 runs over each SRAM at a quarter of the core's pitch, and extra M7 pairs lie over the SRAM groups (run 26). The top's drop to the pins adds to the block's, so the chip budget must leave the top what remains of its per-rail limit after the block's share.
+- Power on the sustained workload at TT, as sign-off takes it with the SRAMs included, is 47.47 mW at 1.125 GHz and 45.62 mW at 1.0625 GHz, a supply current of 67.8 mA and 65.2 mA at 0.7 V (run 33; 3.0: 47.50 and 45.65 mW, run 31).
+- Standard-cell power at SS (``make power-check``, run 33) is 14.454 mW at full load at 1.125 GHz, 5.961 mW at quarter occupancy (41.2%) and 1.999 mW at idle (13.8%), and at 1.0625 GHz 13.675 mW, 5.651 mW (41.3%) and 1.910 mW (14.0%), against 45% and 15% (44.0% and 14.5% aimed at at 1.125 GHz). Standard-cell leakage at idle is 0.338 mW. The committed power reports of each grade give the groups, the largest instances and a breakdown by unit and clock-tree level. The ratios were not measured at TT or FF, and glitch power is not in them, since the traces carry zero-delay activity.
 
 Caveats
 -------
@@ -247,7 +255,7 @@ Caveats
 - The mode SDCs name an internal register pin as the ``-reference_pin`` of the port budgets. They serve flat timing with the netlist and SPEF. The Liberty views count from the clock pin instead, and a top that reads them adds the reference arrivals given under port budgets.
 - The Liberty views are written with an ideal driver on the inputs, so some inputs carry a small hold requirement that the sign-off driver (BUFx2_ASAP7_75t_R) covers inside the block. In the SS view of the layout of run 12, ``in_clu1_data[32]`` asked for 11.5 ps.
 - In shift mode the kit's clock-gate view stops the clock when its test enable is held at 1 by case analysis. A top that times the shift mode with the kit's libraries must drop that condition, as the sign-off timing does.
-- Releases up to 3.0 were signed off flat. The views were compared with flat timing of the block alone, and flat timing of a whole chip, with the block's netlist inside, was not run.
+- Releases up to 3.1 were signed off flat. The views were compared with flat timing of the block alone, and flat timing of a whole chip, with the block's netlist inside, was not run.
 - The LEF obstructs M8 and M9 over the whole die, the power pins included, and no top has joined the block's supply yet.
 - Stuck-at fault coverage is not measured: no ATPG tool is installed here, and the scan shift simulation checks the chains only. Capture patterns must load the unit gates' busy flops, since a unit gate passes the capture edge only when its busy flop holds 1.
 - The power ratios were measured at SS only, not at TT or FF, and without glitch power, since the traces carry zero-delay activity.

@@ -1,6 +1,59 @@
 punata-met release notes
 ========================
 
+Release 3.1
+-----------
+
+Release 3.1 is a new layout of 3.0's function with one repair on the bus side, on the same outline, pins, floorplan, grid and clock structure, signed off at both grades (run 33). A core reset of two ``clk`` cycles that began on the ``hclk`` edge raising a configuration request and a counter request together went unseen on the bus side: STATUS[1] never read 1, and the counter read waiting across the reset ended OKAY with the count from after it, where the interface requires ERROR. The core now sends its reset to the bus side as a level held four ``clk`` cycles past the reset, so that every reset shows in STATUS[1] and ends every counter access that it meets with ERROR (run 32). The interface note (Meeting requests) gives the ``hclk`` edges at which STATUS[1] is 1 and a counter access gets ERROR, in place of an estimate. Everything else is 3.0's cycle for cycle, ID still reads 0x504D_0003, and the hand-off manifest names the layout revision 3.1.
+
+.. list-table:: Release 3.1 against 3.0
+   :header-rows: 1
+
+   * - figure
+     - 3.1 at 1.125 GHz
+     - 3.1 at 1.0625 GHz
+     - 3.0 at 1.125 GHz
+   * - functional setup at SS, hold at FF
+     - +14.65 ps, +12.0 ps
+     - +66.65 ps, +12.0 ps
+     - +15.50 ps, +11.24 ps
+   * - full load, standard cells at SS
+     - 14.454 mW (aim 15.0 mW)
+     - 13.675 mW
+     - 14.479 mW
+   * - quarter occupancy, idle
+     - 41.2%, 13.8% (aims 44.0%, 14.5%)
+     - 41.3%, 14.0% (limits 45%, 15%)
+     - 41.2%, 13.7%
+   * - leakage at idle, SS
+     - 0.338 mW (budget 0.425 mW)
+     - 0.338 mW
+     - 0.342 mW
+   * - static drop, VDD and VSS
+     - 0.70%, 0.93%
+     - 0.68%, 0.90%
+     - 0.70%, 0.93%
+   * - hold-fix cells (delay cells)
+     - 2,303 (542)
+     - the same layout
+     - 2,794 (787)
+   * - ``clk`` reference arrivals at SS, late/early
+     - 244.7/205.5 ps (1.0: 242.8/201.4 ps)
+     - the same layout
+     - 241.0/203.1 ps
+
+Sign-off of 3.1 (run 33) built the layout from a clean checkout of commit 4aa89df in one call of ``make signoff`` and judged it at both grades. Both configurations passed with 30 checks at the first attempt, and every own check passed at both grades, the new reset window check among them. The release runs on the same build, with the checkout at 3e87a6b, which adds only the record, gave SIGNOFF PASS in both configurations with 31 checks, the record and every fault included, and 3.1 is the signed-off release.
+
+A chip built on 3.0's views takes 3.1 as it took 3.0: the LEF is unchanged, and the top reads the new Liberty views, netlist, SPEF, GDS and constraints of its grade. The ``clk`` reference arrivals at SS move to 244.7/205.5 ps (late/early) and those of ``hclk`` to 79.0/65.7 ps, and a top balanced to 1.0's arrivals closes at both grades, with 32.7 ps on the north outputs at 1.125 GHz and 84.7 ps at 1.0625 GHz. Software sees the repair alone. The commit of 3.0's records, 01ad32c, still rebuilds 3.0, whose sign-off stands on run 31.
+
+Known limitations of 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The reset level is held for a fixed count of ``clk`` cycles, which covers an ``hclk`` period only while both clocks run. If ``hclk`` stops within one period after the edge that raises a configuration request and a counter request together, a short core reset in that period can still end the counter access OKAY with the count from after the reset once ``hclk`` runs again. The interface note states this case.
+- The repair at global route put a hold buffer between ``pu_neutral_valid``'s output buffer and its pin, which the final timing does not need (41.8 ps of hold at FF with it, where the data outputs keep 32.3 ps and more without). It costs the north outputs about 25 ps: 32.7 ps at the trial top's edge with 1.0's reference arrivals at 1.125 GHz, where 3.0 kept 58.2 ps (run 33).
+- The reset window check simulates the RTL, where no synchronizer capture goes metastable, so the ninth edge of ERROR that the interface allows is derived and not seen.
+- Those of 3.0 below.
+
 Release 3.0
 -----------
 
