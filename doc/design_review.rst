@@ -13,6 +13,8 @@ Release 2.1, a metal-only ECO on the 2.0 layout for narrow register reads, was r
 
 Release 3.0, a new layout of the 2.1 function to be closed at 1.125 GHz and signed off at both grades, was reviewed against the requirements, the plan and the 2.0 and 2.1 records before its layout work (R41 to R45). A second review of its changes read the specification, the changes and the run records, and worked cases on the databases of run 27 (R46 to R51). Run 28 did not sign 3.0 off, since its faults item failed (R52). Run 31 signed it off at both grades, with the view change of run 29 and the clock tree change of run 30 (R52, R53).
 
+Release 3.1 repairs the crossing of the core reset to the bus side (run 32). After its sign-off one reviewer, who had no part in the change, read the change, the interface note and the specification, and worked cases by hand and in a simulation of the RTL with resets of 2 to 45 cycles at every phase of ``hclk``, double resets, reads and clears, and sets on their way (R54, R55). The reviewer found the interface's edges and the ERROR rule to hold with both clocks running.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -287,3 +289,13 @@ Release 3.0, a new layout of the 2.1 function to be closed at 1.125 GHz and sign
      - low
      - The target is the 85th percentile. It lowers the balanced branches by about 3 ps and leaves 15% of them above it.
      - Run 30, and the view timing check's reference arrivals in run 31
+   * - R54
+     - A two-cycle core reset, with ``clk`` stopped after the edge that starts cycle R + 5: the reset level stays high while ``clk`` is stopped, so STATUS[1] reads 1 and a counter read gets the two-cycle ERROR with the core out of reset and holding its set, where the interface had the access wait while ``clk`` is stopped.
+     - low
+     - No design change, since it clears after ``clk`` has run five cycles and never returns wrong data. The interface note (Meeting requests) states it: if ``clk`` stops before cycle R + 7, STATUS[1] stays 1 and a counter access gets the ERROR until ``clk`` has run to that cycle.
+     - The reviewer's simulation only; no project test stops ``clk``
+   * - R55
+     - The specification said that the reset level stays high four ``clk`` cycles after the reset ends, and the RTL comment that it does so for four cycles after the reset. It is high from cycle F + 3 to cycle R + 6, five cycles after the last cycle in reset.
+     - low
+     - The specification, the comment in ``control.sv``, run 32 and the crossing's reason say that the level follows the reset a cycle late and stays high four cycles longer than it. The design is unchanged.
+     - ``make reset-window-check``, whose last STATUS[1] edges follow from the level's end

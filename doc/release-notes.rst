@@ -4,7 +4,7 @@ punata-met release notes
 Release 3.1
 -----------
 
-Release 3.1 is a new layout of 3.0's function with one repair on the bus side, on the same outline, pins, floorplan, grid and clock structure, signed off at both grades (run 33). A core reset of two ``clk`` cycles that began on the ``hclk`` edge raising a configuration request and a counter request together went unseen on the bus side: STATUS[1] never read 1, and the counter read waiting across the reset ended OKAY with the count from after it, where the interface requires ERROR. The core now sends its reset to the bus side as a level held four ``clk`` cycles past the reset, so that every reset shows in STATUS[1] and ends every counter access that it meets with ERROR (run 32). The interface note (Meeting requests) gives the ``hclk`` edges at which STATUS[1] is 1 and a counter access gets ERROR, in place of an estimate. Everything else is 3.0's cycle for cycle, ID still reads 0x504D_0003, and the hand-off manifest names the layout revision 3.1.
+Release 3.1 is a new layout of 3.0's function with one repair on the bus side, on the same outline, pins, floorplan, grid and clock structure, signed off at both grades (run 33). A core reset of two ``clk`` cycles that began on the ``hclk`` edge raising a configuration request and a counter request together went unseen on the bus side: STATUS[1] never read 1, and the counter read waiting across the reset ended OKAY with the count from after it, where the interface requires ERROR. The core now sends its reset to the bus side as a level that stays high four ``clk`` cycles longer than the reset, so that every reset shows in STATUS[1] and ends every counter access that it meets with ERROR (run 32). The interface note (Meeting requests) gives the ``hclk`` edges at which STATUS[1] is 1 and a counter access gets ERROR, in place of an estimate. Everything else is 3.0's cycle for cycle, ID still reads 0x504D_0003, and the hand-off manifest names the layout revision 3.1.
 
 .. list-table:: Release 3.1 against 3.0
    :header-rows: 1
@@ -51,6 +51,7 @@ Known limitations of 3.1
 
 - The reset level is held for a fixed count of ``clk`` cycles, which covers an ``hclk`` period only while both clocks run. If ``hclk`` stops within one period after the edge that raises a configuration request and a counter request together, a short core reset in that period can still end the counter access OKAY with the count from after the reset once ``hclk`` runs again. The interface note states this case.
 - The repair at global route put a hold buffer between ``pu_neutral_valid``'s output buffer and its pin, which the final timing does not need (41.8 ps of hold at FF with it, where the data outputs keep 32.3 ps and more without). It costs the north outputs about 25 ps: 32.7 ps at the trial top's edge with 1.0's reference arrivals at 1.125 GHz, where 3.0 kept 58.2 ps (run 33).
+- If ``clk`` stops within five cycles after a core reset ends, STATUS[1] stays 1 and counter accesses get the two-cycle ERROR until ``clk`` runs again, though the core is out of reset (design review, R54). The interface note states this case.
 - The reset window check simulates the RTL, where no synchronizer capture goes metastable, so the ninth edge of ERROR that the interface allows is derived and not seen.
 - Those of 3.0 below.
 

@@ -141,7 +141,7 @@ Configuration and reset
 A configuration write updates the bus-side register set. When no transfer is in flight, the bus side loads a transfer register from that set, holds it stable and raises a request through a two-flop synchronizer. A write during a transfer sets a dirty flag, which starts another transfer after the acknowledge. The core copies the transfer register on the synchronized request, acknowledges, and moves the set to the frame at the next accepted frame start. Counter reads take a snapshot through the same kind of handshake.
 
 - ``hresetn`` returns the registers to their defaults, and the default set is then transferred. The transfer register is not reset, so a core capture that meets the bus reset still sees stable data.
-- ``rst_n`` reaches the core through a two-flop reset synchronizer. The core sends its reset to the bus side as a level that stays high for four ``clk`` cycles after the reset ends. A reset of two cycles thus gives a level of six cycles (5.33 ns at 889 ps) against the 4 ns ``hclk`` period, so an ``hclk`` edge samples even the shortest reset. The reset also clears a "configuration loaded" flag, which crosses as a level as well. The bus side answers with a transfer of its current set, and the core accepts no frame until it has arrived. A counter access that meets either level ends with ERROR.
+- ``rst_n`` reaches the core through a two-flop reset synchronizer. The core sends its reset to the bus side as a level that follows the reset a cycle late and stays high four ``clk`` cycles longer than it, from cycle F + 3 to cycle R + 6. A reset of two cycles thus gives a level of six cycles (5.33 ns at 889 ps) against the 4 ns ``hclk`` period, so an ``hclk`` edge samples even the shortest reset. The reset also clears a "configuration loaded" flag, which crosses as a level as well. The bus side answers with a transfer of its current set, and the core accepts no frame until it has arrived. A counter access that meets either level ends with ERROR.
 - Every clock-gate enable is forced on while its domain's reset is asserted, so that synchronous resets reach registers behind valid-driven gates. The exceptions are the gates of data held for a crossing (the transfer register, the counter snapshot and the bus-side answer), whose registers have no reset and must stay stable while the other side reads them.
 
 Clocks, modes and scan

@@ -34,9 +34,9 @@ module control
   localparam int COUNTERS = 7;
 
   // CORE RESET SEEN FROM THE BUS SIDE
-  // A core reset can last two clk cycles, less than an hclk period, so the level that crosses stays
-  // high for RESET_HOLD cycles after the reset. Six cycles at 889 ps are 1.3 ns longer than an hclk
-  // period, so some hclk edge always samples the level high.
+  // A core reset can last two clk cycles, less than an hclk period, so the level that crosses follows
+  // the reset a cycle late and stays high RESET_HOLD cycles longer than it. Six cycles at 889 ps are
+  // 1.3 ns longer than an hclk period, so some hclk edge always samples the level high.
   localparam int RESET_HOLD = 4;
 
   logic       reset_level_clk;

@@ -27,8 +27,8 @@ Fix
 ---
 
 The core now drives the crossing from a register of its own, ``u_control.reset_level``, which is
-high from the cycle after the reset starts until four cycles after it ends. A gated three-bit count
-holds it. The shortest reset thus gives a level of six cycles, 5.33 ns at 889 ps and 5.65 ns at
+high from the cycle after the reset starts to the fifth cycle after it ends (cycles F + 3 to R + 6),
+four cycles longer than the reset. A gated three-bit count holds it. The shortest reset thus gives a level of six cycles, 5.33 ns at 889 ps and 5.65 ns at
 941 ps, so some ``hclk`` edge always samples it cleanly. The level rises before any answer that the
 core gives after the reset starts, and both go through two-flop synchronizers on ``hclk``, so the
 bus side sees the reset no later than such an answer and ends the access with ERROR. The frame and

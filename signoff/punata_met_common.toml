@@ -64,7 +64,7 @@ reason = "request, acknowledge and loaded levels of the configuration and counte
 scheme = "synchroniser"
 from = ["u_control.reset_level"]
 to = ["u_control.u_core_reset_synchronizer.stage1"]
-reason = "the core reset as a level, held four clk cycles past the reset so that an hclk edge samples even a two-cycle reset; STATUS[1] shows it and a counter access that meets it gets an error"
+reason = "the core reset as a level, high four clk cycles longer than the reset so that an hclk edge samples even a two-cycle reset; STATUS[1] shows it and a counter access that meets it gets an error"
 
 # Words held stable by the sender for the whole handshake and taken under the synchronized level.
 [[crossing]]
