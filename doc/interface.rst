@@ -394,6 +394,11 @@ Meeting requests
 - ``in_start`` during an open frame: ignored and counted in OVERRUN. The open frame goes on.
 - A cluster candidate for both edges of its region: it is copied to both sides if each side has room, and stored once at home.
 
+Changes from release 3.0
+------------------------
+
+Release 3.1 differs from 3.0 in one point. Every core reset shows in STATUS[1] and ends with ERROR every counter access that it meets, at the edges given under Meeting requests. In 3.0 a reset of a few cycles that began on the ``hclk`` edge raising a configuration request and a counter request together could pass unseen, and a counter read waiting across it ended OKAY with the count from after the reset. Releases 3.0 and 2.1 have the same function, so the changes from 2.0 below hold for 3.0 as well.
+
 Changes from release 2.0
 ------------------------
 

@@ -107,5 +107,11 @@ The same build, with its checkout brought to 3e87a6b, which adds only the record
 
 Both passed, and 3.1 is the signed-off release.
 
+Commit 5399693 then changed a comment in ``control.sv`` and the crossing's reason in the sign-off
+configuration (design review, R55). Synthesis of that RTL gives the signed-off netlist byte for
+byte, and ``make final`` redoes no stage. On the same build at that commit, ``signoff run --only
+lock,design,crossings,equiv,rtl,rebuilt`` passed in both configurations. The record check, asked
+for in the same run, failed there because a run of a few groups has no figure to compare.
+
 Not checked: power ratios at TT and FF, glitch power, stuck-at coverage and flat timing of a whole
 chip, as in 3.0.
