@@ -111,7 +111,17 @@ Commit 5399693 then changed a comment in ``control.sv`` and the crossing's reaso
 configuration (design review, R55). Synthesis of that RTL gives the signed-off netlist byte for
 byte, and ``make final`` redoes no stage. On the same build at that commit, ``signoff run --only
 lock,design,crossings,equiv,rtl,rebuilt`` passed in both configurations. The record check, asked
-for in the same run, failed there because a run of a few groups has no figure to compare.
+for in the same run, failed there because a run of a few groups has no figure to compare. The
+release runs were therefore repeated on the same build at 267ada9, side by side with a CI run:
+
+.. code-block:: text
+
+   PASS  faults       15 of 15 items passed, 1350 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS punata_met: 31 passed; not applicable: frozen, antenna, levels
+   PASS  faults       15 of 15 items passed, 1358 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS punata_met_1125: 31 passed; not applicable: frozen, antenna, levels
 
 Not checked: power ratios at TT and FF, glitch power, stuck-at coverage and flat timing of a whole
 chip, as in 3.0.
