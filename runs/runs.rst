@@ -65,3 +65,5 @@ Run                                     Stage reached    WNS, ps       TNS, ps  
 :doc:`25-2.1-at-889` times the layout of 2.1 at 889 ps and builds none, so it has no row. :doc:`29-view-timing` writes run 28's views again, and its clean build repeats run 28's layout byte for byte, so it has no row either. Slack in the rows of :doc:`27-first-layouts-at-889` and later is at 889 ps.
 
 The row of :doc:`26-grid-near-srams` is its floorplan with the new grid. Its trials laid grids over the routed 2.1 layout, which they left otherwise as it was, so they have no row of their own.
+
+:doc:`34-bus-reset-overlap` simulates the RTL and builds no layout, so it has no row.
