@@ -43,8 +43,8 @@ H+5        The loaded flag is high on the bus side after this edge. A counter ac
 H+6        A counter access is answered.
 =========  ====================================================================================
 
-So N = 5, at both periods, and no metastable capture moves it, since the capture at H + 4 has over a
-nanosecond of margin. If the core is still in reset when the request reaches it, the core
+The bound is thus the fifth edge after H at both periods, and no metastable capture moves it, since
+the capture at H + 4 has over a nanosecond of margin. If the core is still in reset when the request reaches it, the core
 acknowledges without a capture, the bus side sends the set again, and the chain is the one that
 the eighth (or ninth) edge after the start of R + 2 already bounds. The two bounds therefore
 combine as the later of the two. A set already on its way when ``hresetn`` falls can still reach
@@ -79,8 +79,8 @@ reads from H + 1, last ERROR at H + 5  10,285                  10,326
 first answered read                    H + 6 or H + 7          H + 6 or H + 7
 =====================================  ======================  ======================
 
-In every such episode the read at H + 5 got the ERROR and the read at H + 6 was answered, at
-every phase, as the derivation gives. The latest ERROR in all episodes was at the 25th edge after
+Reads at H + 5 always got the ERROR and reads at H + 6 were always answered, at every phase, as
+the derivation gives. The latest ERROR in all episodes was at the 25th edge after
 the start of R + 2. Of the 7,560 episodes with the later bus resets at each period, the 3,024
 whose first low edge came at the tenth edge after the start of R + 2 or later, when the core had
 its set, gave no ERROR. At the first edge that sampled ``hresetn`` low, the bus side's request and
@@ -99,12 +99,12 @@ Meeting requests in the interface note now reads:
    later of that eighth (or ninth) edge and the fifth edge after the first edge that samples
    ``hresetn`` high, and an access sampled after that is answered.
 
-The sentence says "until the core has a set" and not "the set that follows ``hresetn``", because
-a set sent before the bus reset can end the ERROR, and a bus reset after the core has its set
-gives none. The next sentence, on accesses that wait, named "an earlier edge", which now read as
-earlier than the new bound. It now names the edges before the first at which STATUS[1] reads 1,
-the edges that run 32's check holds it to. The RTL, constraints, flow and layout are unchanged, and release 3.1's sign-off
-stands.
+The sentence says "until the core has a set", because a set sent before the bus reset can also
+end the ERROR, and a bus reset after the core has its set gives none. The next sentence, on
+accesses that wait, named "an earlier edge", which would now read as earlier than the new bound.
+It now names the edges before the first at which STATUS[1] reads 1, and run 32's check holds an
+access at those edges to ERROR. The RTL, constraints, flow and layout are unchanged, and release
+3.1's sign-off stands.
 
 Not checked
 -----------
