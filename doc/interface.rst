@@ -390,7 +390,7 @@ Meeting requests
 - A configuration write while a set is on its way: the new set follows once the first has arrived. No write is lost.
 - A configuration write and a frame start in one cycle: the bounds above decide. Between them the order is free.
 - A counter increment and a clear of that counter in one core cycle: the counter takes the increment in place of zero.
-- A counter access while the core is in reset: ERROR. With both clocks running, a read of STATUS whose data phase ends at an ``hclk`` edge from the third or the fourth after the start of cycle F + 2 up to the third or the fourth after the start of cycle R + 2 returns STATUS[1] = 1, counting the edges that come strictly after each start, and a read at any other edge returns 0. A counter access whose address phase is sampled at one of the same edges gets the two-cycle ERROR without wait states. After the core has left reset, that ERROR goes on while the core waits for its set, at the latest up to the eighth edge after the start of cycle R + 2, or the ninth when the first of these edges falls within the setup and hold window of that ``clk`` edge. With ``hresetn`` high from the start of cycle F + 2, a counter access whose address phase is sampled at the tenth edge or later is answered. Where ``hresetn`` is sampled low at an edge after the start of cycle F + 2, the ERROR goes on until the core has a set, at the latest up to the later of that eighth (or ninth) edge and the fifth edge after the first edge that samples ``hresetn`` high, and an access sampled after that is answered. A counter access whose address phase is sampled after the start of cycle F + 2 but before the first edge at which STATUS[1] reads 1 waits and ends with ERROR. An access whose wait is in progress when the core enters reset ends with ERROR, or, if the core had answered before the reset, with either ERROR or OKAY and the counters as they were before the reset. If ``hclk`` stops within one period after the edge that raises a counter request, a core reset in that period can end the access OKAY with the counters as they were after the reset. If ``clk`` stops before cycle R + 7, STATUS[1] stays 1 and a counter access gets the two-cycle ERROR until ``clk`` has run to that cycle.
+- A counter access while the core is in reset: ERROR. With both clocks running, a read of STATUS whose data phase ends at an ``hclk`` edge from the third or the fourth after the start of cycle F + 2 up to the third or the fourth after the start of cycle R + 2 returns STATUS[1] = 1, counting the edges that come strictly after each start, and a read at any other edge returns 0. A counter access whose address phase is sampled at one of the same edges gets the two-cycle ERROR without wait states. After the core has left reset, that ERROR goes on while the core waits for its set, at the latest up to the eighth edge after the start of cycle R + 2, or the ninth when the first of these edges falls within the setup and hold window of that ``clk`` edge. With ``hresetn`` high from the start of cycle F + 2, a counter access whose address phase is sampled at the tenth edge or later is answered. Where ``hresetn`` is sampled low at an edge after the start of cycle F + 2, the ERROR goes on until the core has a set, at the latest up to the later of that eighth (or ninth) edge and the fifth edge after the first edge that samples ``hresetn`` high, and an access sampled after that is answered. A counter access whose address phase is sampled at the first or the second edge after the start of cycle F + 2 waits and ends with ERROR. One sampled at the third edge, where STATUS[1] reads 1 only from the fourth, either waits and ends with ERROR or gets the two-cycle ERROR without wait states. An access whose wait is in progress when the core enters reset ends with ERROR, or, if the core had answered before the reset, with either ERROR or OKAY and the counters as they were before the reset. If ``hclk`` stops within one period after the edge that raises a counter request, a core reset in that period can end the access OKAY with the counters as they were after the reset. If ``clk`` stops before cycle R + 7, STATUS[1] stays 1 and a counter access gets the two-cycle ERROR until ``clk`` has run to that cycle.
 - ``in_start`` during an open frame: ignored and counted in OVERRUN. The open frame goes on.
 - A cluster candidate for both edges of its region: it is copied to both sides if each side has room, and stored once at home.
 

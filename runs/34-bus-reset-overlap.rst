@@ -120,3 +120,5 @@ falls within the setup and hold window of that ``clk`` edge, the loaded flag can
 edge before the reset level, and an access sampled at that edge then gets the two-cycle ERROR at
 once, where the note says it waits and ends with ERROR. The response is ERROR either way. The
 simulation has no metastable capture and can't show this.
+Meeting requests was corrected after this run and now gives both responses for an access at the
+third edge when STATUS[1] reads 1 only from the fourth.
